@@ -1,0 +1,319 @@
+===================
+Interface reference
+===================
+
+Everything seen at the ports and registers of ``stonecrop_fts`` is given
+here, fully enough to verify from. Times are in cycles of the clock named.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk_eth``
+     - in
+     - 1
+     - 
+     - west
+     - Ethernet line clock, 1,062.5 MHz
+   * - ``clk_otn``
+     - in
+     - 1
+     - 
+     - west
+     - OTN line clock, 1,000 MHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``west_valid``
+     - in
+     - 1
+     - core
+     - west
+     - a row is present
+   * - ``west_round_start``
+     - in
+     - 1
+     - core
+     - west
+     - the row is row 0 of a round
+   * - ``west_block``
+     - in
+     - 264
+     - core
+     - west
+     - lane i at bits 66i to 66i+65: sync header in bits 1:0, payload above
+   * - ``west_slot``
+     - in
+     - 24
+     - core
+     - west
+     - lane i at bits 6i to 6i+5
+   * - ``west_stamp``
+     - in
+     - 64
+     - core
+     - west
+     - PCS timestamp of the cycle, units of 2^-16 ns; bits 55:0 are used
+   * - ``east_valid``
+     - out
+     - 4
+     - core
+     - east
+     - lane i carries a block
+   * - ``east_block``
+     - out
+     - 264
+     - core
+     - east
+     - as ``west_block``
+   * - ``east_client``
+     - out
+     - 24
+     - core
+     - east
+     - lane i at bits 6i to 6i+5
+   * - ``clk_ring``
+     - in
+     - 1
+     - 
+     - north
+     - ring clock, 200 MHz
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - north
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring
+     - north
+     - a word is present
+   * - ``ring_in_data``
+     - in
+     - 49
+     - ring
+     - north
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring
+     - north
+     - a word is present
+   * - ``ring_out_data``
+     - out
+     - 49
+     - ring
+     - north
+     - ring word
+   * - ``clk_scan``
+     - in
+     - 1
+     - 
+     - south
+     - scan shift clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - scan
+     - south
+     - shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - scan
+     - south
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan
+     - south
+     - chain outputs, low until the chains are stitched
+
+East port
+=========
+
+The east port cannot be stalled. Each block of an accepted row leaves exactly
+10D + 14 cycles after it was on the west pins, in the row's cycle, sorted by
+client and then by slot onto lanes 0 upwards. Lanes above the last assigned
+position of the row have ``east_valid`` low. ``east_block`` and
+``east_client`` are zero on a lane whose ``east_valid`` is low. A block of an
+assigned slot leaves unchanged except for the correctionField and FCS of a
+patched PTP event message (see the block specification).
+
+The west port accepts a row only while the core is out of reset and
+``ENABLE`` is set. Acceptance starts at the first ``west_round_start`` after
+``ENABLE`` is set, and stops when ``west_valid`` falls or ``ENABLE`` is
+cleared. Rows already accepted still leave at their time.
+
+Ring word
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 1:0
+     - op
+     - 0 write, 1 read, 2 reply, 3 passed on unchanged
+   * - 5:2
+     - hop
+     - decremented by each shim; the shim that sees zero takes the word
+   * - 14:6
+     - address
+     - register address
+   * - 46:15
+     - data
+     - write data, or read data in a reply
+   * - 48:47
+     - status
+     - in a reply: 0 OK, 1 BUSY, 2 REFUSED, 3 RESET_ERROR
+
+A word takes one ``clk_ring`` cycle through the node. A reply carries the
+address and op bits of its access in data bits it does not use: the
+address in the address field, and the original op in hop bits 1:0. Replies
+of this shim leave in the order their accesses arrived.
+
+Registers
+=========
+
+All registers are in the core domain and are 32 bits wide; unused bits read
+zero and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``ENABLE``; 1 ``MODE`` (0 Ethernet, 1 OTN)
+   * - 0x001
+     - ``DWELL``
+     - RW
+     - 1
+     - 3:0 D, 1 to 10
+   * - 0x002
+     - ``SWAP``
+     - RW
+     - 0
+     - write 1 to bit 0 to request; read: 0 pending, 1 write-side select,
+       2 release-side select
+   * - 0x003
+     - ``STATUS``
+     - RO
+     - 1
+     - 0 drained (no accepted row still to leave)
+   * - 0x004
+     - ``SLOT_ERRORS``
+     - RO, write clears
+     - 0
+     - 15:0 saturating count
+   * - 0x005
+     - ``DROPPED_BLOCKS``
+     - RO, write clears
+     - 0
+     - 15:0 saturating count
+   * - 0x006
+     - ``LATE_PATCHES``
+     - RO, write clears
+     - 0
+     - 15:0 saturating count
+   * - 0x040 to 0x067
+     - ``CALENDAR_A[0..39]``
+     - RW
+     - 63
+     - 5:0 client of the slot, 63 unassigned
+   * - 0x080 to 0x0A7
+     - ``CALENDAR_B[0..39]``
+     - RW
+     - 63
+     - as calendar A
+   * - 0x100 to 0x127
+     - ``CORRECTION_ETH[0..39]``
+     - RW
+     - 0
+     - signed correction of the slot, 2^-16 ns
+   * - 0x180 to 0x1A7
+     - ``CORRECTION_OTN[0..39]``
+     - RW
+     - 0
+     - as above, OTN mode
+
+An address not in the table gives REFUSED. A calendar value that is neither
+63 nor below ``CLIENTS`` gives REFUSED and changes nothing.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Write to a calendar that the write side or the release side uses
+     - REFUSED, nothing changes
+   * - Swap request while a swap is pending
+     - REFUSED; the pending swap goes on
+   * - Swap request with traffic stopped
+     - Pending until the next accepted row 0, which uses the new calendar
+   * - ``DWELL`` write while ``ENABLE`` is set or not drained
+     - REFUSED
+   * - ``CONTROL`` write that changes ``MODE`` while ``ENABLE`` is set or not
+       drained
+     - REFUSED
+   * - Correction table write under traffic
+     - Accepted; start blocks in W2 from the cycle after the write use it;
+       which row is the first is free to the implementation
+   * - Ring access while the core or the ring node is in reset
+     - BUSY
+   * - Fifth outstanding access
+     - BUSY
+   * - Access outstanding when a core reset starts
+     - RESET_ERROR
+   * - One client on several lanes of a row
+     - Leave in slot order on adjacent east lanes
+   * - Slot field that disagrees with its row and lane
+     - Block dropped, ``SLOT_ERRORS`` counts it
+   * - ``west_valid`` high without ``west_round_start`` when a round is due
+     - Rows are counted from the last row 0; a new ``west_round_start``
+       restarts the count
+
+Resets
+======
+
+A core reset alone returns every core register to the reset values above,
+empties the line and the contexts and drops every accepted row; ``east_valid``
+is low from the second cycle of the reset until rows accepted after it leave.
+A ring reset alone clears the ring node and both FIFOs; the core keeps its
+registers and traffic. Either reset must last at least 16 ``clk_ring``
+cycles. The first ring access after a reset ends is answered BUSY until both
+halves of the FIFOs are out of reset, which takes at most 4 ``clk_ring``
+cycles after the later reset ends.

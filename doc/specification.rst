@@ -1,0 +1,378 @@
+=====================================
+Stonecrop-FTS block specification
+=====================================
+
+Stonecrop-FTS is the FlexE client demultiplexer and PTP timestamp shim of one
+200G FlexE group. Blocks arrive on the west port in calendar order, four a
+cycle, wait in four SRAM banks for a programmed dwell of D rounds, and leave on
+the east port tagged with their client. IEEE 1588 event messages get their
+residence time added to the correctionField on the way, and their FCS is
+patched incrementally. The block is one flat level, ``stonecrop_fts``, in ASAP7
+at 1,062.5 MHz (SS, 0.63 V, 100 C), with eight ``fakeregfile_128x64`` macros.
+
+Status: this specification is the plan of record. The RTL is not written yet,
+so no figure in this document comes from a run.
+
+Data flow
+=========
+
+A round is 40 slots and arrives as ten consecutive valid cycles (rows). Row k
+carries slots 4k to 4k+3 on lanes 0 to 3. ``west_round_start`` marks row 0.
+``west_valid`` stays high while traffic runs and falls only between rounds.
+A lane whose slot field differs from 4k plus its lane number is counted in
+``SLOT_ERRORS`` and its block is dropped (written as an unassigned position).
+
+Every block leaves the east pins exactly L = 10D + 14 cycles after it was on
+the west pins, for D from 1 to 10. The latency is the same for every block,
+every client, every calendar and both modes. A fixed latency replaces the
+per-client hold of earlier plans, because a hold adds the gap to the client's
+next block (up to 19 cycles across a calendar swap), which does not fit in the
+14-cycle window above the dwell, and because a client removed by a swap never
+released its held block.
+
+Pipeline
+--------
+
+Cycles count from the cycle in which a block is on the west pins (cycle 0).
+Each stage is named by the register that holds the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle (D = 1)
+     - Cycle (D >= 2)
+     - Work
+   * - W1
+     - 1
+     - 1
+     - West port registers, row counter, slot check
+   * - W2
+     - 2
+     - 2
+     - Correction lookup, stored stamp, entry packing, bank write
+   * - R0
+     - 3
+     - 10D - 11
+     - Row register: from W2 at D = 1, from the bank read data at D >= 2
+   * - LA1
+     - 4
+     - 10D - 10
+     - Pick (sort by client), lane crossbar, context fetch
+   * - LA2
+     - 5
+     - 10D - 9
+     - Parse and role of each block, residence of start blocks
+   * - LA3
+     - 6
+     - 10D - 8
+     - correctionField add, patch of the later field block, field mask
+   * - LA4
+     - 7
+     - 10D - 7
+     - CRC residue, FCS masks, line entry and write-back
+   * - Line
+     - 8 to 23
+     - 10D - 6 to 10D + 13
+     - Look-ahead line, 20 rows
+   * - E
+     - 24
+     - 10D + 14
+     - East registers
+
+At D = 1 the bank is written as usual but the row is taken from W2, because a
+read after ten cycles would leave too little time for the look-ahead. At D >= 2
+the bank is read with the address presented in cycle 10D - 13. A row therefore
+waits at most 86 rows in a bank at D = 10, against 128 entries.
+
+Look-ahead line
+---------------
+
+The correctionField of a PTP header spans two consecutive blocks of its
+client (the earlier block A and the later block B), and the carry of the
+addition runs from B into A. When the terminate block carries fewer than four
+data bytes, the FCS also spans two blocks (the last full block P and the
+terminate block T). In both cases the earlier block must be changed with
+information from the later one. The line holds every row after LA4 until its
+exit, and the later block writes an XOR mask into the earlier block's slot.
+
+* The line is a circular buffer of 20 rows of four slots. A slot holds the
+  66-bit block, the 6-bit client and a valid bit.
+* A write-back names a slot (row, lane) and a 48-bit mask over bytes 2 to 7 of
+  the block. A mask for a slot that is leaving in the same cycle is applied
+  on its way to the east registers.
+* A write-back reaches its target only if the target has not left. At D >= 2
+  the reach is 20 cycles, more than the largest gap of 19 between two blocks of
+  one client. At D = 1 the reach is 16 cycles. Gaps of 17 to 19 occur only
+  across a calendar swap that moves a client seven or more rows later. Such a
+  frame is handled as in `Late patches`_.
+
+Release order and pick
+----------------------
+
+Each bank has one read port and the east port carries four blocks a cycle, so
+every bank is read in every cycle and rows leave in calendar order. Within a
+row the four positions are sorted by client, ties by slot, onto east lanes 0
+to 3, so the blocks of one client always leave in slot order. Positions of
+unassigned slots are dropped and the valid lanes are packed from lane 0.
+Non-idle blocks dropped this way are counted in ``DROPPED_BLOCKS``. The client
+of each position comes from the calendar that was in force when the row was
+written; the calendar select and the row-in-round index travel with the row.
+The sort decision is made one cycle ahead from the calendar alone, so the pick
+in LA1 is a crossbar with registered selects and completes in one cycle.
+
+Because the latency is fixed, the east rate equals the west rate for every
+calendar. The sustained workload measures this as ``FIGURE throughput_pct``.
+
+Correction and FCS patch
+========================
+
+Entry format
+------------
+
+A bank is two macros at the same address. The payload macro holds the 64-bit
+block payload. The metadata macro holds the 2-bit sync header, the 6-bit slot
+and the 56-bit stored stamp, which is zero on blocks other than start blocks
+(control type 0x78). The row address is a 7-bit counter that advances on every
+accepted row.
+
+The stored stamp is ``west_stamp[55:0]`` minus the sign-extended correction of
+the slot, taken from the table of the current mode, modulo 2^56. Units are
+2^-16 ns.
+
+Frame parsing
+-------------
+
+Frame byte n lies in block 1 + n/8 after the start block, at byte n mod 8. An
+event message has EtherType 0x88F7 after v = 0, 1 or 2 tags (TPID 0x8100 or
+0x88A8) and messageType 0 to 3. Its correctionField occupies frame bytes
+22 + 4v to 29 + 4v.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tags v
+     - A (bytes)
+     - B (bytes)
+   * - 0
+     - block 3, bytes 6 and 7
+     - block 4, bytes 0 to 5
+   * - 1
+     - block 4, bytes 2 to 7
+     - block 5, bytes 0 and 1
+   * - 2
+     - block 4, bytes 6 and 7
+     - block 5, bytes 0 to 5
+
+Residence
+---------
+
+The residence is computed in the start block's own lane in LA2 as
+``(stamp - stored) mod 2^56``, sign-extended from bit 55 to 64 bits. The stamp
+is ``west_stamp[55:0]`` of the LA2 cycle plus the fixed interval from LA2 to the
+east pin (19 cycles at D = 1, 23 cycles at D >= 2) at the nominal period of
+the current mode, 61,682 units a cycle in Ethernet mode and 65,536 in OTN mode.
+A wrap of the 56-bit stamp between arrival and departure is therefore removed.
+The constant stands for stamp values that the block cannot see yet. A
+frequency offset of 100 ppm makes it wrong by about 2.3 ps.
+
+The sum ``correctionField + residence`` is formed in LA3 of block B, from the
+high bytes of A kept in the client context (or in the adjacent lane of the
+same row) and the low bytes of B. B leaves with its new low bytes. The XOR of
+A's old and new high bytes is written back into A's slot.
+
+A frame is patched only when all of these hold:
+
+* it is an event message with at most two tags,
+* no error block (control type 0x1E with an error code) came before B,
+* B is a data block and not a terminate block,
+* A had not left when B reached LA4.
+
+Otherwise the frame leaves unmodified.
+
+FCS residue
+-----------
+
+The change of the CRC-32 caused by the new field bytes is a 32-bit residue.
+It is formed from the 64-bit XOR of old and new field bytes in LA4 of B and is
+advanced by x^64 for each later full block of the frame (by x^(64m) for the
+m-th block of the client in a row). At T, with k data bytes, the FCS lies in
+the last 4 bytes of the frame, so the residue is advanced by 8k - 32 bits
+(negative for k < 4) and XORed into the FCS bytes. For k < 4 part of the mask
+is written back into P. A frame shorter than 34 + 4v bytes, whose FCS overlaps
+the correctionField, gets the field patch and then the residue XORed into its
+last four bytes. Such frames are below the minimum frame size.
+
+Late patches
+------------
+
+At D = 1 a write-back to a block that has left is not made. If A has left when
+B reaches LA4, the whole frame leaves unmodified and ``LATE_PATCHES`` counts
+it. If P has left when T reaches LA4, the FCS is wrong and ``LATE_PATCHES``
+counts it too. Both occur only at D = 1 across a calendar swap that moves the
+client seven or more rows later, and stand as a listed miss until a shorter
+pipeline removes them.
+
+Client context
+==============
+
+``CLIENTS`` contexts (32 planned, 20 to 40 accepted) hold, for each client:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - frame state (in frame, block index, tags, event, error)
+     - 12
+   * - slot of the previous block in the line (row, lane)
+     - 7
+   * - slot of block A
+     - 7
+   * - residence
+     - 57
+   * - high bytes of A
+     - 48
+   * - CRC residue and its valid bit
+     - 33
+
+That is 164 bits. Up to four lanes of a row fetch contexts in LA1. Adjacent
+lanes of one client chain their state in the cycle, and the last lane of each
+client writes the context back. The fetch for the next row sees that
+write-back through forwarding from the previous row, so every earlier row's
+update is visible.
+
+Configuration ring
+==================
+
+The ring runs on ``clk_ring`` at 200 MHz. The ring word format, the register
+map and the outcome of colliding requests are in the interface
+specification. The ring node registers each word once. A word for this shim
+(hop count zero on arrival) is taken off the ring, entered into the
+ring-to-core FIFO and recorded in the node until its reply has been sent. The
+reply returns through the core-to-ring FIFO and is inserted at the next empty
+word. Up to four accesses may be outstanding; a fifth is answered BUSY at
+once.
+
+Calendar swap
+-------------
+
+A swap request takes effect at the next round start on the write side. The
+release side takes it when it reads the first row of that round. A second
+request is refused while one is pending, which closes the case where two quick
+swaps let a calendar be rewritten while rows in flight still use it. A calendar
+write is refused while either side uses that calendar.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Use
+   * - Ethernet line
+     - ``clk_eth``
+     - 941 ps
+     - core mux branch 0
+   * - OTN line
+     - ``clk_otn``
+     - 1,000 ps
+     - core mux branch 1
+   * - Ring
+     - ``clk_ring``
+     - 5 ns
+     - ring mux
+   * - Scan
+     - ``clk_scan``
+     - 10 ns
+     - core and ring muxes, shift only
+
+The core root is one glitch-free mux of three ICG branches ORed together. The
+line branches follow the ``MODE`` bit, synchronized in each source domain, and
+a branch opens only after it has seen the other branch closed. ``scan_mode``
+closes both line branches and opens the scan branch directly. During shift the
+line clocks must be held low or keep running. The ring root is a two-branch
+mux selected by ``scan_mode`` alone.
+
+A mode switch is made with traffic disabled and the release side drained. The
+core clock stops while the mux changes branch and traffic resumes at the
+programmed latency.
+
+``rst_core_n`` and ``rst_ring_n`` are asynchronous at the pins. Each passes
+through one synchronizer into its domain, and every flop resets synchronously.
+A core reset returns the core to Ethernet mode, cleared tables, traffic
+disabled, D = 1 and empty contexts. A ring reset clears the ring node. Each
+domain's reset reaches the other as a level through a bit synchronizer, and
+either reset clears both halves of both FIFOs. The ring node answers BUSY to
+accesses while either half is in reset. An access that was accepted and is
+still recorded when a core reset clears the FIFOs gets a reply with status
+RESET_ERROR. A reset must be held low for at least 16 cycles of
+``clk_ring`` with all clocks running, long enough for the other domain to see
+it.
+
+Floorplan, power and clock tree
+===============================
+
+The outline is a 1.5:1 rectangle, long side west to east, sized from the first
+synthesis at 54% utilization (about 180 by 120 um on the planned size). Banks 0
+and 1 stand against the north edge and banks 2 and 3 against the south edge,
+each bank's two macros mirrored so that their pins face a shared channel.
+Lanes 0 and 1 enter the north half of the west edge, lanes 2 and 3 the south
+half. The release pipeline, the contexts, the line and the PTP logic lie east
+of the banks. The ring node sits at the north edge and the scan ports at the
+south edge. Signals route on M2 to M7.
+
+The mesh is on M5 and M6 and reaches the macros' M4 supply pins through M5
+straps over them. M7 supply straps, 0.544 um wide every 20 um, are connected to
+the M6 mesh and are the block's supply pins, so that no signal crosses them and
+the chip's M8 straps can land on them. The chip grid is assumed to cross them
+every 50 um. Sign-off is given those crossings as the supply sources. The grid
+is sized for 3% static drop per rail at 3 mW per SRAM.
+
+The core tree starts at the mux beside the west clock pins. Its budget is
+350 ps from either pin: about 30 ps for the port, 60 ps for the mux and 260 ps
+for an SLVT tree on M5 and above. Skew is held within 80 ps. The SRAM clock
+pins are hung on the register tree after it is built.
+
+Sizes
+=====
+
+The estimate below is replaced by the first synthesis, after which
+``CLIENTS`` is set within 20 to 40 to come nearest 50,000 instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - Other cells
+   * - Contexts, 32 of 164 bits, four fetch ports
+     - 5,250
+     - 20,000
+   * - Look-ahead line, 80 slots of 73 bits, write-back
+     - 5,840
+     - 9,000
+   * - Correction tables and calendars
+     - 3,040
+     - 4,000
+   * - West stage and lane writers
+     - 1,100
+     - 2,500
+   * - Release, pick and crossbar
+     - 900
+     - 3,000
+   * - PTP patch and CRC residue
+     - 700
+     - 12,000
+   * - Ring, FIFOs, clocks and resets
+     - 600
+     - 1,500
+   * - Total
+     - 17,430
+     - 52,000
+
+This is about 69,000 instances at 32 clients, so the first synthesis is
+expected to set ``CLIENTS`` below 32 or to correct the planned size.

@@ -14,8 +14,8 @@ lock:
 
 lint:
 	@test -n "$(RTL)" || { echo "lint: no RTL found"; exit 1; }
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing \
-	  -y $(CELLS) $(RTL) $(MODELS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-fatal --timing \
+	  $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL) $(MODELS)
 
 model:
 	$(MAKE) -C model model

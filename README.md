@@ -16,7 +16,8 @@ No layout exists yet, so there is no layout picture.
 
 The specification (doc/specification.rst), the interface reference
 (doc/interface.rst) and the review table (doc/design_review.rst) are written.
-The cell wrappers and the ring FIFO are the first RTL. Most of the RTL, the
+The clock gate, the static ring clock mux and the two synchronizers are the
+first RTL, checked by lint only. The rest of the RTL, the
 testbench, the reference model, the constraints and the flow are not written,
 so nothing is synthesized, simulated, placed or signed off. The block is not
 signed off.

@@ -194,7 +194,9 @@ Ring word
 A word takes one ``clk_ring`` cycle through the node. A reply carries the
 address and op bits of its access in data bits it does not use: the
 address in the address field, and the original op in hop bits 1:0. Replies
-of this shim leave in the order their accesses arrived.
+to accepted accesses leave in the order the accesses arrived. A BUSY answer
+replaces the access in its own word, so it can overtake replies still in the
+FIFOs.
 
 Registers
 =========
@@ -229,8 +231,9 @@ zero and are ignored on write.
    * - 0x003
      - ``STATUS``
      - RO
-     - 1
-     - 0 drained (no accepted row still to leave)
+     - 0
+     - 0 drained (128 cycles without an accepted row, also counted from a
+       core reset)
    * - 0x004
      - ``SLOT_ERRORS``
      - RO, write clears

@@ -115,7 +115,9 @@ every bank is read in every cycle and rows leave in calendar order. Within a
 row the four positions are sorted by client, ties by slot, onto east lanes 0
 to 3, so the blocks of one client always leave in slot order. Positions of
 unassigned slots are dropped and the valid lanes are packed from lane 0.
-Non-idle blocks dropped this way are counted in ``DROPPED_BLOCKS``. The client
+Non-idle blocks dropped this way are counted in ``DROPPED_BLOCKS``. An idle
+block is a control block of type 0x1E whose eight 7-bit control codes are all
+zero. The client
 of each position comes from the calendar that was in force when the row was
 written; the calendar select and the row-in-round index travel with the row.
 The sort decision is made one cycle ahead from the calendar alone, so the pick
@@ -130,11 +132,40 @@ Correction and FCS patch
 Entry format
 ------------
 
+A west lane carries the sync header in bits 1:0 (value 1 for a data block, 2
+for a control block) and the payload in bits 65:2, with payload byte j in lane
+bits 8j + 9 to 8j + 2. Byte 0 of a control block is its block type.
+
 A bank is two macros at the same address. The payload macro holds the 64-bit
-block payload. The metadata macro holds the 2-bit sync header, the 6-bit slot
-and the 56-bit stored stamp, which is zero on blocks other than start blocks
-(control type 0x78). The row address is a 7-bit counter that advances on every
-accepted row.
+block payload. The metadata macro holds, from bit 0 upwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 1:0
+     - sync header
+   * - 2
+     - valid (the row was accepted and the slot field matched)
+   * - 6:3
+     - row in round
+   * - 7
+     - calendar select of the row
+   * - 63:8
+     - stored stamp, zero on blocks other than start blocks (control type
+       0x78)
+
+The slot of an entry is four times its row plus its lane, so it is not
+stored. The row address is a 7-bit counter that advances in every cycle, and
+every bank is written in every cycle, with valid low when no row was
+accepted. A stale entry therefore never reaches the release side. The
+release reads the address written 10D - 15 cycles earlier.
+
+The block is drained when 128 cycles have passed without an accepted row,
+which also holds for 128 cycles after a core reset. By then every accepted
+row has left and every bank entry has been overwritten with an invalid one,
+so a new dwell cannot read an old row.
 
 The stored stamp is ``west_stamp[55:0]`` minus the sign-extended correction of
 the slot, taken from the table of the current mode, modulo 2^56. Units are
@@ -143,7 +174,12 @@ the slot, taken from the table of the current mode, modulo 2^56. Units are
 Frame parsing
 -------------
 
-Frame byte n lies in block 1 + n/8 after the start block, at byte n mod 8. An
+The start block carries the preamble and the start of frame delimiter. Frame
+byte n lies in block 1 + n/8 after the start block, at byte n mod 8. A
+terminate block of type 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF
+(/T0/ to /T7/) carries k = 0 to 7 data bytes in its bytes 1 to k. The last
+four bytes of the frame are the FCS. An error block is a control block of
+type 0x1E with any of its eight 7-bit control codes equal to 0x1E. An
 event message has EtherType 0x88F7 after v = 0, 1 or 2 tags (TPID 0x8100 or
 0x88A8) and messageType 0 to 3. Its correctionField occupies frame bytes
 22 + 4v to 29 + 4v.
@@ -169,8 +205,9 @@ Residence
 
 The residence is computed in the start block's own lane in LA2 as
 ``(stamp - stored) mod 2^56``, sign-extended from bit 55 to 64 bits. The stamp
-is ``west_stamp[55:0]`` of the LA2 cycle plus the fixed interval from LA2 to the
-east pin (19 cycles at D = 1, 23 cycles at D >= 2) at the nominal period of
+is the registered ``west_stamp[55:0]`` seen in the LA2 cycle, which was on the
+pins one cycle earlier, plus the fixed interval from that pin cycle to the
+east pin (20 cycles at D = 1, 24 cycles at D >= 2) at the nominal period of
 the current mode, 61,682 units a cycle in Ethernet mode and 65,536 in OTN mode.
 A wrap of the 56-bit stamp between arrival and departure is therefore removed.
 The constant stands for stamp values that the block cannot see yet. A

@@ -413,3 +413,30 @@ The estimate below is replaced by the first synthesis, after which
 
 This is about 69,000 instances at 32 clients, so the first synthesis is
 expected to set ``CLIENTS`` below 32 or to correct the planned size.
+
+Protocol models
+===============
+
+Two Murphi models in ``model/`` are run by ``make model`` outside CI.
+
+The calendar swap model holds two calendars, a write side that flips its
+select at a round start, a release side that follows when it reads row 0 of
+the new round, rows in flight between them, and ring writes and swap requests
+with their replies. It checks that no calendar is rewritten while a row in
+flight still uses it. With the rule that one swap may be pending, comparing the
+write-side and release-side selects is enough to decide whether a calendar is
+in use. The same model with two pending swaps allowed fails with a 12-step
+counterexample, in which the second swap lets the first calendar be rewritten
+under rows that the release side has not yet read. The model has two rows a
+round and three rows in flight, and leaves out the data of the calendars.
+
+The release context model has two clients, two lanes and a sequence number
+per client that stands for the context. Each cycle a sorted row enters, the
+fetch of that row sees the write-back of the row before it in the same cycle,
+and adjacent lanes of one client chain. Every block checks that it saw the
+context left by the previous block of its client, also across empty rows and
+core resets. It passes with the fetch one cycle ahead of the write-back. With
+the fetch two cycles ahead and forwarding from one row, it fails when one
+client is in two consecutive rows, which is the case that the testbench covers
+with clients in rows one, two and three apart. The model leaves out the
+frame parsing and the data in the context.

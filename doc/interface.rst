@@ -293,8 +293,8 @@ Requests that meet
        drained
      - REFUSED
    * - Correction table write under traffic
-     - Accepted; start blocks in W2 from the cycle after the write use it;
-       which row is the first is free to the implementation
+     - Accepted; start blocks in W2 from the third cycle after the register
+       changes use it; which row is the first is free to the implementation
    * - Ring access while the core or the ring node is in reset
      - BUSY
    * - Fifth outstanding access
@@ -318,5 +318,7 @@ is low from the second cycle of the reset until rows accepted after it leave.
 A ring reset alone clears the ring node and both FIFOs; the core keeps its
 registers and traffic. Either reset must last at least 16 ``clk_ring``
 cycles. The first ring access after a reset ends is answered BUSY until both
-halves of the FIFOs are out of reset, which takes at most 4 ``clk_ring``
-cycles after the later reset ends.
+halves of the FIFOs are out of reset and the node has waited four more
+cycles, at most 8 ``clk_ring`` cycles after the later reset ends. The wait
+lets a reply that the core held across a ring reset reach the node, which
+drops it, because it belongs to no recorded access.

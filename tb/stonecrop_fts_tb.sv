@@ -1,0 +1,1404 @@
+`timescale 1ns / 1ps
+
+module stonecrop_fts_tb;
+
+  import fts_reference::*;
+  import fts_stimulus::*;
+
+  // clocks
+  real  eth_period = 0.941;
+  real  otn_period = 1.0;
+  real  ring_period = 5.0;
+  logic clk_eth = 0;
+  logic clk_otn = 0;
+  logic clk_ring = 0;
+  logic clk_scan = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", eth_period));
+  end
+
+  always begin
+    #(eth_period / 2.0);
+    clk_eth = ~clk_eth;
+  end
+
+  always begin
+    #(otn_period / 2.0);
+    clk_otn = ~clk_otn;
+  end
+
+  always begin
+    #(ring_period / 2.0);
+    clk_ring = ~clk_ring;
+  end
+
+  // design
+  logic         rst_core_n = 0;
+  logic         rst_ring_n = 0;
+  logic         west_valid = 0;
+  logic         west_round_start = 0;
+  logic [263:0] west_block = '0;
+  logic [23:0]  west_slot = '0;
+  logic [63:0]  west_stamp = '0;
+  logic [3:0]   east_valid;
+  logic [263:0] east_block;
+  logic [23:0]  east_client;
+  logic         ring_in_valid = 0;
+  logic [48:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [48:0]  ring_out_data;
+  logic         scan_mode = 0;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  stonecrop_fts dut (
+    .clk_eth          (clk_eth),
+    .clk_otn          (clk_otn),
+    .rst_core_n       (rst_core_n),
+    .west_valid       (west_valid),
+    .west_round_start (west_round_start),
+    .west_block       (west_block),
+    .west_slot        (west_slot),
+    .west_stamp       (west_stamp),
+    .east_valid       (east_valid),
+    .east_block       (east_block),
+    .east_client      (east_client),
+    .clk_ring         (clk_ring),
+    .rst_ring_n       (rst_ring_n),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .clk_scan         (clk_scan),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // run state
+  string        test_name = "workload";
+  int           test_dwell = 2;
+  fts_model     model;
+  client_stream stream [64];
+  int           failures = 0;
+  int           east_checked = 0;
+  int           ring_checked = 0;
+  longint       cycle = 0;
+  longint       compared_until = 0;
+  longint       check_from = 1000000000;
+  bit           otn_clock = 0;
+  event         core_tick;
+
+  function automatic void fail(string text);
+    failures++;
+    $display("BENCH ERROR at %0t, core cycle %0d: %s", $time, cycle, text);
+  endfunction
+
+  // traffic generator
+  bit        traffic = 0;
+  int        drive_row = -1;
+  int        bench_select = 0;
+  bit        window_open = 0;
+  longint    window_sent = 0;
+  bit        window_replied_known = 0;
+  longint    window_replied = 0;
+  bit        round_ambiguous = 0;
+  int        moved_client = -1;
+  int        moved_from = -1;
+  int        moved_to = -1;
+  bit [65:0] moved_block = '0;
+  int        slot_error_budget = 0;
+  int        junk_percent = 50;
+  bit [63:0] stamp_value = 64'h0123_4000_0000_0000;
+  int        rounds_driven = 0;
+  longint    last_round_start = 0;
+  int        start_lane_count [4] = '{0, 0, 0, 0};
+  int        stamp_wraps = 0;
+
+  function automatic bit [65:0] slot_block(int client);
+    bit [65:0] block;
+    octet_t bytes [8];
+    if (client != UNASSIGNED) begin
+      block = stream[client].next();
+      return block;
+    end
+    if ($urandom_range(99) < junk_percent) begin
+      for (int i = 0; i < 8; i++) begin
+        bytes[i] = $urandom;
+      end
+      return make_block(0, bytes);
+    end
+    return idle_block();
+  endfunction
+
+  function automatic void build_row(output bit valid, output bit round_start, output bit [263:0] block,
+                                    output bit [23:0] slot);
+    valid = 0;
+    round_start = 0;
+    block = '0;
+    slot = '0;
+    if (drive_row == 9 || drive_row < 0) begin
+      drive_row = traffic ? 0 : -1;
+    end else begin
+      drive_row++;
+    end
+    if (drive_row < 0) begin
+      return;
+    end
+    valid = 1;
+    round_start = drive_row == 0;
+    if (round_start) begin
+      rounds_driven++;
+      last_round_start = cycle;
+      if (window_open && window_replied_known && cycle > window_replied) begin
+        bench_select = 1 - bench_select;
+        window_open = 0;
+      end
+      round_ambiguous = window_open && cycle > window_sent;
+      if (round_ambiguous && moved_client >= 0) begin
+        moved_block = stream[moved_client].next();
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      int s;
+      int now_client;
+      int other_client;
+      bit [65:0] lane_block;
+      s = 4 * drive_row + lane;
+      now_client = model.calendar[bench_select][s];
+      other_client = model.calendar[1 - bench_select][s];
+      if (!round_ambiguous || now_client == other_client) begin
+        lane_block = slot_block(now_client);
+      end else if (moved_client >= 0 && (s == moved_from || s == moved_to)) begin
+        lane_block = moved_block;
+      end else begin
+        lane_block = idle_block();
+      end
+      if (is_start(lane_block) && now_client != UNASSIGNED && stream[now_client].current_ptp) begin
+        start_lane_count[lane]++;
+      end
+      block[66 * lane +: 66] = lane_block;
+      slot[6 * lane +: 6] = s;
+      if (slot_error_budget > 0 && is_idle(lane_block) && $urandom_range(7) == 0) begin
+        slot[6 * lane +: 6] = (s + 1 + $urandom_range(20)) % 64;
+        slot_error_budget--;
+      end
+    end
+  endfunction
+
+  // core cycle: sample the east pins, then drive the next west row
+  task automatic core_edge();
+    if (otn_clock) begin
+      @(posedge clk_otn);
+    end else begin
+      @(posedge clk_eth);
+    end
+    #0.05;
+  endtask
+
+  initial begin : core_process
+    bit         valid;
+    bit         round_start;
+    bit [263:0] block;
+    bit [23:0]  slot;
+    bit [55:0]  previous_stamp;
+    model = new(32);
+    for (int c = 0; c < 64; c++) begin
+      stream[c] = new();
+    end
+    forever begin
+      core_edge();
+      cycle++;
+      model.observed[cycle] = {4'(east_valid), 264'(east_block), 24'(east_client)};
+      if (cycle >= check_from && $isunknown({east_valid, east_block, east_client})) begin
+        fail($sformatf("east pins unknown in cycle %0d", cycle));
+      end
+      build_row(valid, round_start, block, slot);
+      previous_stamp = stamp_value[55:0];
+      stamp_value[55:0] = stamp_value[55:0] + (otn_clock ? OTN_UNITS : ETH_UNITS) + $urandom_range(255) - 128;
+      stamp_value[63:56] = $urandom;
+      if (stamp_value[55:0] < previous_stamp) begin
+        stamp_wraps++;
+      end
+      west_valid = valid;
+      west_round_start = round_start;
+      west_block = block;
+      west_slot = slot;
+      west_stamp = stamp_value;
+      model.west_cycle(cycle, valid, round_start, block, slot, stamp_value);
+      model.process_ready(cycle);
+      if (cycle % 256 == 0) begin
+        compare_until(cycle - 200);
+      end
+      -> core_tick;
+    end
+  end
+
+  function automatic void compare_until(longint last);
+    while (compared_until < last) begin
+      compared_until++;
+      if (compared_until >= check_from) begin
+        east_checked += model.compare(compared_until);
+      end
+      model.observed.delete(compared_until - 400);
+      model.expected.delete(compared_until - 400);
+    end
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) begin
+      @(core_tick);
+    end
+  endtask
+
+  // ring port
+  typedef enum int {KIND_IDLE, KIND_PASS, KIND_ACCESS} kind_t;
+  typedef enum int {EXPECT_MODEL, EXPECT_BUSY, EXPECT_BUSY_OR_MODEL, EXPECT_ANY} expect_t;
+
+  typedef struct {
+    int        id;
+    kind_t     kind;
+    expect_t   rule;
+    bit [48:0] word;
+    int        status;
+    bit [31:0] value;
+    bit        check_value;
+    bit        unsure;
+  } ring_record_t;
+
+  ring_record_t ring_send [$];
+  ring_record_t ring_flight [longint];
+  ring_record_t ring_waiting [$];
+  int           ring_status [int];
+  bit [31:0]    ring_value [int];
+  bit           ring_done [int];
+  int           ring_next_id = 1;
+  longint       ring_cycle = 0;
+  bit           ring_watch = 0;
+  int           ring_outstanding = 0;
+  int           node_outstanding = 0;
+  int           busy_seen = 0;
+  int           busy_full = 0;
+
+  function automatic bit [48:0] ring_word(int op, int hop, int address, bit [31:0] data, int status);
+    return {2'(status), data, 9'(address), 4'(hop), 2'(op)};
+  endfunction
+
+  function automatic int ring_submit(int op, int address, bit [31:0] data, expect_t rule);
+    ring_record_t record;
+    record.id = ring_next_id++;
+    record.kind = KIND_ACCESS;
+    record.rule = rule;
+    record.word = ring_word(op, 0, address, data, $urandom_range(3));
+    record.status = -1;
+    record.value = '0;
+    record.check_value = 0;
+    record.unsure = 0;
+    ring_send.push_back(record);
+    ring_outstanding++;
+    return record.id;
+  endfunction
+
+  function automatic void ring_pass(int op, int hop, int address, bit [31:0] data);
+    ring_record_t record;
+    record.id = 0;
+    record.kind = KIND_PASS;
+    record.rule = EXPECT_MODEL;
+    record.word = ring_word(op, hop, address, data, $urandom_range(3));
+    ring_send.push_back(record);
+  endfunction
+
+  function automatic void ring_gap(int count);
+    ring_record_t record;
+    record.id = 0;
+    record.kind = KIND_IDLE;
+    record.rule = EXPECT_MODEL;
+    record.word = '0;
+    for (int i = 0; i < count; i++) begin
+      ring_send.push_back(record);
+    end
+  endfunction
+
+  function automatic void ring_accept(ring_record_t record);
+    int status;
+    bit [31:0] value;
+    bit unsure;
+    int op;
+    int address;
+    op = record.word[1:0];
+    address = record.word[14:6];
+    if (record.rule == EXPECT_ANY) begin
+      record.status = -1;
+      ring_waiting.push_back(record);
+      return;
+    end
+    model.access(op, address, record.word[46:15], cycle, status, value, unsure);
+    if (unsure) begin
+      fail($sformatf("bench sequence leaves the outcome of address %h open", address));
+    end
+    record.status = status;
+    record.value = value;
+    record.check_value = op == OP_READ && status == STATUS_OK;
+    if (address == ADDR_SWAP && op == OP_WRITE && record.word[15] && status == STATUS_OK) begin
+      model.swap_sent = cycle - 8;
+      window_open = 1;
+      window_sent = cycle - 8;
+      window_replied_known = 0;
+    end
+    ring_waiting.push_back(record);
+  endfunction
+
+  // an access that never got its reply is taken off the books, so later replies still match
+  function automatic void ring_forget(int id);
+    for (int i = 0; i < ring_waiting.size(); i++) begin
+      if (ring_waiting[i].id == id) begin
+        ring_waiting.delete(i);
+        node_outstanding--;
+        ring_outstanding--;
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void ring_finish(ring_record_t record, int status, bit [31:0] value);
+    ring_status[record.id] = status;
+    ring_value[record.id] = value;
+    ring_done[record.id] = 1;
+    ring_outstanding--;
+  endfunction
+
+  bit ring_trace = 0;
+
+  function automatic void ring_observe();
+    bit consumed;
+    bit [48:0] word;
+    ring_record_t record;
+    word = ring_out_data;
+    consumed = 0;
+    if (ring_trace) begin
+      $display("ring %0d core %0d: in %0d %h out %0d %h outstanding %0d", ring_cycle, cycle, ring_in_valid, ring_in_data,
+               ring_out_valid, ring_out_data, node_outstanding);
+    end
+    if (!ring_watch) begin
+      return;
+    end
+    if ($isunknown(ring_out_valid) || (ring_out_valid && $isunknown(ring_out_data))) begin
+      fail("ring output unknown");
+      return;
+    end
+    if (ring_flight.exists(ring_cycle - 1)) begin
+      record = ring_flight[ring_cycle - 1];
+      ring_flight.delete(ring_cycle - 1);
+      if (record.kind == KIND_PASS) begin
+        bit [48:0] want;
+        want = record.word;
+        if (want[1:0] == OP_WRITE || want[1:0] == OP_READ) begin
+          want[5:2] = want[5:2] - 1;
+        end
+        if (!ring_out_valid || word != want) begin
+          fail($sformatf("ring word %h passed on as valid %0d %h, expected %h", record.word, ring_out_valid, word, want));
+        end else begin
+          ring_checked++;
+        end
+        consumed = 1;
+      end else if (record.kind == KIND_ACCESS) begin
+        if (ring_out_valid && word[1:0] == OP_REPLY && word[48:47] == STATUS_BUSY) begin
+          consumed = 1;
+          busy_seen++;
+          if (word[14:6] != record.word[14:6] || word[3:2] != record.word[1:0]) begin
+            fail($sformatf("BUSY answer %h does not carry address and op of access %h", word, record.word));
+          end else if (record.rule == EXPECT_MODEL && node_outstanding < 4) begin
+            fail($sformatf("access %h answered BUSY with %0d outstanding", record.word, node_outstanding));
+          end else begin
+            ring_checked++;
+          end
+          if (node_outstanding >= 4) begin
+            busy_full++;
+          end
+          ring_finish(record, STATUS_BUSY, word[46:15]);
+        end else if (record.rule == EXPECT_BUSY) begin
+          fail($sformatf("access %h not answered BUSY in the next word", record.word));
+          ring_finish(record, -1, '0);
+        end else if (node_outstanding >= 4) begin
+          fail($sformatf("access %h taken with four outstanding", record.word));
+          ring_finish(record, -1, '0);
+        end else begin
+          node_outstanding++;
+          ring_accept(record);
+        end
+      end
+    end
+    if (!ring_out_valid || consumed) begin
+      return;
+    end
+    if (word[1:0] != OP_REPLY) begin
+      fail($sformatf("unexpected ring word %h", word));
+      return;
+    end
+    if (ring_waiting.size() == 0) begin
+      fail($sformatf("ring reply %h with no access outstanding", word));
+      return;
+    end
+    record = ring_waiting.pop_front();
+    node_outstanding--;
+    if (word[14:6] != record.word[14:6] || word[3:2] != record.word[1:0]) begin
+      fail($sformatf("reply %h out of order, expected one for access %h", word, record.word));
+    end else if (record.status >= 0 && word[48:47] != record.status) begin
+      fail($sformatf("reply %h to access %h has status %0d, expected %0d", word, record.word, word[48:47], record.status));
+    end else if (record.check_value && word[46:15] != record.value) begin
+      fail($sformatf("read of %h returned %h, expected %h", record.word[14:6], word[46:15], record.value));
+    end else begin
+      ring_checked++;
+    end
+    if (record.word[14:6] == ADDR_SWAP && record.word[1:0] == OP_WRITE && record.status == STATUS_OK && record.word[15]) begin
+      window_replied_known = 1;
+      window_replied = cycle;
+      model.swap_replied_at(cycle);
+    end
+    ring_finish(record, word[48:47], word[46:15]);
+  endfunction
+
+  initial begin : ring_process
+    ring_record_t record;
+    forever begin
+      @(posedge clk_ring);
+      #0.1;
+      ring_cycle++;
+      ring_observe();
+      if (ring_send.size() > 0) begin
+        record = ring_send.pop_front();
+        ring_in_valid = record.kind != KIND_IDLE;
+        ring_in_data = record.word;
+        if (record.kind != KIND_IDLE) begin
+          ring_flight[ring_cycle] = record;
+        end
+      end else begin
+        ring_in_valid = 0;
+        ring_in_data = {$urandom, $urandom};
+      end
+    end
+  end
+
+  // accesses that wait for their reply, at most four outstanding
+  task automatic ring_access(int op, int address, bit [31:0] data, output int status, output bit [31:0] value);
+    int id;
+    int waited;
+    while (ring_outstanding >= 4) begin
+      @(posedge clk_ring);
+    end
+    id = ring_submit(op, address, data, EXPECT_MODEL);
+    waited = 0;
+    while (!ring_done.exists(id) && waited < 400) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (!ring_done.exists(id)) begin
+      fail($sformatf("no reply to access of address %h", address));
+      ring_forget(id);
+      status = -1;
+      value = '0;
+      return;
+    end
+    status = ring_status[id];
+    value = ring_value[id];
+  endtask
+
+  task automatic reg_write(int address, bit [31:0] data, int want = -1);
+    int status;
+    bit [31:0] value;
+    ring_access(OP_WRITE, address, data, status, value);
+    if (want >= 0 && status != want) begin
+      fail($sformatf("write of %h to %h: status %0d, the run expects %0d", data, address, status, want));
+    end
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] value);
+    int status;
+    ring_access(OP_READ, address, 0, status, value);
+  endtask
+
+  // writes in flight together, replies in order
+  task automatic reg_write_many(int addresses [$], bit [31:0] values [$]);
+    foreach (addresses[i]) begin
+      while (ring_outstanding >= 4) begin
+        @(posedge clk_ring);
+      end
+      void'(ring_submit(OP_WRITE, addresses[i], values[i], EXPECT_MODEL));
+      ring_gap(1);
+    end
+    ring_wait_idle();
+  endtask
+
+  task automatic ring_wait_idle();
+    int waited;
+    waited = 0;
+    while ((ring_outstanding > 0 || ring_send.size() > 0) && waited < 2000) begin
+      @(posedge clk_ring);
+      waited++;
+    end
+    if (ring_outstanding > 0) begin
+      fail("ring accesses left without reply");
+      while (ring_waiting.size() > 0) begin
+        ring_forget(ring_waiting[0].id);
+      end
+      ring_outstanding = 0;
+    end
+  endtask
+
+  // configuration steps
+  task automatic set_calendar(int assignment [40]);
+    int addresses [$];
+    bit [31:0] values [$];
+    int target;
+    target = 1 - bench_select;
+    for (int s = 0; s < 40; s++) begin
+      if (model.calendar[target][s] != assignment[s]) begin
+        addresses.push_back((target ? ADDR_CALENDAR_B : ADDR_CALENDAR_A) + s);
+        values.push_back(assignment[s]);
+      end
+    end
+    reg_write_many(addresses, values);
+    for (int s = 0; s < 40; s++) begin
+      if (model.calendar[target][s] != assignment[s]) begin
+        fail($sformatf("calendar slot %0d not taken", s));
+      end
+    end
+  endtask
+
+  task automatic request_swap();
+    reg_write(ADDR_SWAP, 1, STATUS_OK);
+  endtask
+
+  task automatic set_corrections(int table_select, int values [40]);
+    int addresses [$];
+    bit [31:0] data [$];
+    for (int s = 0; s < 40; s++) begin
+      if (model.correction[table_select][s] != values[s]) begin
+        addresses.push_back((table_select ? ADDR_CORRECTION_OTN : ADDR_CORRECTION_ETH) + s);
+        data.push_back(values[s]);
+      end
+    end
+    reg_write_many(addresses, data);
+  endtask
+
+  task automatic start_traffic();
+    reg_write(ADDR_CONTROL, {30'h0, model.mode, 1'b1}, STATUS_OK);
+    traffic = 1;
+  endtask
+
+  // a graceful stop lets every client finish its frame first
+  task automatic stop_traffic(bit graceful = 1);
+    int waited;
+    if (graceful) begin
+      for (int c = 0; c < 64; c++) begin
+        stream[c].quiet = 1;
+      end
+      waited = 0;
+      for (int c = 0; c < 64; c++) begin
+        while (!stream[c].between_frames() && waited < 20000) begin
+          @(core_tick);
+          waited++;
+        end
+      end
+    end
+    traffic = 0;
+    while (drive_row >= 0) begin
+      @(core_tick);
+    end
+    for (int c = 0; c < 64; c++) begin
+      stream[c].quiet = 0;
+    end
+  endtask
+
+  task automatic disable_and_drain();
+    stop_traffic();
+    reg_write(ADDR_CONTROL, {30'h0, model.mode, 1'b0}, STATUS_OK);
+    wait_cycles(150 + latency(model.dwell));
+    model.process_all();
+  endtask
+
+  // the swap settles once both sides have read the first row of the new calendar
+  task automatic settle();
+    while (window_open) begin
+      @(core_tick);
+    end
+    wait_cycles(latency(model.dwell) + 40);
+    if (model.swap_open || model.select_write != bench_select) begin
+      fail($sformatf("swap not taken where the bench drove it: model select %0d, bench select %0d, open %0d",
+                     model.select_write, bench_select, model.swap_open));
+    end
+  endtask
+
+  task automatic check_counters(int slot_errors_min = 0, int dropped_min = 0, int late_min = 0);
+    bit [31:0] value;
+    if (model.slot_errors < slot_errors_min || model.dropped_blocks < dropped_min || model.late_patches < late_min) begin
+      fail($sformatf("run did not reach its counter cases: slot errors %0d, dropped %0d, late %0d",
+                     model.slot_errors, model.dropped_blocks, model.late_patches));
+    end
+    reg_read(ADDR_SLOT_ERRORS, value);
+    reg_read(ADDR_DROPPED_BLOCKS, value);
+    reg_read(ADDR_LATE_PATCHES, value);
+    reg_write(ADDR_SLOT_ERRORS, 0, STATUS_OK);
+    reg_write(ADDR_DROPPED_BLOCKS, 0, STATUS_OK);
+    reg_write(ADDR_LATE_PATCHES, 0, STATUS_OK);
+    reg_read(ADDR_SLOT_ERRORS, value);
+    reg_read(ADDR_DROPPED_BLOCKS, value);
+    reg_read(ADDR_LATE_PATCHES, value);
+  endtask
+
+  // reset at the start, with every clock running, previous_stamp anything is judged
+  task automatic power_on();
+    int status;
+    bit [31:0] value;
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    repeat (6) @(posedge clk_ring);
+    ring_watch = 1;
+    repeat (14) @(posedge clk_ring);
+    check_from = cycle + 1;
+    compared_until = cycle;
+    model.core_reset(cycle);
+    #1.3;
+    rst_core_n = 1;
+    rst_ring_n = 1;
+    model.reset_cycle = cycle + 3;
+    repeat (8) @(posedge clk_ring);
+    reg_read(ADDR_DWELL, value);
+    reg_read(ADDR_CONTROL, value);
+    wait_cycles(150);
+    reg_read(ADDR_STATUS, value);
+  endtask
+
+  function automatic void calendar_fill(ref int assignment [40], input int value);
+    for (int s = 0; s < 40; s++) begin
+      assignment[s] = value;
+    end
+  endfunction
+
+  // first configuration after reset: dwell, calendar and swap with traffic stopped
+  task automatic configure(int dwell, int assignment [40], bit otn = 0);
+    bit [31:0] value;
+    reg_write(ADDR_DWELL, dwell, STATUS_OK);
+    if (otn != model.mode) begin
+      reg_write(ADDR_CONTROL, {30'h0, otn, 1'b0}, STATUS_OK);
+      wait_cycles(60);
+      otn_clock = otn;
+    end
+    set_calendar(assignment);
+    request_swap();
+    reg_read(ADDR_SWAP, value);
+    if (value[0] != 1) begin
+      fail("swap with traffic stopped is not pending");
+    end
+  endtask
+
+  task automatic run_rounds(int count);
+    int first;
+    first = rounds_driven;
+    while (rounds_driven < first + count) begin
+      @(core_tick);
+    end
+  endtask
+
+  // a swap under traffic: the clients that change slots stay between frames while the
+  // window is open, except one moved single-slot client whose block goes on both slots
+  task automatic swap_under_traffic(int assignment [40], int moved = -1, int from_slot = -1, int to_slot = -1);
+    bit affected [64];
+    int target;
+    int waited;
+    target = 1 - bench_select;
+    set_calendar(assignment);
+    for (int s = 0; s < 40; s++) begin
+      if (model.calendar[0][s] != model.calendar[1][s]) begin
+        affected[model.calendar[0][s]] = 1;
+        affected[model.calendar[1][s]] = 1;
+      end
+    end
+    for (int c = 0; c < 63; c++) begin
+      if (affected[c] && c != moved) begin
+        stream[c].quiet = 1;
+      end
+    end
+    waited = 0;
+    for (int c = 0; c < 63; c++) begin
+      while (affected[c] && c != moved && !stream[c].between_frames() && waited < 5000) begin
+        @(core_tick);
+        waited++;
+      end
+    end
+    moved_client = moved;
+    moved_from = from_slot;
+    moved_to = to_slot;
+    request_swap();
+    settle();
+    moved_client = -1;
+    for (int c = 0; c < 63; c++) begin
+      stream[c].quiet = 0;
+    end
+  endtask
+
+  task automatic finish_run(int minimum_blocks, int minimum_ring);
+    wait_cycles(300);
+    model.process_all();
+    compare_until(cycle - 2);
+    if (model.errors > 0) begin
+      failures += model.errors;
+    end
+    if (east_checked != model.expected_blocks) begin
+      fail($sformatf("%0d east blocks checked against %0d expected", east_checked, model.expected_blocks));
+    end
+    if (east_checked < minimum_blocks) begin
+      fail($sformatf("only %0d east blocks checked, the run needs %0d", east_checked, minimum_blocks));
+    end
+    if (ring_checked < minimum_ring) begin
+      fail($sformatf("only %0d ring words checked, the run needs %0d", ring_checked, minimum_ring));
+    end
+    $display("run %s: %0d east blocks, %0d ring words, %0d patched frames, %0d fcs patches, %0d unpatched events, %0d late field, %0d late fcs, %0d swaps, %0d busy",
+             test_name, east_checked, ring_checked, model.patched_frames, model.fcs_patches,
+             model.unpatched_events, model.late_field, model.late_fcs, model.swaps_taken, busy_seen);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", failures);
+    end
+    $finish;
+  endtask
+
+  // watchdog
+  initial begin
+    #400us;
+    $display("BENCH FAIL watchdog after 400 us in run %s", test_name);
+    $finish;
+  end
+
+  // runs
+  longint east_total = 0;
+  longint east_total_at [longint];
+
+  always @(core_tick) begin
+    east_total += $countones(east_valid);
+    east_total_at[cycle] = east_total;
+  end
+
+  function automatic void random_traffic(int start_percent, int ptp_percent);
+    for (int c = 0; c < 64; c++) begin
+      stream[c].random_percent = start_percent;
+      stream[c].ptp_percent = ptp_percent;
+    end
+  endfunction
+
+  function automatic void restart_streams();
+    for (int c = 0; c < 64; c++) begin
+      stream[c].pending.delete();
+      stream[c].quiet = 0;
+    end
+  endfunction
+
+  // the calendar value check reveals CLIENTS, which the bench does not override
+  task automatic probe_clients();
+    int id [41];
+    int clients;
+    clients = -1;
+    for (int value = 20; value <= 40; value++) begin
+      while (ring_outstanding >= 4) begin
+        @(posedge clk_ring);
+      end
+      id[value] = ring_submit(OP_WRITE, ADDR_CALENDAR_B, value, EXPECT_ANY);
+      ring_gap(1);
+    end
+    ring_wait_idle();
+    for (int value = 20; value <= 40; value++) begin
+      if (ring_status[id[value]] == STATUS_REFUSED && clients < 0) begin
+        clients = value;
+      end else if (ring_status[id[value]] == STATUS_OK && clients >= 0) begin
+        fail($sformatf("calendar value %0d accepted above a refused %0d", value, clients));
+      end
+    end
+    if (clients < 0) begin
+      clients = 41;
+    end
+    if (clients < 20 || clients > 40) begin
+      fail($sformatf("CLIENTS appears to be %0d, outside 20 to 40", clients));
+      clients = 20;
+    end
+    model.clients = clients;
+    model.calendar[1][0] = 0;
+    reg_write(ADDR_CALENDAR_B, UNASSIGNED, STATUS_OK);
+    $display("CLIENTS %0d", clients);
+  endtask
+
+  task automatic test_workload();
+    int assignment [40];
+    longint first;
+    longint last;
+    real percent;
+    probe_clients();
+    for (int s = 0; s < 40; s++) begin
+      assignment[s] = s % model.clients;
+    end
+    random_traffic(40, 50);
+    configure(3, assignment);
+    start_traffic();
+    run_rounds(4);
+    first = last_round_start + latency(model.dwell);
+    run_rounds(200);
+    last = last_round_start + latency(model.dwell);
+    disable_and_drain();
+    if (!east_total_at.exists(first) || !east_total_at.exists(last)) begin
+      fail("throughput window not recorded");
+    end else begin
+      percent = 100.0 * real'(east_total_at[last] - east_total_at[first]) / (4.0 * real'(last - first));
+      $display("FIGURE throughput_pct %0.2f", percent);
+      if (percent < 100.0) begin
+        fail($sformatf("throughput %0.2f%% with all 40 slots assigned", percent));
+      end
+    end
+    check_counters();
+    $display("FIGURE cycles %0d", cycle);
+    if (model.patched_frames < 50) begin
+      fail("workload patched too few frames");
+    end
+    finish_run(7000, 60);
+  endtask
+
+  // event messages of every shape, runts, error blocks and a stamp wrap
+  task automatic test_ptp();
+    int assignment [40];
+    int corrections [40];
+    int clients [8] = '{1, 2, 3, 4, 5, 6, 7, 8};
+    int next_client;
+    frame_spec spec;
+    calendar_fill(assignment, UNASSIGNED);
+    assignment[0] = 1;
+    assignment[5] = 2;
+    assignment[10] = 3;
+    assignment[11] = 3;
+    assignment[19] = 4;
+    assignment[20] = 5;
+    assignment[24] = 5;
+    assignment[27] = 6;
+    assignment[30] = 7;
+    assignment[31] = 7;
+    assignment[32] = 7;
+    assignment[33] = 7;
+    assignment[38] = 8;
+    for (int s = 0; s < 40; s++) begin
+      corrections[s] = $urandom_range(200000) - 100000;
+    end
+    corrections[0] = 32'sh7FFF_FFFF;
+    corrections[5] = 32'sh8000_0000;
+    corrections[10] = 0;
+    configure(test_dwell, assignment);
+    set_corrections(0, corrections);
+
+    // the stamp wraps about 2,500 cycles into the traffic
+    stamp_value[55:0] = 56'hFF_FFFF_FFFF_FFFF - 56'(64'd1500 * 64'(ETH_UNITS));
+
+    next_client = 0;
+    for (int tags = 0; tags <= 3; tags++) begin
+      for (int message = 0; message <= 4; message++) begin
+        spec = new(tags, 'h88F7, (message == 4) ? 8 + tags : message, 64 + 8 * tags + message);
+        stream[clients[next_client % 8]].plan.push_back(spec);
+        next_client++;
+      end
+      spec = new(tags, 'h0800, 0, 70);
+      stream[clients[next_client % 8]].plan.push_back(spec);
+      next_client++;
+    end
+    for (int tags = 0; tags <= 2; tags++) begin
+      for (int tail = 0; tail < 8; tail++) begin
+        spec = new(tags, 'h88F7, tail % 4, 72 + tail);
+        stream[clients[next_client % 8]].plan.push_back(spec);
+        next_client++;
+        spec = new(tags, 'h88F7, 1, 20 + 4 * tags + tail);
+        stream[clients[next_client % 8]].plan.push_back(spec);
+        next_client++;
+      end
+      for (int length = 30 + 4 * tags; length <= 42 + 4 * tags; length++) begin
+        spec = new(tags, 'h88F7, 0, length);
+        stream[clients[next_client % 8]].plan.push_back(spec);
+        next_client++;
+      end
+      for (int error_at = 2; error_at <= 7; error_at++) begin
+        spec = new(tags, 'h88F7, 2, 90);
+        spec.error_block = error_at;
+        stream[clients[next_client % 8]].plan.push_back(spec);
+        next_client++;
+      end
+    end
+    slot_error_budget = 12;
+    junk_percent = 50;
+    start_traffic();
+    run_rounds(60);
+
+    // correction change under traffic, on a client kept between frames
+    stream[8].quiet = 1;
+    while (!stream[8].between_frames()) begin
+      @(core_tick);
+    end
+    run_rounds(2);
+    model.correction_unsettled[38] = 1;
+    reg_write(ADDR_CORRECTION_ETH + 38, 32'sd123456, STATUS_OK);
+    run_rounds(1);
+    model.correction_unsettled[38] = 0;
+    stream[8].quiet = 0;
+    for (int i = 0; i < 4; i++) begin
+      spec = new(i % 3, 'h88F7, i, 80);
+      stream[8].plan.push_back(spec);
+    end
+
+    for (int c = 0; c < 64; c++) begin
+      while (stream[c].plan.size() > 0 || !stream[c].between_frames()) begin
+        @(core_tick);
+      end
+    end
+    random_traffic(30, 70);
+    run_rounds(20);
+    disable_and_drain();
+    check_counters(1, 1, 0);
+    if (model.patched_frames < 60 || model.fcs_patches < 50 || model.unpatched_events < 20 || model.runt_patches < 3) begin
+      fail("ptp run did not reach its frame cases");
+    end
+    if (stamp_wraps < 1) begin
+      fail("stamp did not wrap during the run");
+    end
+    finish_run(2000, 60);
+  endtask
+
+  // calendar swaps: clients added, removed and moved from slot 0 to slot 39
+  task automatic test_swap();
+    int first [40];
+    int second [40];
+    int third [40];
+    int fourth [40];
+    bit [31:0] value;
+    for (int s = 0; s < 40; s++) begin
+      first[s] = 2 + (s % 9);
+    end
+    first[0] = 1;
+    first[39] = UNASSIGNED;
+    first[36] = UNASSIGNED;
+    second = first;
+    second[1] = 12;
+    second[2] = 12;
+    second[36] = 13;
+    third = second;
+    third[0] = UNASSIGNED;
+    third[39] = 1;
+    random_traffic(40, 60);
+    stream[1].random_percent = 100;
+    stream[1].ptp_percent = 100;
+    configure(test_dwell, first);
+    start_traffic();
+    run_rounds(12);
+
+    // client 2 loses slots 1 and 2 to a new client 12, client 13 is added on a free slot
+    swap_under_traffic(second);
+    run_rounds(6);
+
+    // client 1 moves from slot 0 to slot 39 and back, several times so that a frame in
+    // flight is split across the swap at each phase
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      swap_under_traffic(third, 1, 0, 39);
+      run_rounds(1 + attempt % 3);
+      swap_under_traffic(second, 1, 39, 0);
+      run_rounds(2 + attempt % 4);
+    end
+
+    // calendar in use and a value out of range are refused
+    reg_write(bench_select ? ADDR_CALENDAR_B + 7 : ADDR_CALENDAR_A + 7, 3, STATUS_REFUSED);
+    reg_write((1 - bench_select) ? ADDR_CALENDAR_B + 7 : ADDR_CALENDAR_A + 7, 62, STATUS_REFUSED);
+
+    // a second request while one is pending is refused, with traffic stopped
+    stop_traffic();
+    fourth = first;
+    fourth[38] = UNASSIGNED;
+    set_calendar(fourth);
+    request_swap();
+    reg_write(ADDR_SWAP, 1, STATUS_REFUSED);
+    reg_read(ADDR_SWAP, value);
+    restart_streams();
+    wait_cycles(40);
+    traffic = 1;
+    settle();
+    run_rounds(5);
+    disable_and_drain();
+    reg_read(ADDR_SWAP, value);
+    if (test_dwell == 1) begin
+      check_counters(0, 1, 1);
+    end else begin
+      check_counters(0, 1, 0);
+      if (model.long_gap_patched < 1) begin
+        fail("no frame patched across the 19-cycle gap of the move");
+      end
+    end
+    if (model.swaps_taken < 19) begin
+      fail($sformatf("only %0d swaps taken", model.swaps_taken));
+    end
+    finish_run(3000, 120);
+  endtask
+
+  // clients one, two and three rows apart, several lanes in a row, then one client on all 40 slots
+  task automatic test_spacing();
+    int assignment [40];
+    calendar_fill(assignment, UNASSIGNED);
+    assignment[0] = 1;
+    assignment[4] = 1;
+    assignment[1] = 2;
+    assignment[9] = 2;
+    assignment[2] = 3;
+    assignment[14] = 3;
+    assignment[5] = 4;
+    assignment[6] = 4;
+    assignment[7] = 4;
+    assignment[16] = 5;
+    assignment[17] = 5;
+    assignment[18] = 5;
+    assignment[19] = 5;
+    assignment[20] = 6;
+    assignment[25] = 6;
+    assignment[30] = 6;
+    assignment[35] = 6;
+    assignment[23] = 7;
+    assignment[36] = 7;
+    assignment[3] = 8;
+    assignment[39] = 8;
+    random_traffic(60, 70);
+    configure(test_dwell, assignment);
+    start_traffic();
+    run_rounds(80);
+    disable_and_drain();
+
+    calendar_fill(assignment, 0);
+    set_calendar(assignment);
+    request_swap();
+    restart_streams();
+    stream[0].random_percent = 100;
+    stream[0].ptp_percent = 80;
+    start_traffic();
+    run_rounds(60);
+    disable_and_drain();
+    check_counters(0, 0, 0);
+    if (start_lane_count[3] < 2) begin
+      fail("no event frame started on lane 3");
+    end
+    finish_run(4000, 60);
+  endtask
+
+  // stop inside event frames, mode switch with traffic stopped, resume at the programmed latency
+  task automatic test_stop_mode();
+    int assignment [40];
+    int corrections [40];
+    frame_spec spec;
+    bit [31:0] value;
+    for (int s = 0; s < 40; s++) begin
+      assignment[s] = (s < 2) ? s + 1 : 3 + (s % 6);
+      corrections[s] = $urandom_range(60000) - 30000;
+    end
+    random_traffic(50, 60);
+    configure(test_dwell, assignment);
+    set_corrections(1, corrections);
+    start_traffic();
+    run_rounds(10);
+
+    // client 1 stops after block A, client 2 between block B and the terminate
+    reg_write(ADDR_CONTROL, 32'h3, STATUS_REFUSED);
+    for (int c = 1; c < 64; c++) begin
+      stream[c].quiet = 1;
+    end
+    for (int c = 1; c < 64; c++) begin
+      while (!stream[c].between_frames()) begin
+        @(core_tick);
+      end
+    end
+    spec = new(1, 'h88F7, 1, 200);
+    stream[2].pending.delete();
+    stream[2].push(spec);
+    run_rounds(3);
+    spec = new(0, 'h88F7, 0, 200);
+    stream[1].pending.delete();
+    stream[1].push(spec);
+    while (stream[1].pending.size() > 23) begin
+      @(core_tick);
+    end
+    stop_traffic(0);
+    if (stream[1].pending.size() != 23 || stream[2].pending.size() > 21 || stream[2].pending.size() < 1) begin
+      fail("stop inside the frames missed its blocks");
+    end
+    void'(ring_submit(OP_WRITE, ADDR_CONTROL, 32'h0, EXPECT_MODEL));
+    void'(ring_submit(OP_WRITE, ADDR_CONTROL, 32'h2, EXPECT_MODEL));
+    ring_wait_idle();
+    reg_read(ADDR_STATUS, value);
+    wait_cycles(150 + latency(model.dwell));
+    model.process_all();
+    reg_read(ADDR_STATUS, value);
+
+    // to OTN
+    reg_write(ADDR_CONTROL, 32'h2, STATUS_OK);
+    wait_cycles(40);
+    otn_clock = 1;
+    wait_cycles(40);
+    reg_read(ADDR_CONTROL, value);
+    restart_streams();
+    for (int c = 1; c <= 2; c++) begin
+      spec = new(c - 1, 'h88F7, c, 100);
+      stream[c].push(spec);
+    end
+    start_traffic();
+    run_rounds(40);
+    disable_and_drain();
+
+    // back to Ethernet
+    reg_write(ADDR_CONTROL, 32'h0, STATUS_OK);
+    wait_cycles(40);
+    otn_clock = 0;
+    wait_cycles(40);
+    restart_streams();
+    start_traffic();
+    run_rounds(40);
+    disable_and_drain();
+    check_counters(0, 0, 0);
+    if (model.patched_frames < 20) begin
+      fail("stop and mode run patched too few frames");
+    end
+    finish_run(3000, 60);
+  endtask
+
+  // each reset alone in mid-traffic, with an access in the first ring cycle after it ends
+  task automatic reset_release(bit core);
+    @(posedge clk_ring);
+    #0.05;
+    if (core) begin
+      rst_core_n = 1;
+      model.reset_cycle = cycle + 3;
+    end else begin
+      rst_ring_n = 1;
+    end
+    void'(ring_submit(OP_READ, ADDR_DWELL, 0, EXPECT_BUSY_OR_MODEL));
+    ring_gap(3);
+    void'(ring_submit(OP_READ, ADDR_DWELL, 0, EXPECT_MODEL));
+    ring_wait_idle();
+  endtask
+
+  task automatic test_resets();
+    int assignment [40];
+    int busy_id;
+    bit [31:0] value;
+    for (int s = 0; s < 40; s++) begin
+      assignment[s] = 1 + (s % 7);
+    end
+    random_traffic(50, 60);
+    configure(test_dwell, assignment);
+    start_traffic();
+    run_rounds(15);
+
+    // core reset with two reads held in the node by a full ring
+    for (int i = 0; i < 6; i++) begin
+      ring_pass(OP_READ, 1 + i, 'h55, $urandom);
+    end
+    void'(ring_submit(OP_READ, ADDR_DWELL, 0, EXPECT_MODEL));
+    ring_pass(OP_WRITE, 3, 'h12, $urandom);
+    void'(ring_submit(OP_READ, ADDR_CONTROL, 0, EXPECT_MODEL));
+    for (int i = 0; i < 40; i++) begin
+      ring_pass(OP_WRITE, 1 + (i % 15), i, $urandom);
+    end
+    repeat (12) @(posedge clk_ring);
+    @(core_tick);
+    rst_core_n = 0;
+    model.core_reset(cycle + 1);
+    for (int i = 0; i < ring_waiting.size(); i++) begin
+      ring_waiting[i].status = STATUS_RESET_ERROR;
+      ring_waiting[i].check_value = 0;
+    end
+    if (ring_waiting.size() != 2) begin
+      fail($sformatf("%0d accesses held at the core reset, expected 2", ring_waiting.size()));
+    end
+    while (ring_send.size() > 0) begin
+      @(posedge clk_ring);
+    end
+    ring_gap(1);
+    busy_id = ring_submit(OP_READ, ADDR_DWELL, 0, EXPECT_BUSY);
+    while (!ring_done.exists(busy_id)) begin
+      @(posedge clk_ring);
+    end
+    repeat (4) @(posedge clk_ring);
+    restart_streams();
+    bench_select = 0;
+    window_open = 0;
+    reset_release(1);
+    stop_traffic(0);
+    wait_cycles(150);
+    reg_read(ADDR_SLOT_ERRORS, value);
+    reg_read(ADDR_DROPPED_BLOCKS, value);
+    reg_read(ADDR_CONTROL, value);
+
+    // traffic again after the core reset
+    configure(test_dwell, assignment);
+    start_traffic();
+    run_rounds(20);
+
+    // ring reset alone: the core keeps its registers and traffic
+    reg_read(ADDR_DROPPED_BLOCKS, value);
+    ring_wait_idle();
+    @(posedge clk_ring);
+    #0.05;
+    rst_ring_n = 0;
+    node_outstanding = 0;
+    repeat (8) @(posedge clk_ring);
+    busy_id = ring_submit(OP_READ, ADDR_DWELL, 0, EXPECT_BUSY);
+    while (!ring_done.exists(busy_id)) begin
+      @(posedge clk_ring);
+    end
+    repeat (10) @(posedge clk_ring);
+    reset_release(0);
+    run_rounds(10);
+    disable_and_drain();
+    check_counters(0, 0, 0);
+    finish_run(1500, 80);
+  endtask
+
+  // dwell writes refused under traffic and previous_stamp the drain, long runs at D = 10
+  task automatic test_dwell_change();
+    int assignment [40];
+    bit [31:0] value;
+    for (int s = 0; s < 40; s++) begin
+      assignment[s] = (s * 7) % 19;
+    end
+    random_traffic(40, 60);
+    configure(10, assignment);
+    start_traffic();
+    run_rounds(3);
+    reg_write(ADDR_DWELL, 4, STATUS_REFUSED);
+    run_rounds(30);
+    reg_write(ADDR_DWELL, 5, STATUS_REFUSED);
+    stop_traffic();
+    reg_write(ADDR_DWELL, 6, STATUS_REFUSED);
+    void'(ring_submit(OP_WRITE, ADDR_CONTROL, 32'h0, EXPECT_MODEL));
+    void'(ring_submit(OP_WRITE, ADDR_DWELL, 32'h7, EXPECT_MODEL));
+    ring_wait_idle();
+    if (model.dwell != 10) begin
+      fail("dwell write previous_stamp the drain was not refused by the model");
+    end
+    wait_cycles(150 + latency(model.dwell));
+    model.process_all();
+    reg_write(ADDR_DWELL, 4, STATUS_OK);
+    reg_read(ADDR_DWELL, value);
+    start_traffic();
+    run_rounds(20);
+    disable_and_drain();
+    reg_write(ADDR_DWELL, 10, STATUS_OK);
+    start_traffic();
+    run_rounds(16);
+    disable_and_drain();
+    check_counters(0, 0, 0);
+    finish_run(4000, 40);
+  endtask
+
+  // ring FIFOs: four outstanding, a fifth BUSY, replies in order, words passed on
+  task automatic ring_burst();
+    int values [5];
+    ring_wait_idle();
+    for (int i = 0; i < 8; i++) begin
+      void'(ring_submit(OP_READ, ADDR_CALENDAR_A + i * 5, 0, EXPECT_MODEL));
+    end
+    void'(ring_submit(OP_READ, ADDR_DWELL, 0, EXPECT_MODEL));
+    void'(ring_submit(OP_WRITE, ADDR_CORRECTION_OTN + 3, $urandom, EXPECT_MODEL));
+    ring_wait_idle();
+    for (int i = 0; i < 4; i++) begin
+      void'(ring_submit(OP_WRITE, ADDR_CORRECTION_ETH + 20 + i, $urandom, EXPECT_MODEL));
+    end
+    for (int i = 0; i < 6; i++) begin
+      ring_pass(OP_READ, 1 + i, i, $urandom);
+    end
+    void'(ring_submit(OP_READ, ADDR_CORRECTION_ETH + 21, 0, EXPECT_MODEL));
+    ring_gap(2);
+    ring_wait_idle();
+    for (int i = 0; i < 4; i++) begin
+      void'(ring_submit(OP_READ, ADDR_CORRECTION_ETH + 20 + i, 0, EXPECT_MODEL));
+      ring_gap(i);
+    end
+    ring_wait_idle();
+    for (int hop = 1; hop < 16; hop++) begin
+      ring_pass(hop % 2, hop, $urandom_range(511), $urandom);
+    end
+    ring_pass(OP_REPLY, 0, 'h40, $urandom);
+    ring_pass(OP_PASS, 0, 'h41, $urandom);
+    ring_pass(OP_PASS, 7, 'h42, $urandom);
+    ring_gap(2);
+    for (int i = 0; i < 24; i++) begin
+      void'(ring_submit(OP_READ, ADDR_CALENDAR_A + i, 0, EXPECT_MODEL));
+      ring_pass(OP_WRITE, 2, i, $urandom);
+      while (ring_outstanding >= 4) begin
+        @(posedge clk_ring);
+      end
+    end
+    ring_wait_idle();
+    reg_write(ADDR_STATUS + 4, 0, STATUS_REFUSED);
+    reg_write('h03F, 0, STATUS_REFUSED);
+    reg_write('h068, 0, STATUS_REFUSED);
+    reg_write('h0A8, 0, STATUS_REFUSED);
+    reg_write('h128, 0, STATUS_REFUSED);
+    reg_write('h1A8, 0, STATUS_REFUSED);
+    reg_write('h1FF, 0, STATUS_REFUSED);
+  endtask
+
+  task automatic test_ring();
+    int assignment [40];
+    for (int s = 0; s < 40; s++) begin
+      assignment[s] = 1 + (s % 5);
+    end
+    random_traffic(40, 50);
+    configure(2, assignment);
+    start_traffic();
+    ring_burst();
+    disable_and_drain();
+    reg_write(ADDR_CONTROL, 32'h2, STATUS_OK);
+    wait_cycles(40);
+    otn_clock = 1;
+    wait_cycles(40);
+    start_traffic();
+    ring_burst();
+    disable_and_drain();
+
+    // a core clock slower than the ring fills the four records, so the burst meets a fifth
+    otn_period = 8.0;
+    wait_cycles(20);
+    start_traffic();
+    ring_burst();
+    disable_and_drain();
+    otn_period = 1.0;
+    wait_cycles(20);
+    check_counters(0, 0, 0);
+    if (busy_full < 1) begin
+      fail("no access met four outstanding");
+    end
+    finish_run(500, 150);
+  endtask
+
+  initial begin : run
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("dwell=%d", test_dwell));
+    ring_trace = $test$plusargs("ring_trace");
+    wait (model != null);
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "ptp": test_ptp();
+      "swap": test_swap();
+      "spacing": test_spacing();
+      "stop_mode": test_stop_mode();
+      "resets": test_resets();
+      "dwell": test_dwell_change();
+      "ring": test_ring();
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_run(1, 1);
+      end
+    endcase
+  end
+
+endmodule

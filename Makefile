@@ -1,21 +1,52 @@
 SHELL := /bin/bash
-RTL := $(wildcard rtl/*.sv)
+RTL := $(sort $(wildcard rtl/*.sv))
 MODELS := $(wildcard rtl/models/*.sv)
 CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BUILD := build
 
-.PHONY: check lock lint model
+.PHONY: check lock lint bench fifo-bench model
 
-check: lock lint
+check: lock lint bench fifo-bench
 
 lock:
 	signoff validate signoff/stonecrop_fts.limits.toml
 	signoff validate signoff/stonecrop_fts.toml
-	signoff run signoff/stonecrop_fts.toml --only lock
+	signoff run signoff/stonecrop_fts.toml --only lock --out $(BUILD)/signoff/lock
 
 lint:
 	@test -n "$(RTL)" || { echo "lint: no RTL found"; exit 1; }
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-fatal --timing \
-	  $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL) $(MODELS)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-fatal --timing \
+	  --top-module stonecrop_fts $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL) $(MODELS)
+
+# testbench and reference model, judged by signoff
+bench:
+	signoff run signoff/stonecrop_fts.toml --only design,bench --out $(BUILD)/signoff/bench
+
+fifo-bench:
+	mkdir -p $(BUILD)/bench/fifo
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module fts_async_fifo_tb \
+	  -Mdir $(BUILD)/bench/fifo tb/fts_async_fifo_tb.sv rtl/fts_async_fifo.sv rtl/fts_sync_bit.sv
+	$(BUILD)/bench/fifo/Vfts_async_fifo_tb | tee $(BUILD)/bench/fifo/run.log | tail -1 | grep -qx "BENCH PASS"
 
 model:
 	$(MAKE) -C model model
+
+# physical flow on OpenROAD-flow-scripts, through placement
+FLOW_WORK := $(CURDIR)/$(BUILD)/stonecrop_fts/orfs
+FLOW_THREADS ?= 8
+ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/stonecrop_fts/base
+
+.PHONY: synth place check-floorplan early
+
+synth:
+	TMPDIR=/tmp $(ORFS) synth
+
+place:
+	TMPDIR=/tmp $(ORFS) place
+
+check-floorplan: place
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb openroad -no_init -exit flow/check_floorplan.tcl
+
+early: place
+	signoff run signoff/stonecrop_fts.toml --early $(FLOW_RESULTS)/3_place.odb --out $(BUILD)/signoff/early

@@ -299,8 +299,12 @@ Requests that meet
      - BUSY
    * - Fifth outstanding access
      - BUSY
-   * - Access outstanding when a core reset starts
-     - RESET_ERROR
+   * - Access outstanding when a core reset reaches the ring node, two
+       ``clk_ring`` cycles after the pin falls
+     - RESET_ERROR; a reply already in the core-to-ring FIFO before that may
+       still leave with its own status
+   * - Access in the core pipeline when a ring reset reaches the core
+     - Dropped without effect and without a reply
    * - One client on several lanes of a row
      - Leave in slot order on adjacent east lanes
    * - Slot field that disagrees with its row and lane
@@ -318,7 +322,8 @@ is low from the second cycle of the reset until rows accepted after it leave.
 A ring reset alone clears the ring node and both FIFOs; the core keeps its
 registers and traffic. Either reset must last at least 16 ``clk_ring``
 cycles. The first ring access after a reset ends is answered BUSY until both
-halves of the FIFOs are out of reset and the node has waited four more
-cycles, at most 8 ``clk_ring`` cycles after the later reset ends. The wait
-lets a reply that the core held across a ring reset reach the node, which
-drops it, because it belongs to no recorded access.
+halves of the FIFOs are out of reset, at most 4 ``clk_ring`` cycles after
+the later reset ends. The ring node keeps passing words and answering BUSY
+while it is itself in reset. The core drops an access in flight, and its
+reply, while its half of the FIFOs is in reset, since the node's records are
+cleared by the same reset.

@@ -3,6 +3,7 @@ module fts_regs #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          fifo_rst_n,
   input  logic          request_valid,
   output logic          request_ready,
   input  logic [42:0]   request_data,
@@ -67,6 +68,7 @@ module fts_regs #(
   logic [15:0] late_patches;
 
   // request intake, one access in flight
+  // an access in flight while the fifos are in reset is dropped with its reply, because the node has lost its record
   // only this unit writes the reply fifo, so a request taken while it has room always finds room for its reply
   assign request_ready = reply_ready & ~decode_valid & ~execute_valid & ~reply_valid;
 
@@ -77,7 +79,7 @@ module fts_regs #(
       decode_address <= 9'd0;
       decode_data <= 32'd0;
     end else begin
-      decode_valid <= request_valid & request_ready;
+      decode_valid <= fifo_rst_n & request_valid & request_ready;
       if (request_valid & request_ready) begin
         decode_op <= request_data[42:41];
         decode_address <= request_data[40:32];
@@ -160,11 +162,11 @@ module fts_regs #(
       execute_correction_otn <= 1'b0;
       execute_slot <= 40'd0;
     end else begin
-      execute_valid <= decode_valid;
+      execute_valid <= fifo_rst_n & decode_valid;
       execute_op <= decode_op;
       execute_address <= decode_address;
       execute_data <= decode_data;
-      execute_write <= decode_valid & is_write & ~rejected;
+      execute_write <= fifo_rst_n & decode_valid & is_write & ~rejected;
       execute_rejected <= rejected;
       execute_control <= is_control;
       execute_dwell <= is_dwell;
@@ -184,20 +186,22 @@ module fts_regs #(
   // state checks
   logic stopped;
   logic mode_change;
+  logic write_enable;
   logic refused;
   logic commit;
 
   assign stopped = ~enable & drained;
   assign mode_change = (execute_data[1] != mode);
+  assign write_enable = execute_write & fifo_rst_n;
 
-  assign calendar_write = execute_write & (execute_calendar_a | execute_calendar_b);
+  assign calendar_write = write_enable & (execute_calendar_a | execute_calendar_b);
   assign calendar_write_select = execute_calendar_b;
   assign calendar_write_slot = execute_address[5:0];
   assign calendar_write_value = execute_data[5:0];
-  assign swap_request = execute_write & execute_swap & execute_data[0];
+  assign swap_request = write_enable & execute_swap & execute_data[0];
 
   assign refused = execute_rejected | (execute_write & execute_dwell & ~stopped) | (execute_write & execute_control & mode_change & ~stopped) | (swap_request & swap_refused) | (calendar_write & calendar_write_refused);
-  assign commit = execute_write & ~refused;
+  assign commit = write_enable & ~refused;
 
   // control registers
   always_ff @(posedge clk) begin
@@ -224,10 +228,10 @@ module fts_regs #(
         correction_eth[32*slot +: 32] <= 32'd0;
         correction_otn[32*slot +: 32] <= 32'd0;
       end else begin
-        if (execute_write & execute_correction_eth & execute_slot[slot]) begin
+        if (write_enable & execute_correction_eth & execute_slot[slot]) begin
           correction_eth[32*slot +: 32] <= execute_data;
         end
-        if (execute_write & execute_correction_otn & execute_slot[slot]) begin
+        if (write_enable & execute_correction_otn & execute_slot[slot]) begin
           correction_otn[32*slot +: 32] <= execute_data;
         end
       end
@@ -250,7 +254,7 @@ module fts_regs #(
       dropped_blocks <= 16'd0;
       late_patches <= 16'd0;
     end else begin
-      if (execute_write & execute_slot_errors) begin
+      if (write_enable & execute_slot_errors) begin
         slot_errors <= 16'(slot_error_count);
       end else if (slot_errors_sum[16]) begin
         slot_errors <= 16'hffff;
@@ -258,7 +262,7 @@ module fts_regs #(
         slot_errors <= slot_errors_sum[15:0];
       end
 
-      if (execute_write & execute_dropped) begin
+      if (write_enable & execute_dropped) begin
         dropped_blocks <= 16'(dropped_count);
       end else if (dropped_blocks_sum[16]) begin
         dropped_blocks <= 16'hffff;
@@ -266,7 +270,7 @@ module fts_regs #(
         dropped_blocks <= dropped_blocks_sum[15:0];
       end
 
-      if (execute_write & execute_late) begin
+      if (write_enable & execute_late) begin
         late_patches <= 16'(late_patch_count);
       end else if (late_patches_sum[16]) begin
         late_patches <= 16'hffff;
@@ -313,6 +317,8 @@ module fts_regs #(
     if (!rst_n) begin
       reply_valid <= 1'b0;
       reply_data <= 45'd0;
+    end else if (!fifo_rst_n) begin
+      reply_valid <= 1'b0;
     end else if (execute_valid) begin
       reply_valid <= 1'b1;
       reply_data[44:43] <= refused ? STATUS_REFUSED : STATUS_OK;

@@ -39,8 +39,7 @@ module fts_ring_node (
   logic        send_reply;
   logic        retire;
   logic        out_valid_next;
-  logic [3:0]  settle;
-  logic        settled;
+  logic        node_up;
   logic [48:0] out_data_next;
 
   // accesses in arrival order until their reply has left
@@ -59,22 +58,9 @@ module fts_ring_node (
   assign in_access = ring_in_valid & ~in_op[1];
   assign in_own = in_access & (in_hop == 4'd0);
 
-  // wait four cycles after both sides are up before taking an access, and
-  // drop every reply that arrives meanwhile. The core can hold a reply across
-  // a ring reset and push it once its fifo half is out of reset, and that
-  // reply belongs to no recorded access.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      settle <= '0;
-    end else begin
-      settle <= {settle[2:0], fifo_up & core_up};
-    end
-  end
-
-  assign settled = &settle;
-
   // the tail entry is still in use only when four accesses are outstanding
-  assign accept = in_own & fifo_up & core_up & settled & ~record_valid[tail] & request_ready;
+  assign node_up = rst_n & fifo_up & core_up;
+  assign accept = in_own & node_up & ~record_valid[tail] & request_ready;
   assign busy = in_own & ~accept;
   assign pass = ring_in_valid & ~in_own;
   assign slot_free = ~ring_in_valid | accept;
@@ -85,9 +71,9 @@ module fts_ring_node (
   // replies at a free word, oldest access first
   assign head_valid = record_valid[head];
   assign head_reset_error = record_reset_error[head];
-  assign send_error = slot_free & head_valid & head_reset_error;
-  assign reply_ready = fifo_up & (~settled | (slot_free & head_valid & ~head_reset_error));
-  assign send_reply = reply_ready & reply_valid & settled;
+  assign send_error = rst_n & slot_free & head_valid & head_reset_error;
+  assign reply_ready = rst_n & fifo_up & slot_free & head_valid & ~head_reset_error;
+  assign send_reply = reply_ready & reply_valid;
   assign retire = send_error | send_reply;
 
   // outgoing word
@@ -112,14 +98,12 @@ module fts_ring_node (
     end
   end
 
+  // no reset here, because words must keep passing and accesses must still be
+  // answered BUSY while the node is in reset. The record terms are held off by
+  // rst_n, so the output is defined from the first edge.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ring_out_valid <= 1'b0;
-      ring_out_data <= '0;
-    end else begin
-      ring_out_valid <= out_valid_next;
-      ring_out_data <= out_data_next;
-    end
+    ring_out_valid <= out_valid_next;
+    ring_out_data <= out_data_next;
   end
 
   // records

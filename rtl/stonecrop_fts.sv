@@ -1,5 +1,5 @@
 module stonecrop_fts #(
-  parameter int CLIENTS = 32
+  parameter int CLIENTS = 20
 ) (
   input  logic         clk_eth,
   input  logic         clk_otn,
@@ -174,6 +174,7 @@ module stonecrop_fts #(
   ) regs (
     .clk                    (clk_core),
     .rst_n                  (core_rst_n),
+    .fifo_rst_n             (core_fifo_rst_n),
     .request_valid          (core_request_valid),
     .request_ready          (core_request_ready),
     .request_data           (core_request_data),

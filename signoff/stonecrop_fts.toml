@@ -2,9 +2,9 @@ include = "signoff/stonecrop_fts.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/stonecrop_fts/synth.v"
-odb = "build/stonecrop_fts/final.odb"
-gds = "build/stonecrop_fts/final.gds"
+synth = "build/stonecrop_fts/orfs/results/asap7/stonecrop_fts/base/1_2_yosys.v"
+odb = "build/stonecrop_fts/orfs/results/asap7/stonecrop_fts/base/6_final.odb"
+gds = "build/stonecrop_fts/orfs/results/asap7/stonecrop_fts/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -21,3 +21,54 @@ sdc = ["constraints/otn.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+reason = "asynchronous reset pins, each sampled by one two-stage synchronizer in every domain it reaches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request_fifo.pointer_sync_gen*.d*", "reply_fifo.pointer_sync_gen*.d*"]
+reason = "Gray-coded FIFO pointers, one two-stage synchronizer per bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_fifo.storage*", "reply_fifo.storage*"]
+reason = "FIFO words, read only after the Gray write pointer has crossed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_sync.chain*", "ring_reset_sync.chain*"]
+reason = "each domain's synchronized reset reaches the other domain as a level through a bit synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_clock_mux.eth_clock_select_grant*", "core_clock_mux.otn_clock_select_ack*", "core_clock_mux.*_clock_select_sync.d*"]
+reason = "clock mux grant, acknowledge and mode select, each through a bit synchronizer on the receiving line clock"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after floorplan and are stitched after global placement"
+
+# the chain ports in the line modes, where only the scan flops' data pins see them
+[[timing.port]]
+name = "scan_in*"
+modes = ["eth"]
+input_ns = [0.0, 0.424]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["otn"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["eth"]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["otn"]
+output_ns = [0.0, 0.400]

@@ -1,0 +1,2 @@
+set line_mode eth
+source constraints/line.sdc

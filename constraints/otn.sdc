@@ -1,0 +1,2 @@
+set line_mode otn
+source constraints/line.sdc

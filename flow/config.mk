@@ -1,0 +1,44 @@
+export STONECROP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME = stonecrop_fts
+export DESIGN_NICKNAME = stonecrop_fts
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(STONECROP_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(STONECROP_ROOT)/flow/synth.tcl
+export SDC_FILE = $(STONECROP_ROOT)/flow/stonecrop_fts.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 is the only flop with a Q output and it has no scan twin, so it is barred ahead of the platform's list,
+# which would otherwise overwrite this one.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# floorplan
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.6667
+# a margin of four rows keeps the outer rails inside the die, where their vias can land
+export CORE_MARGIN = 1.08
+export POST_FLOORPLAN_TCL = $(STONECROP_ROOT)/flow/floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(STONECROP_ROOT)/flow/check_macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(STONECROP_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(STONECROP_ROOT)/flow/check_supply.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(STONECROP_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(STONECROP_ROOT)/flow/global_place.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,4 +1,5 @@
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
 RTL := $(sort $(wildcard rtl/*.sv))
 MODELS := $(wildcard rtl/models/*.sv)
 CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -6,7 +7,8 @@ BUILD := build
 
 .PHONY: check lock lint bench fifo-bench model
 
-check: lock lint bench fifo-bench
+# the CI gate: sign-off of the sources, the ring FIFO bench, the flow through placement and its checks
+check: lock lint bench fifo-bench check-floorplan early
 
 lock:
 	signoff validate signoff/stonecrop_fts.limits.toml
@@ -37,7 +39,7 @@ FLOW_THREADS ?= 8
 ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/stonecrop_fts/base
 
-.PHONY: synth place check-floorplan early
+.PHONY: synth place check-floorplan early placed-timing
 
 synth:
 	TMPDIR=/tmp $(ORFS) synth
@@ -50,3 +52,11 @@ check-floorplan: place
 
 early: place
 	signoff run signoff/stonecrop_fts.toml --early $(FLOW_RESULTS)/3_place.odb --out $(BUILD)/signoff/early
+
+# placed timing of each line mode at SS, for the run records
+placed-timing: place
+	for mode in eth otn; do \
+	  PLACED_ODB=$(FLOW_RESULTS)/3_place.odb MODE=$$mode openroad -no_init -exit flow/placed_timing.tcl \
+	    > $(FLOW_WORK)/placed_timing_$$mode.txt; \
+	  grep -E '^(wns|tns|worst slack)' $(FLOW_WORK)/placed_timing_$$mode.txt; \
+	done

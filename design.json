@@ -93,9 +93,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/eth.sdc",
-      "constraints/otn.sdc",
-      "constraints/shift.sdc"
+      "flow/stonecrop_fts.sdc"
     ]
   },
   "goal": {

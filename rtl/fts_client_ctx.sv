@@ -59,12 +59,13 @@ module fts_client_ctx #(
     logic [47:0] bytes;
   } previous_t;
 
-  frame_t      frame [CLIENTS];
-  previous_t   previous [CLIENTS];
-  logic        previous_live [CLIENTS];
-  logic [55:0] residence [CLIENTS];
-  logic [31:0] residue [CLIENTS];
-  logic        residue_valid [CLIENTS];
+  // packed, so that no memory with a registered read is inferred from the client arrays
+  frame_t [CLIENTS-1:0]        frame;
+  previous_t [CLIENTS-1:0]     previous;
+  logic [CLIENTS-1:0]          previous_live;
+  logic [CLIENTS-1:0][55:0]    residence;
+  logic [CLIENTS-1:0][31:0]    residue;
+  logic [CLIENTS-1:0]          residue_valid;
 
   frame_t      frame_out [4];
   frame_t      fetched_lane [4];
@@ -82,6 +83,10 @@ module fts_client_ctx #(
   logic [4:0]  kill_index;
 
   logic [55:0] residence_fetch [4];
+  logic [3:0]  residence_near [4];
+  logic [3:0]  la2_residence_near [4];
+  logic [55:0] la2_residence_held [4];
+  logic [55:0] la3_residence [4];
   logic [31:0] residue_fetch [4];
   logic [2:0]  residue_power [4];
   logic [1:0]  residue_source_lane [4];
@@ -358,13 +363,21 @@ module fts_client_ctx #(
     end
   end
 
-  // Residence of the latest start block, fetched in la1 with the row in la2 forwarded. Only a
-  // patch uses it, and a patch always follows a start block, so the store needs no reset.
+  // Residence of the latest start block. It is stored from la3, so that the adder of la2 drives
+  // only a register. The fetch in la1 forwards the row in la3, and a start block in the row just
+  // ahead (in la2 at the fetch) is taken from la3 in la2 through a registered select. Only a patch
+  // uses the residence, and a patch always follows a start block, so the store needs no reset.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      la3_residence[lane] <= la2_residence[56*lane +: 56];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int client = 0; client < CLIENTS; client++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (la2_valid[lane] && la2_start[lane] && (la2_client[6*lane +: 6] == 6'(client))) begin
-          residence[client] <= la2_residence[56*lane +: 56];
+        if (la3_valid[lane] && la3_start[lane] && (la3_client[6*lane +: 6] == 6'(client))) begin
+          residence[client] <= la3_residence[lane];
         end
       end
     end
@@ -377,8 +390,14 @@ module fts_client_ctx #(
         residence_fetch[lane] = residence_fetch[lane] | ({56{la1_client[6*lane +: 6] == 6'(client)}} & residence[client]);
       end
       for (int source = 0; source < 4; source++) begin
+        if (la3_valid[source] && la3_start[source] && (la3_client[6*source +: 6] == la1_client[6*lane +: 6])) begin
+          residence_fetch[lane] = la3_residence[source];
+        end
+      end
+      residence_near[lane] = '0;
+      for (int source = 0; source < 4; source++) begin
         if (la2_valid[source] && la2_start[source] && (la2_client[6*source +: 6] == la1_client[6*lane +: 6])) begin
-          residence_fetch[lane] = la2_residence[56*source +: 56];
+          residence_near[lane] = 4'd1 << source;
         end
       end
     end
@@ -386,7 +405,17 @@ module fts_client_ctx #(
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      la2_client_residence[56*lane +: 56] <= residence_fetch[lane];
+      la2_residence_held[lane] <= residence_fetch[lane];
+      la2_residence_near[lane] <= residence_near[lane];
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      la2_client_residence[56*lane +: 56] = (la2_residence_near[lane] == 4'd0) ? la2_residence_held[lane] : '0;
+      for (int source = 0; source < 4; source++) begin
+        la2_client_residence[56*lane +: 56] = la2_client_residence[56*lane +: 56] | ({56{la2_residence_near[lane][source]}} & la3_residence[source]);
+      end
     end
   end
 

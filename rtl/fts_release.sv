@@ -49,6 +49,9 @@ module fts_release #(
   end
 
   // r0
+  // The macro holds its last read data while the read is disabled, so after a change from D = 1
+  // the first cycle of read data is stale and is not taken.
+  logic        read_returned;
   logic        r0_valid [4];
   logic [65:0] r0_block [4];
   logic [3:0]  r0_row [4];
@@ -57,12 +60,14 @@ module fts_release #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      read_returned <= 1'b0;
       for (int lane = 0; lane < 4; lane++) begin
         r0_valid[lane] <= 1'b0;
       end
     end else begin
+      read_returned <= bank_read_enable;
       for (int lane = 0; lane < 4; lane++) begin
-        r0_valid[lane] <= bypass ? bypass_entry[128*lane+66] : read_entry[128*lane+66];
+        r0_valid[lane] <= bypass ? bypass_entry[128*lane+66] : (read_returned & read_entry[128*lane+66]);
       end
     end
   end

@@ -649,7 +649,7 @@ module stonecrop_fts_tb;
     reg_read(ADDR_LATE_PATCHES, value);
   endtask
 
-  // reset at the start, with every clock running, previous_stamp anything is judged
+  // reset at the start, with every clock running, before anything is judged
   task automatic power_on();
     int status;
     bit [31:0] value;
@@ -1260,7 +1260,7 @@ module stonecrop_fts_tb;
     finish_run(1500, 80);
   endtask
 
-  // dwell writes refused under traffic and previous_stamp the drain, long runs at D = 10
+  // dwell writes refused under traffic and before the drain, long runs at D = 10
   task automatic test_dwell_change();
     int assignment [40];
     bit [31:0] value;
@@ -1280,7 +1280,7 @@ module stonecrop_fts_tb;
     void'(ring_submit(OP_WRITE, ADDR_DWELL, 32'h7, EXPECT_MODEL));
     ring_wait_idle();
     if (model.dwell != 10) begin
-      fail("dwell write previous_stamp the drain was not refused by the model");
+      fail("dwell write before the drain was not refused by the model");
     end
     wait_cycles(150 + latency(model.dwell));
     model.process_all();

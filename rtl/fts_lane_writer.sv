@@ -46,7 +46,16 @@ module fts_lane_writer #(
   // stored stamp
   assign valid = row_valid & lane_valid;
   assign start_block = valid & (lane_block[1:0] == 2'd2) & (lane_block[9:2] == 8'h78);
-  assign stored_stamp = row_stamp - {{24{correction[31]}}, correction};
+
+  // subtract as an add of the complement; the explicit prefix tree keeps abc from a ripple chain
+  fts_prefix_adder #(
+    .WIDTH (56)
+  ) stamp_adder (
+    .a        (row_stamp),
+    .b        (~{{24{correction[31]}}, correction}),
+    .carry_in (1'b1),
+    .sum      (stored_stamp)
+  );
 
   // entry register
   always_ff @(posedge clk) begin

@@ -13,16 +13,15 @@ check: lock lint bench fifo-bench check-floorplan early
 lock:
 	signoff validate signoff/stonecrop_fts.limits.toml
 	signoff validate signoff/stonecrop_fts.toml
-	signoff run signoff/stonecrop_fts.toml --only lock --out $(BUILD)/signoff/lock
 
 lint:
 	@test -n "$(RTL)" || { echo "lint: no RTL found"; exit 1; }
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-fatal --timing \
 	  --top-module stonecrop_fts $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL) $(MODELS)
 
-# testbench and reference model, judged by signoff
+# the lock comparison, the testbench and the reference model, judged by signoff
 bench:
-	signoff run signoff/stonecrop_fts.toml --only design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/stonecrop_fts.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
 fifo-bench:
 	mkdir -p $(BUILD)/bench/fifo
@@ -60,3 +59,9 @@ placed-timing: place
 	    > $(FLOW_WORK)/placed_timing_$$mode.txt; \
 	  grep -E '^(wns|tns|worst slack)' $(FLOW_WORK)/placed_timing_$$mode.txt; \
 	done
+
+# layout picture of the placed block for the README: registers coloured by unit, other cells grey
+doc/layout_placed.png: place
+	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb BOXES=$(FLOW_WORK)/3_place_boxes.txt \
+	  openroad -no_init -exit flow/dump_instances.tcl > /dev/null
+	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/3_place_boxes.txt $@

@@ -27,7 +27,9 @@ fifo-bench:
 	mkdir -p $(BUILD)/bench/fifo
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module fts_async_fifo_tb \
 	  -Mdir $(BUILD)/bench/fifo tb/fts_async_fifo_tb.sv rtl/fts_async_fifo.sv rtl/fts_sync_bit.sv
-	$(BUILD)/bench/fifo/Vfts_async_fifo_tb | tee $(BUILD)/bench/fifo/run.log | tail -1 | grep -qx "BENCH PASS"
+	$(BUILD)/bench/fifo/Vfts_async_fifo_tb > $(BUILD)/bench/fifo/run.log
+	# verilator's own report lines start with a dash and follow the bench's last line
+	grep -v '^- ' $(BUILD)/bench/fifo/run.log | tail -1 | grep -qx "BENCH PASS"
 
 model:
 	$(MAKE) -C model model

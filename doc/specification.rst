@@ -10,8 +10,8 @@ residence time added to the correctionField on the way, and their FCS is
 patched incrementally. The block is one flat level, ``stonecrop_fts``, in ASAP7
 at 1,062.5 MHz (SS, 0.63 V, 100 C), with eight ``fakeregfile_128x64`` macros.
 
-Status: this specification is the plan of record. The RTL is not written yet,
-so no figure in this document comes from a run.
+Figures in this document name the run that made them in the project's run
+records, or are marked as estimates.
 
 Data flow
 =========
@@ -58,23 +58,27 @@ Each stage is named by the register that holds the row.
    * - LA1
      - 4
      - 10D - 10
-     - Pick (sort by client), lane crossbar, context fetch
+     - Lane crossbar with the sort selects registered from R0, context
+       fetch, frame state, parse and role of each block
    * - LA2
      - 5
      - 10D - 9
-     - Parse and role of each block, residence of start blocks
+     - Residence of start blocks, correctionField add of block B, residue
+       fetch
    * - LA3
      - 6
      - 10D - 8
-     - correctionField add, patch of the later field block, field mask
+     - CRC residue of the field change and its advance, context stores, FCS
+       word for a write-back into an earlier row
    * - LA4
      - 7
      - 10D - 7
-     - CRC residue, FCS masks, line entry and write-back
+     - FCS word of the terminate block, write-back masks, all registered
    * - Line
      - 8 to 23
      - 10D - 6 to 10D + 13
-     - Look-ahead line, 20 rows
+     - Look-ahead line, 20 rows; its first cycle places the FCS bytes into T
+       and into a P of the same row and merges write-backs aimed at the row
    * - E
      - 24
      - 10D + 14
@@ -83,7 +87,9 @@ Each stage is named by the register that holds the row.
 At D = 1 the bank is written as usual but the row is taken from W2, because a
 read after ten cycles would leave too little time for the look-ahead. At D >= 2
 the bank is read with the address presented in cycle 10D - 13. A row therefore
-waits at most 86 rows in a bank at D = 10, against 128 entries.
+waits at most 86 rows in a bank at D = 10, against 128 entries. The macro
+holds its last read data while reads are disabled, so after a change from
+D = 1 the first cycle of read data is discarded.
 
 Look-ahead line
 ---------------
@@ -213,7 +219,7 @@ A wrap of the 56-bit stamp between arrival and departure is therefore removed.
 The constant stands for stamp values that the block cannot see yet. A
 frequency offset of 100 ppm makes it wrong by about 2.3 ps.
 
-The sum ``correctionField + residence`` is formed in LA3 of block B, from the
+The sum ``correctionField + residence`` is formed in LA2 of block B, from the
 high bytes of A kept in the client context (or in the adjacent lane of the
 same row) and the low bytes of B. B leaves with its new low bytes. The XOR of
 A's old and new high bytes is written back into A's slot.
@@ -231,7 +237,7 @@ FCS residue
 -----------
 
 The change of the CRC-32 caused by the new field bytes is a 32-bit residue.
-It is formed from the 64-bit XOR of old and new field bytes in LA4 of B and is
+It is formed from the 64-bit XOR of old and new field bytes in LA3 of B and is
 advanced by x^64 for each later full block of the frame (by x^(64m) for the
 m-th block of the client in a row). At T, with k data bytes, the FCS lies in
 the last 4 bytes of the frame, so the residue is advanced by 8k - 32 bits
@@ -377,42 +383,41 @@ pins are hung on the register tree after it is built.
 Sizes
 =====
 
-The estimate below is replaced by the first synthesis, after which
-``CLIENTS`` is set within 20 to 40 to come nearest 50,000 instances.
+The first synthesis with the flow's settings gave 154,798 cells at
+``CLIENTS`` = 32 and 135,158 at 20, so each context costs about 1,640 cells
+and the rest of the block about 102,000. ``CLIENTS`` is set to 20, the
+least accepted value and the nearest to the planned 50,000 instances, and the
+planned size is corrected to about 135,000 cells. That is above the ceiling
+of 100,000 cells in the specification's limits, which stays a listed miss.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
-     - Flops
-     - Other cells
-   * - Contexts, 32 of 164 bits, four fetch ports
-     - 5,250
-     - 20,000
-   * - Look-ahead line, 80 slots of 73 bits, write-back
-     - 5,840
-     - 9,000
-   * - Correction tables and calendars
-     - 3,040
-     - 4,000
-   * - West stage and lane writers
-     - 1,100
-     - 2,500
-   * - Release, pick and crossbar
-     - 900
-     - 3,000
-   * - PTP patch and CRC residue
-     - 700
-     - 12,000
-   * - Ring, FIFOs, clocks and resets
-     - 600
-     - 1,500
+   * - Unit at ``CLIENTS`` = 20
+     - Cells
+   * - Look-ahead line, 80 slots of 73 bits, four write-back sources
+     - 35,407
+   * - Client contexts, four fetch ports, without their CRC matrices
+     - 32,947
+   * - Registers and correction tables
+     - 12,972
+   * - Every other unit (PTP lanes, CRC matrices, release and pick, lane
+       writers, calendars, ring, FIFOs, clocks)
+     - 42,956
    * - Total
-     - 17,430
-     - 52,000
+     - 124,282
 
-This is about 69,000 instances at 32 clients, so the first synthesis is
-expected to set ``CLIENTS`` below 32 or to correct the planned size.
+The unit figures come from a Yosys mapping with the hierarchy kept. The
+flow's flat synthesis of the same RTL gives 133,185 cells, with its buffers,
+clock gates and tie cells. The line and the contexts are
+about three times their estimates. The line needs, for each of its 3,840 bits
+that a write-back can change, a select among four sources and an XOR, and
+every context bit has four read ports and a write from four lanes. A smaller
+block needs another architecture for these two units, for example fewer
+write-back sources per slot or contexts held in a register file macro.
+
+The outline at 54% starting utilization is 237.2 by 158.8 um (1.49:1) from
+this synthesis.
 
 Protocol models
 ===============

@@ -7,55 +7,78 @@ programmed dwell of D rounds, and leave on the east port tagged with their
 client, exactly 10D + 14 cycles later. IEEE 1588 event messages get their
 residence time added to the correctionField and their FCS patched on the way.
 The block is flat, one level `stonecrop_fts`, in ASAP7 at 1,062.5 MHz (SS,
-0.63 V, 100 C), with about 50,000 instances and eight `fakeregfile_128x64`
-macros, signed off in the modes `eth`, `otn` and `shift`.
+0.63 V, 100 C), with eight `fakeregfile_128x64` macros, for the modes `eth`,
+`otn` and `shift`.
 
-No layout exists yet, so there is no layout picture.
+![placed block](doc/layout_placed.png)
+
+The picture is the placement of trial 3 (runs/trial-3.rst), made by
+`make doc/layout_placed.png`: registers coloured by unit (blue the
+look-ahead line, orange the client contexts, purple the PTP lanes, green the
+release path, yellow the write side, red the registers), other cells grey,
+the eight macros black. West is left.
 
 ## State
 
-The specification (doc/specification.rst), the interface reference
-(doc/interface.rst) and the review table (doc/design_review.rst) are written.
-The clock gate, the static ring clock mux and the two synchronizers are the
-first RTL, checked by lint only. The rest of the RTL, the
-testbench, the reference model, the constraints and the flow are not written,
-so nothing is synthesized, simulated, placed or signed off. The block is not
-signed off.
+The RTL, the testbench with its reference model, the constraints of the three
+modes and the flow through placement are in place. The block is **not signed
+off**: it has not been through clock tree synthesis, routing or a full
+`signoff run`, it misses timing at placement, and it is almost three times the
+planned size. Figures below come from the runs named; runs/ keeps their
+records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup and hold, SS and FF, three modes | 941 / 1,000 / 10,000 ps periods | not run | |
-| West input delay | 424 ps eth, 550 ps otn | not run | |
-| East output delay | 376 ps eth, 400 ps otn | not run | |
-| Core clock skew | 80 ps | not run | |
-| Insertion delay | 350 ps from either pin | not run | |
-| Latency | 10D + 14 cycles, every block | not run | |
-| Throughput, all 40 slots assigned | 100% | not run | |
-| Outline | 1.5:1, 54% starting utilization | not run | |
+| Instances | about 50,000; ceiling 100,000 | 133,185 cells after synthesis at `CLIENTS` = 20 (miss) | trial 3 |
+| Setup at SS, placed, `eth` (941 ps) | met; issue target about -47 ps at placement | WNS -170.6 ps, TNS -160,213 ps | trial 3 |
+| Setup at SS, placed, `otn` (1,000 ps) | met | WNS -111.6 ps, TNS -81,687 ps | trial 3 |
+| Hold at SS and FF, three modes | met | not run (no clock tree) | |
+| West input delay | 424 ps eth, 550 ps otn | in the constraints; judged by the placed timing above | trial 3 |
+| East output delay | 376 ps eth, 400 ps otn | as above | trial 3 |
+| Core clock skew, insertion | 80 ps, 350 ps | not run (no clock tree) | |
+| Latency | 10D + 14 cycles, every block | every block checked by the bench, all runs pass | bench |
+| Throughput, all 40 slots assigned | 100% | 100% (`bench_throughput_pct`) | bench, workload run |
+| Outline | 1.5:1, 54% starting utilization | 237.2 x 158.8 um (1.49:1), 58.9% after placement | trial 3 |
 | Static IR drop | 3% per rail | not run | |
-| SLVT share | at most 32% of cells | not run | |
-| Instances | about 50,000 | not run | |
+| SLVT share | at most 32% of cells | not measured on this netlist | |
+| Mutants | 26 of 30, 14 of 20 in control logic | 22 of 30 (miss); control passed | mutants run |
 
-Open items that are known from the plan alone:
+Open items:
 
+* Size. The look-ahead line (35,400 cells) and the client contexts (32,800 at
+  20 clients) dominate; the specification's Sizes section gives the breakdown.
+  Meeting 100,000 needs another architecture for these two units.
+* Timing at placement. After trial 3 the write stage's subtract was changed to
+  a prefix adder; the context residue and residence stores remain near
+  -165 ps.
 * At D = 1 the look-ahead reaches 16 cycles. A frame in flight across a
   calendar swap that moves its client seven or more rows later leaves
-  unmodified or with a wrong FCS (counted in `LATE_PATCHES`). This stays a
+  unmodified or with a wrong FCS, counted in `LATE_PATCHES`. This stays a
   listed miss until a shorter pipeline at D = 1 removes it.
 * The residence adds the fixed interval from the residence stage to the east
   pin at the mode's nominal period, which is off by about 2.3 ps at 100 ppm.
+* Eight mutant survivors need better tests.
+* No clock tree, routing, GDS, IR drop, DRC, LVS, hand-off views, scan shift
+  simulation, four-state simulation or mode-switch simulation of the block
+  yet. The core clock mux was simulated alone outside the repository.
+* The SRAM has only a typical Liberty view; timing through it is an estimate.
 
 ## Tools
 
 The project needs the installed `signoff` command (sign-off is its verdict
 alone), Verilator, Yosys with `read_slang`, OpenROAD-flow-scripts with the
-ASAP7 platform, and, for `make model` only, the Debian package `rumur`.
+ASAP7 platform, KLayout's Python module for the picture, and, for
+`make model` only, the Debian package `rumur`.
 
 ## Test
 
     make check
 
-runs the lock comparison and the configuration checks of `signoff`, and a
-Verilator lint of the RTL. `make model` runs the Murphi models outside CI.
+validates the sign-off configuration, lints the RTL, runs `signoff` on the
+lock, the design and the testbench, runs the ring FIFO bench, takes the flow
+through placement with its stop checks, holds the placed design to the
+floorplan and scan targets (flow/check_floorplan.tcl) and runs
+`signoff --early` on the placed database. `make placed-timing` reports
+placed timing per line mode, and `make model` runs the Murphi models.
 
 `build/` is where every result goes; it may be a link to a cache folder.

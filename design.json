@@ -81,7 +81,9 @@
       "+test=stop_mode +dwell=3",
       "+test=resets +dwell=2",
       "+test=dwell",
-      "+test=ring"
+      "+test=ring",
+      "+test=lanes +dwell=1",
+      "+test=lanes +dwell=2"
     ]
   },
   "spec": "doc/specification.rst",

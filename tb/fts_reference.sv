@@ -265,6 +265,7 @@ package fts_reference;
     int late_fcs;
     int long_gap_patched;
     int runt_patches;
+    int edge_patches;
     int errors;
     bit flushing;
 
@@ -283,6 +284,7 @@ package fts_reference;
       late_fcs = 0;
       long_gap_patched = 0;
       runt_patches = 0;
+      edge_patches = 0;
       errors = 0;
       flushing = 0;
     endfunction
@@ -647,6 +649,9 @@ package fts_reference;
           if (row.arrival - state.block_arrival[b_number - 2] >= 17) begin
             long_gap_patched++;
           end
+          if (row.arrival - state.block_arrival[b_number - 2] == reach(state.dwell)) begin
+            edge_patches++;
+          end
           patch_field(state);
         end
       end
@@ -732,6 +737,9 @@ package fts_reference;
         late_fcs++;
       end else begin
         fcs_patches++;
+        if (count < 4 && terminate_arrival - state.block_arrival[previous_block] == reach(state.dwell)) begin
+          edge_patches++;
+        end
       end
       if (length < 34 + 4 * state.tags) begin
         runt_patches++;

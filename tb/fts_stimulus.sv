@@ -2,6 +2,13 @@ package fts_stimulus;
 
   import fts_reference::*;
 
+  // set by the runs that want long carries, so that the other runs keep their sequences
+  bit field_runs = 0;
+
+  // with a steady stamp the residence is known, so fields can be aimed at long carry chains
+  bit        field_aim = 0;
+  bit [63:0] field_target = '0;
+
   class frame_spec;
     int        tags;
     int        tpid [3];
@@ -11,7 +18,9 @@ package fts_stimulus;
     int        error_block;
     bit [63:0] correction_field;
 
+    // a run of ones or zeros in the low bits gives long carries in the field add
     function new(int tag_count = 0, int type_value = 'h88F7, int message = 0, int bytes = 90);
+      bit [63:0] run;
       tags = tag_count;
       for (int i = 0; i < 3; i++) begin
         tpid[i] = ($urandom_range(1) == 1) ? 'h88A8 : 'h8100;
@@ -21,6 +30,18 @@ package fts_stimulus;
       length = bytes;
       error_block = 0;
       correction_field = {$urandom, $urandom};
+      if (field_aim) begin
+        run = {64{1'b1}} >> $urandom_range(63);
+        run = run << $urandom_range(63);
+        correction_field = (~field_target & run) | (correction_field & ~run);
+      end else if (field_runs) begin
+        run = {64{1'b1}} >> $urandom_range(63);
+        case ($urandom_range(3))
+          1: correction_field = correction_field | run;
+          2: correction_field = correction_field & ~run;
+          default: ;
+        endcase
+      end
     endfunction
   endclass
 

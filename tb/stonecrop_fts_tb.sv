@@ -117,6 +117,11 @@ module stonecrop_fts_tb;
   longint    last_round_start = 0;
   int        start_lane_count [4] = '{0, 0, 0, 0};
   int        stamp_wraps = 0;
+  bit        stamp_random = 0;
+  bit        stamp_steady = 0;
+  int        pause_max = 0;
+  int        pause_left = 0;
+  int        pauses_at_max = 0;
 
   function automatic bit [65:0] slot_block(int client);
     bit [65:0] block;
@@ -140,6 +145,23 @@ module stonecrop_fts_tb;
     round_start = 0;
     block = '0;
     slot = '0;
+    if (pause_left > 0) begin
+      pause_left--;
+      return;
+    end
+
+    // idle cycles between rounds, half of the time the longest that keeps a one-slot client in reach
+    if (drive_row == 9 && traffic && pause_max > 0) begin
+      pause_left = ($urandom_range(1) == 1) ? pause_max : $urandom_range(pause_max);
+      if (pause_left == pause_max) begin
+        pauses_at_max++;
+      end
+      if (pause_left > 0) begin
+        pause_left--;
+        drive_row = -1;
+        return;
+      end
+    end
     if (drive_row == 9 || drive_row < 0) begin
       drive_row = traffic ? 0 : -1;
     end else begin
@@ -219,6 +241,12 @@ module stonecrop_fts_tb;
       build_row(valid, round_start, block, slot);
       previous_stamp = stamp_value[55:0];
       stamp_value[55:0] = stamp_value[55:0] + (otn_clock ? OTN_UNITS : ETH_UNITS) + $urandom_range(255) - 128;
+      if (stamp_steady) begin
+        stamp_value[55:0] = previous_stamp + (otn_clock ? OTN_UNITS : ETH_UNITS);
+      end
+      if (stamp_random) begin
+        stamp_value[55:0] = {$urandom, $urandom};
+      end
       stamp_value[63:56] = $urandom;
       if (stamp_value[55:0] < previous_stamp) begin
         stamp_wraps++;
@@ -605,7 +633,7 @@ module stonecrop_fts_tb;
       end
     end
     traffic = 0;
-    while (drive_row >= 0) begin
+    while (drive_row >= 0 || pause_left > 0) begin
       @(core_tick);
     end
     for (int c = 0; c < 64; c++) begin
@@ -1378,6 +1406,167 @@ module stonecrop_fts_tb;
     finish_run(500, 150);
   endtask
 
+  // table read-back as one burst, four accesses outstanding, with the ring full of words to pass
+  // between them so that replies queue in the core
+  task automatic read_back_tables();
+    for (int table_select = 0; table_select < 2; table_select++) begin
+      for (int s = 0; s < 40; s++) begin
+        while (ring_outstanding >= 4) begin
+          @(posedge clk_ring);
+        end
+        void'(ring_submit(OP_READ, (table_select ? ADDR_CORRECTION_OTN : ADDR_CORRECTION_ETH) + s, 0, EXPECT_MODEL));
+        if (s % 8 == 7) begin
+          for (int i = 0; i < 12; i++) begin
+            ring_pass(OP_WRITE, 1 + (i % 15), i, $urandom);
+          end
+        end
+      end
+    end
+    ring_wait_idle();
+  endtask
+
+  // a correction write under traffic on a quiet client, used by its next start blocks
+  task automatic correction_under_traffic(int table_select, int client, int assignment [40]);
+    frame_spec spec;
+    stream[client].quiet = 1;
+    while (!stream[client].between_frames()) begin
+      @(core_tick);
+    end
+    run_rounds(2);
+    for (int s = 0; s < 40; s++) begin
+      if (assignment[s] == client) begin
+        model.correction_unsettled[s] = 1;
+      end
+    end
+    for (int s = 0; s < 40; s++) begin
+      if (assignment[s] == client) begin
+        reg_write((table_select ? ADDR_CORRECTION_OTN : ADDR_CORRECTION_ETH) + s, $urandom, STATUS_OK);
+      end
+    end
+    run_rounds(1);
+    model.correction_unsettled = '0;
+    stream[client].quiet = 0;
+    for (int i = 0; i < 3; i++) begin
+      spec = new(i, 'h88F7, i, 70 + 8 * i);
+      stream[client].plan.push_back(spec);
+    end
+  endtask
+
+  // every client as the last lane of its group at every lane position, with random stamps and
+  // corrections and with pauses between rounds that put write-backs on the leaving row
+  // In the even chunks the clients above the group own one row only, so their group starts on
+  // lanes 1 to 3 and its write-backs reach back a whole round.
+  task automatic test_lanes();
+    int assignment [40];
+    int corrections [40];
+    int client;
+    int fill;
+    bit first;
+    probe_clients();
+    stamp_random = 1;
+    field_runs = 1;
+    pause_max = reach(test_dwell) - 10;
+    random_traffic(100, 90);
+    first = 1;
+    for (int position = 0; position < 4; position++) begin
+      if (position == 2) begin
+        reg_write(ADDR_CONTROL, 32'h2, STATUS_OK);
+        wait_cycles(40);
+        otn_clock = 1;
+        wait_cycles(40);
+      end
+      if (position == 0 || position == 2) begin
+        for (int s = 0; s < 40; s++) begin
+          corrections[s] = $urandom;
+        end
+        set_corrections(position / 2, corrections);
+        read_back_tables();
+      end
+      for (int chunk = 0; 10 * chunk < model.clients; chunk++) begin
+        for (int row = 0; row < 10; row++) begin
+          client = (10 * chunk + row) % model.clients;
+          fill = (row % 2 == 0 && client + 1 < model.clients) ? client + 1 : UNASSIGNED;
+          if (chunk % 2 == 0 && client + 10 < model.clients) begin
+            fill = client + 10;
+          end
+          for (int lane = 0; lane < 4; lane++) begin
+            assignment[4 * row + lane] = (lane <= position) ? client : fill;
+          end
+        end
+        if (first) begin
+          configure(test_dwell, assignment);
+          first = 0;
+        end else begin
+          set_calendar(assignment);
+          request_swap();
+        end
+        restart_streams();
+        start_traffic();
+        run_rounds(16 + 24 / (position + 1));
+        if (chunk == 1) begin
+          correction_under_traffic(position / 2, (10 * chunk + 3) % model.clients, assignment);
+        end
+        disable_and_drain();
+      end
+    end
+
+    // groups of one-row clients starting on lanes 1 to 3 behind a mostly idle client 0, whose
+    // idle blocks get slot errors so that the groups shift down a lane in some rounds
+    stop_traffic();
+    reg_write(ADDR_CONTROL, 32'h2, STATUS_OK);
+    wait_cycles(150 + latency(model.dwell));
+    model.process_all();
+    client = 1;
+    for (int row = 0; row < 10; row++) begin
+      int shape [4];
+      case (row % 5)
+        0: shape = '{0, 1, 1, 1};
+        1: shape = '{0, 1, 1, 2};
+        2: shape = '{0, 1, 2, 2};
+        3: shape = '{0, 0, 1, 2};
+        default: shape = '{0, 1, 2, 3};
+      endcase
+      for (int lane = 0; lane < 4; lane++) begin
+        assignment[4 * row + lane] = (shape[lane] == 0) ? 0 : ((client + shape[lane] - 1 < model.clients) ? client + shape[lane] - 1 : UNASSIGNED);
+      end
+      client += shape[3];
+    end
+    set_calendar(assignment);
+    request_swap();
+
+    // steady stamp and one correction, so the residence is latency times the cycle plus the correction
+    corrections[0] = $urandom;
+    for (int s = 1; s < 40; s++) begin
+      corrections[s] = corrections[0];
+    end
+    set_corrections(1, corrections);
+    stamp_random = 0;
+    stamp_steady = 1;
+    field_runs = 0;
+    field_aim = 1;
+    begin
+      bit [55:0] difference;
+      difference = 56'(64'(latency(model.dwell)) * 64'(OTN_UNITS)) + extend_correction(corrections[0]);
+      field_target = {{8{difference[55]}}, difference};
+    end
+    restart_streams();
+    stream[0].random_percent = 5;
+    slot_error_budget = 100000;
+    start_traffic();
+    run_rounds(100);
+    disable_and_drain();
+    slot_error_budget = 0;
+    check_counters(1, 1, 0);
+    $display("lanes: %0d patches on a leaving row, %0d longest pauses", model.edge_patches, pauses_at_max);
+    if (model.edge_patches < 10 || pauses_at_max < 20) begin
+      fail($sformatf("only %0d patches on a leaving row after %0d longest pauses", model.edge_patches, pauses_at_max));
+    end
+    if (model.patched_frames < 200 || model.fcs_patches < 150) begin
+      fail("lanes run patched too few frames");
+    end
+    finish_run(6000, 300);
+  endtask
+
   initial begin : run
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
@@ -1394,6 +1583,7 @@ module stonecrop_fts_tb;
       "resets": test_resets();
       "dwell": test_dwell_change();
       "ring": test_ring();
+      "lanes": test_lanes();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run(1, 1);

@@ -7,6 +7,7 @@ module fts_client_ctx #(
   input  logic [4:0]   la1_index,
   input  logic [3:0]   la1_valid,
   input  logic [23:0]  la1_client,
+  input  logic [4*CLIENTS-1:0] la1_client_match,
   input  logic [3:0]   la1_data,
   input  logic [3:0]   la1_control,
   input  logic [3:0]   la1_start,
@@ -97,6 +98,25 @@ module fts_client_ctx #(
   logic        la3_residue_in_valid [4];
   logic [31:0] residue_out [4];
   logic        residue_out_valid [4];
+  logic [3:0]  la2_last_held;
+  logic [3:0]  la2_patch_held;
+  logic [3:0]  la2_same_held;
+  logic [3:0]  la4_last_held;
+  logic [23:0] la4_client_held;
+  logic [CLIENTS-1:0] la2_client_match [4];
+  logic [3:0]  near_match [4];
+  logic [3:0]  far_match [4];
+  logic [3:0]  la2_near_match [4];
+  logic [3:0]  la2_far_match [4];
+  logic [31:0] residue_stored [4];
+  logic        residue_stored_valid [4];
+  logic [31:0] residue_early [4];
+  logic        residue_early_valid [4];
+  logic [4:0]  la3_power_select [4];
+  logic [3:0]  la3_field_select [4];
+  logic        la3_fetched_select [4];
+  logic [31:0] la4_residue_out [4];
+  logic [3:0]  la4_residue_out_valid;
 
   // groups of one client on adjacent lanes
   always_comb begin
@@ -238,9 +258,9 @@ module fts_client_ctx #(
       fetched_previous = '0;
       fetched_live = 1'b0;
       for (int client = 0; client < CLIENTS; client++) begin
-        fetched_frame = fetched_frame | ({$bits(frame_t){la1_client[6*lane +: 6] == 6'(client)}} & frame[client]);
-        fetched_previous = fetched_previous | ({$bits(previous_t){la1_client[6*lane +: 6] == 6'(client)}} & previous[client]);
-        fetched_live = fetched_live | ((la1_client[6*lane +: 6] == 6'(client)) & previous_live[client]);
+        fetched_frame = fetched_frame | ({$bits(frame_t){la1_client_match[CLIENTS*lane + client]}} & frame[client]);
+        fetched_previous = fetched_previous | ({$bits(previous_t){la1_client_match[CLIENTS*lane + client]}} & previous[client]);
+        fetched_live = fetched_live | (la1_client_match[CLIENTS*lane + client] & previous_live[client]);
       end
     end
 
@@ -341,7 +361,7 @@ module fts_client_ctx #(
           previous_live[client] <= 1'b0;
         end
         for (int lane = 0; lane < 4; lane++) begin
-          if (la1_last[lane] && (la1_client[6*lane +: 6] == 6'(client))) begin
+          if (la1_last[lane] && la1_client_match[CLIENTS*lane + client]) begin
             frame[client] <= frame_out[lane];
             previous_live[client] <= 1'b1;
           end
@@ -354,7 +374,7 @@ module fts_client_ctx #(
   always_ff @(posedge clk) begin
     for (int client = 0; client < CLIENTS; client++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (la1_last[lane] && (la1_client[6*lane +: 6] == 6'(client))) begin
+        if (la1_last[lane] && la1_client_match[CLIENTS*lane + client]) begin
           previous[client].index <= la1_index;
           previous[client].lane <= 2'(lane);
           previous[client].bytes <= la1_bytes[48*lane +: 48];
@@ -387,7 +407,7 @@ module fts_client_ctx #(
     for (int lane = 0; lane < 4; lane++) begin
       residence_fetch[lane] = '0;
       for (int client = 0; client < CLIENTS; client++) begin
-        residence_fetch[lane] = residence_fetch[lane] | ({56{la1_client[6*lane +: 6] == 6'(client)}} & residence[client]);
+        residence_fetch[lane] = residence_fetch[lane] | ({56{la1_client_match[CLIENTS*lane + client]}} & residence[client]);
       end
       for (int source = 0; source < 4; source++) begin
         if (la3_valid[source] && la3_start[source] && (la3_client[6*source +: 6] == la1_client[6*lane +: 6])) begin
@@ -419,24 +439,69 @@ module fts_client_ctx #(
     end
   end
 
-  // residue fetch in la2, forwarded from the row in la3
+  // Residue selects one stage ahead. The client of each lane is known in la1, so the fetch in la2
+  // takes a decoded client and decoded forwarding from the rows that will then be in la3 and la4.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      la2_last_held <= '0;
+      la2_patch_held <= '0;
+      la2_same_held <= '0;
+      la4_last_held <= '0;
+    end else begin
+      la2_last_held <= la1_last;
+      la2_patch_held <= la1_patch;
+      la2_same_held <= la1_same_previous;
+      la4_last_held <= la3_last;
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      residue_fetch[lane] = '0;
-      residue_fetch_valid[lane] = 1'b0;
-      for (int client = 0; client < CLIENTS; client++) begin
-        residue_fetch[lane] = residue_fetch[lane] | ({32{la2_client[6*lane +: 6] == 6'(client)}} & residue[client]);
-        residue_fetch_valid[lane] = residue_fetch_valid[lane] | ((la2_client[6*lane +: 6] == 6'(client)) & residue_valid[client]);
-      end
+      near_match[lane] = '0;
+      far_match[lane] = '0;
       for (int source = 0; source < 4; source++) begin
-        if (la3_last[source] && (la3_client[6*source +: 6] == la2_client[6*lane +: 6])) begin
-          residue_fetch[lane] = residue_out[source];
-          residue_fetch_valid[lane] = residue_out_valid[source];
+        if (la2_last_held[source] && (la2_client[6*source +: 6] == la1_client[6*lane +: 6])) begin
+          near_match[lane] = 4'd1 << source;
+        end
+        if (la3_last[source] && (la3_client[6*source +: 6] == la1_client[6*lane +: 6])) begin
+          far_match[lane] = 4'd1 << source;
         end
       end
-      if (!la2_valid[lane]) begin
-        residue_fetch_valid[lane] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      la2_client_match[lane] <= la1_client_match[CLIENTS*lane +: CLIENTS];
+      la2_near_match[lane] <= near_match[lane];
+      la2_far_match[lane] <= far_match[lane];
+    end
+  end
+
+  // residue fetch in la2, the row in la3 ahead of the row in la4 ahead of the store
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      residue_stored[lane] = '0;
+      residue_stored_valid[lane] = 1'b0;
+      for (int client = 0; client < CLIENTS; client++) begin
+        residue_stored[lane] = residue_stored[lane] | ({32{la2_client_match[lane][client]}} & residue[client]);
+        residue_stored_valid[lane] = residue_stored_valid[lane] | (la2_client_match[lane][client] & residue_valid[client]);
       end
+
+      residue_early[lane] = (la2_far_match[lane] == 4'd0) ? residue_stored[lane] : '0;
+      residue_early_valid[lane] = (la2_far_match[lane] == 4'd0) & residue_stored_valid[lane];
+      for (int source = 0; source < 4; source++) begin
+        residue_early[lane] = residue_early[lane] | ({32{la2_far_match[lane][source]}} & la4_residue_out[source]);
+        residue_early_valid[lane] = residue_early_valid[lane] | (la2_far_match[lane][source] & la4_residue_out_valid[source]);
+      end
+
+      residue_fetch[lane] = (la2_near_match[lane] == 4'd0) ? residue_early[lane] : '0;
+      residue_fetch_valid[lane] = (la2_near_match[lane] == 4'd0) & residue_early_valid[lane];
+      for (int source = 0; source < 4; source++) begin
+        residue_fetch[lane] = residue_fetch[lane] | ({32{la2_near_match[lane][source]}} & residue_out[source]);
+        residue_fetch_valid[lane] = residue_fetch_valid[lane] | (la2_near_match[lane][source] & residue_out_valid[source]);
+      end
+      residue_fetch_valid[lane] = residue_fetch_valid[lane] & la2_valid[lane];
     end
   end
 
@@ -461,6 +526,7 @@ module fts_client_ctx #(
   // Residue chain: x^64 per full block, replaced at block b, cleared at a start or terminate.
   // Each lane takes its source (the latest block b of its group, or the fetched residue) and
   // applies the whole power at once, so no lane waits for the matrix of the lane before it.
+  // Source and power are chosen in la2 and reach la3 as registered one-hot selects.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
       residue_power[lane] = 3'd1;
@@ -472,13 +538,13 @@ module fts_client_ctx #(
         end
       end
       for (int earlier = 0; earlier < 4; earlier++) begin
-        if ((earlier < lane) && in_group[earlier][lane] && la3_patch[earlier]) begin
+        if ((earlier < lane) && in_group[earlier][lane] && la2_patch_held[earlier]) begin
           residue_power[lane] = 3'(lane - earlier);
           residue_source_lane[lane] = 2'(earlier);
           residue_from_field[lane] = 1'b1;
         end
       end
-      if (la3_patch[lane]) begin
+      if (la2_patch_held[lane]) begin
         residue_power[lane] = 3'd0;
         residue_source_lane[lane] = 2'(lane);
         residue_from_field[lane] = 1'b1;
@@ -492,10 +558,26 @@ module fts_client_ctx #(
       for (int lane = 0; lane < 4; lane++) begin
         in_group[earlier][lane] = (earlier < lane);
         for (int between = 0; between < 4; between++) begin
-          if ((between > earlier) && (between <= lane) && !la3_same_previous[between]) begin
+          if ((between > earlier) && (between <= lane) && !la2_same_held[between]) begin
             in_group[earlier][lane] = 1'b0;
           end
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        la3_power_select[lane] <= 5'd2;
+        la3_field_select[lane] <= '0;
+        la3_fetched_select[lane] <= 1'b1;
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        la3_power_select[lane] <= 5'd1 << residue_power[lane];
+        la3_field_select[lane] <= residue_from_field[lane] ? (4'd1 << residue_source_lane[lane]) : 4'd0;
+        la3_fetched_select[lane] <= !residue_from_field[lane];
       end
     end
   end
@@ -507,7 +589,13 @@ module fts_client_ctx #(
     logic        chained_valid;
     logic        entry_valid;
 
-    assign source = residue_from_field[lane] ? la3_field_residue[32*residue_source_lane[lane] +: 32] : la3_residue_in[lane];
+    always_comb begin
+      source = {32{la3_fetched_select[lane]}} & la3_residue_in[lane];
+      for (int earlier = 0; earlier <= lane; earlier++) begin
+        source = source | ({32{la3_field_select[lane][earlier]}} & la3_field_residue[32*earlier +: 32]);
+      end
+    end
+
     assign powered[0] = source;
 
     for (genvar power = 1; power <= lane + 1; power++) begin : power_gen
@@ -531,11 +619,9 @@ module fts_client_ctx #(
     logic        exit_valid;
 
     always_comb begin
-      exit_residue = powered[0];
-      for (int power = 1; power <= lane + 1; power++) begin
-        if (residue_power[lane] == 3'(power)) begin
-          exit_residue = powered[power];
-        end
+      exit_residue = '0;
+      for (int power = 0; power <= lane + 1; power++) begin
+        exit_residue = exit_residue | ({32{la3_power_select[lane][power]}} & powered[power]);
       end
     end
 
@@ -549,6 +635,24 @@ module fts_client_ctx #(
     assign residue_out_valid[lane] = exit_valid;
   end
 
+  // Store from la4, so that the chain in la3 drives only registers and the forward of la2.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      la4_residue_out_valid <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        la4_residue_out_valid[lane] <= residue_out_valid[lane];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      la4_residue_out[lane] <= residue_out[lane];
+    end
+    la4_client_held <= la3_client;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int client = 0; client < CLIENTS; client++) begin
@@ -557,8 +661,8 @@ module fts_client_ctx #(
     end else begin
       for (int client = 0; client < CLIENTS; client++) begin
         for (int lane = 0; lane < 4; lane++) begin
-          if (la3_last[lane] && (la3_client[6*lane +: 6] == 6'(client))) begin
-            residue_valid[client] <= residue_out_valid[lane];
+          if (la4_last_held[lane] && (la4_client_held[6*lane +: 6] == 6'(client))) begin
+            residue_valid[client] <= la4_residue_out_valid[lane];
           end
         end
       end
@@ -568,8 +672,8 @@ module fts_client_ctx #(
   always_ff @(posedge clk) begin
     for (int client = 0; client < CLIENTS; client++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (la3_last[lane] && (la3_client[6*lane +: 6] == 6'(client))) begin
-          residue[client] <= residue_out[lane];
+        if (la4_last_held[lane] && (la4_client_held[6*lane +: 6] == 6'(client))) begin
+          residue[client] <= la4_residue_out[lane];
         end
       end
     end

@@ -1,11 +1,10 @@
 module fts_ptp_lane (
   input  logic        clk,
   input  logic [55:0] row_stamp,
-  input  logic [55:0] stamp_offset,
   input  logic        la2_patch,
   input  logic [1:0]  la2_version,
   input  logic [65:0] la2_block,
-  input  logic [55:0] la2_stored_stamp,
+  input  logic [55:0] la2_stamp_base,
   input  logic [47:0] la2_previous_bytes,
   input  logic [55:0] la2_client_residence,
   output logic [55:0] la2_residence,
@@ -25,8 +24,6 @@ module fts_ptp_lane (
   output logic [47:0] line_previous_mask
 );
 
-  logic [55:0] save_sum;
-  logic [54:0] save_carry;
   logic [63:0] field;
   logic [63:0] field_new;
   logic [63:0] residence_wide;
@@ -62,15 +59,12 @@ module fts_ptp_lane (
   logic [47:0] previous_fcs_mask;
   logic        previous_fcs;
 
-  // residence of a start block, stamp + offset - stored through a carry-save row
-  assign save_sum = row_stamp ^ stamp_offset ^ ~la2_stored_stamp;
-  assign save_carry = (row_stamp[54:0] & stamp_offset[54:0]) | ((row_stamp[54:0] | stamp_offset[54:0]) & ~la2_stored_stamp[54:0]);
-
+  // residence of a start block, row stamp + (offset - stored)
   fts_prefix_adder #(
     .WIDTH (56)
   ) residence_adder (
-    .a        (save_sum),
-    .b        ({save_carry, 1'b1}),
+    .a        (row_stamp),
+    .b        (la2_stamp_base),
     .carry_in (1'b0),
     .sum      (la2_residence)
   );

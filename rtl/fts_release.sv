@@ -189,6 +189,7 @@ module fts_release #(
   logic [3:0]  pick [4];
   logic        pick_valid [4];
   logic [5:0]  pick_client [4];
+  logic [CLIENTS-1:0] pick_client_match [4];
   logic [65:0] raw_block [4];
   logic [55:0] raw_stored [4];
   logic [10:0] raw_flags [4];
@@ -214,6 +215,9 @@ module fts_release #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       pick_client[lane] <= r0_pick_client[lane];
+      for (int client = 0; client < CLIENTS; client++) begin
+        pick_client_match[lane][client] <= (r0_pick_client[lane] == 6'(client));
+      end
       raw_block[lane] <= r0_block[lane];
       raw_stored[lane] <= r0_stored[lane];
       raw_flags[lane] <= {r0_data[lane], r0_control[lane], r0_start[lane], r0_terminate[lane], r0_terminate_bytes[lane],
@@ -227,6 +231,7 @@ module fts_release #(
   logic [10:0]  la1_flags [4];
   logic [3:0]   la1_valid;
   logic [23:0]  la1_client;
+  logic [4*CLIENTS-1:0] la1_client_match;
   logic [3:0]   la1_data;
   logic [3:0]   la1_control;
   logic [3:0]   la1_start;
@@ -249,6 +254,7 @@ module fts_release #(
       end
       la1_valid[position] = pick_valid[position];
       la1_client[6*position +: 6] = pick_client[position];
+      la1_client_match[CLIENTS*position +: CLIENTS] = pick_client_match[position];
       la1_data[position] = la1_flags[position][10];
       la1_control[position] = la1_flags[position][9];
       la1_start[position] = la1_flags[position][8];
@@ -295,7 +301,8 @@ module fts_release #(
   logic [3:0]   la2_previous_live;
   logic [191:0] la2_previous_bytes;
   logic [65:0]  la2_block [4];
-  logic [55:0]  la2_stored [4];
+  logic [55:0]  la1_stamp_base [4];
+  logic [55:0]  la2_stamp_base [4];
 
   logic [3:0]   la3_valid;
   logic [23:0]  la3_client;
@@ -336,6 +343,7 @@ module fts_release #(
     .la1_index            (line_index),
     .la1_valid            (la1_valid),
     .la1_client           (la1_client),
+    .la1_client_match     (la1_client_match),
     .la1_data             (la1_data),
     .la1_control          (la1_control),
     .la1_start            (la1_start),
@@ -440,7 +448,7 @@ module fts_release #(
     la2_previous_bytes <= la1_previous_bytes;
     for (int position = 0; position < 4; position++) begin
       la2_block[position] <= la1_block[position];
-      la2_stored[position] <= la1_stored[position];
+      la2_stamp_base[position] <= la1_stamp_base[position];
       la2_terminate_bytes[3*position +: 3] <= la1_flags[position][6:4];
     end
     la3_client <= la2_client;
@@ -463,15 +471,26 @@ module fts_release #(
   logic [3:0]  line_previous_patch;
   logic [47:0] line_previous_mask [4];
 
+  // Offset less stored stamp, formed in la1 so that la2 adds only the row stamp to it
+  for (genvar position = 0; position < 4; position++) begin : base_gen
+    fts_prefix_adder #(
+      .WIDTH (56)
+    ) base_adder (
+      .a        (stamp_offset),
+      .b        (~la1_stored[position]),
+      .carry_in (1'b1),
+      .sum      (la1_stamp_base[position])
+    );
+  end
+
   for (genvar position = 0; position < 4; position++) begin : lane_gen
     fts_ptp_lane ptp (
       .clk                  (clk),
       .row_stamp            (row_stamp),
-      .stamp_offset         (stamp_offset),
       .la2_patch            (la2_patch[position]),
       .la2_version          (la2_version[2*position +: 2]),
       .la2_block            (la2_block[position]),
-      .la2_stored_stamp     (la2_stored[position]),
+      .la2_stamp_base       (la2_stamp_base[position]),
       .la2_previous_bytes   (la2_previous_bytes[48*position +: 48]),
       .la2_client_residence (la2_client_residence[56*position +: 56]),
       .la2_residence        (la2_residence[56*position +: 56]),

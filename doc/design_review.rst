@@ -5,8 +5,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Cases S1 to S6 come from a second reading of the
 plan, and R14 from the change to a fixed-latency release that S2 and S4 led
-to. The covering tests are planned; none has run yet, because the RTL and the
-testbench are not written.
+to. Every bench case named below runs in ``make bench`` and passes on the
+current RTL. The cases covered by the clock tree, IR drop and sign-off runs
+(R6, R8, R10, and the IR part of S5) have not run yet, because the flow stops
+at placement.
 
 .. list-table::
    :header-rows: 1

@@ -68,12 +68,13 @@ Each stage is named by the register that holds the row.
    * - LA3
      - 6
      - 10D - 8
-     - CRC residue of the field change and its advance, context stores, FCS
+     - CRC residue of the field change and its advance, residence store, FCS
        word for a write-back into an earlier row
    * - LA4
      - 7
      - 10D - 7
-     - FCS word of the terminate block, write-back masks, all registered
+     - FCS word of the terminate block, write-back masks, all registered;
+       residue store
    * - Line
      - 8 to 23
      - 10D - 6 to 10D + 13
@@ -283,7 +284,10 @@ That is 164 bits. Up to four lanes of a row fetch contexts in LA1. Adjacent
 lanes of one client chain their state in the cycle, and the last lane of each
 client writes the context back. The fetch for the next row sees that
 write-back through forwarding from the previous row, so every earlier row's
-update is visible.
+update is visible. The client match of each lane is decoded in R0 and
+registered. The residence is stored from LA3 and the CRC residue from LA4, so
+their fetches (in LA1 and LA2) forward from every row between the fetch and
+the store.
 
 Configuration ring
 ==================

@@ -2,16 +2,47 @@
 Runs
 ====
 
-No synthesis, placement or sign-off run has been made yet.
+One row for each run of the flow that decided something. Timing is setup at
+SS with wires estimated from placement (``make placed-timing``), in ``eth``
+at 941 ps and ``otn`` at 1,000 ps. Hold is with ideal clocks. No run has
+reached global routing, so overflow and DRC are not measured yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Stage reached
-     - WNS (ps)
-     - TNS (ps)
+     - WNS eth / otn (ps)
+     - TNS eth / otn (ps)
      - Hold (ps)
      - Overflow
      - DRC
+     - Cells after synthesis
      - Area (um2)
+   * - `trial-1 <trial-1.rst>`_
+     - detailed placement
+     - -415.7 / -356.7
+     - -1,709,533 / -1,228,694
+     - +12.7
+     - not run
+     - not run
+     - 159,531 (``CLIENTS`` = 32)
+     - 25,001 placed
+   * - `clients <clients.rst>`_
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 154,798 (32), 135,158 (20)
+     - 22,022 (32), 19,650 (20)
+   * - `trial-3 <trial-3.rst>`_
+     - detailed placement
+     - -170.6 / -111.6
+     - -160,213 / -81,687
+     - -0.5
+     - not run
+     - not run
+     - 133,185 (``CLIENTS`` = 20)
+     - 19,837 synthesis

@@ -5,10 +5,10 @@ MODELS := $(wildcard rtl/models/*.sv)
 CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BUILD := build
 
-.PHONY: check lock lint bench fifo-bench model
+.PHONY: check lock lint bench mutants fifo-bench model
 
 # the CI gate: sign-off of the sources, the ring FIFO bench, the flow through placement and its checks
-check: lock lint bench fifo-bench check-floorplan early
+check: lock lint bench mutants fifo-bench check-floorplan early
 
 lock:
 	signoff validate signoff/stonecrop_fts.limits.toml
@@ -22,6 +22,9 @@ lint:
 # the lock comparison, the testbench and the reference model, judged by signoff
 bench:
 	signoff run signoff/stonecrop_fts.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run signoff/stonecrop_fts.toml --only mutants --out $(BUILD)/signoff/mutants
 
 fifo-bench:
 	mkdir -p $(BUILD)/bench/fifo

@@ -31,6 +31,13 @@ opt
 setundef -zero
 
 # gates
+# Abc's delay model has no wires. Trial 3 lost 150 to 200 ps between synthesis and placement and abc turned the
+# stored-stamp adder back into a carry ripple, so abc aims at a shorter period than the clock's.
+set delay_flag [lsearch -exact $abc_args -D]
+if {$delay_flag < 0} {
+  error "synthesis: abc was given no delay target"
+}
+lset abc_args [expr {$delay_flag + 1}] $::env(ABC_DELAY_TARGET_PS)
 log_cmd abc {*}$abc_args
 splitnets
 opt_clean -purge

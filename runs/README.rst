@@ -46,3 +46,12 @@ reached global routing, so overflow and DRC are not measured yet.
      - not run
      - 133,185 (``CLIENTS`` = 20)
      - 19,837 synthesis
+   * - `trial-4 <trial-4.rst>`_
+     - detailed placement (CI, clean checkout)
+     - -172.4 / -113.4
+     - -173,674 / -85,126
+     - +4.4
+     - not run
+     - not run
+     - 133,559 (``CLIENTS`` = 20)
+     - 19,900 synthesis

@@ -391,8 +391,10 @@ The first synthesis with the flow's settings gave 154,798 cells at
 ``CLIENTS`` = 32 and 135,158 at 20, so each context costs about 1,640 cells
 and the rest of the block about 102,000. ``CLIENTS`` is set to 20, the
 least accepted value and the nearest to the planned 50,000 instances, and the
-planned size is corrected to about 135,000 cells. That is above the ceiling
-of 100,000 cells in the specification's limits, which stays a listed miss.
+planned size is corrected to about 135,000 cells. That is 2.7 times the
+required 50,000 and stays a listed miss, although the ``size`` check of
+sign-off passes it, because that check allows 1.5 times the 100,000 cells of
+the specification's limits.
 
 .. list-table::
    :header-rows: 1

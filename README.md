@@ -29,7 +29,7 @@ records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Instances | about 50,000; ceiling 100,000 | 133,185 cells after synthesis at `CLIENTS` = 20 (miss) | trial 3 |
+| Instances | about 50,000 | 133,185 cells after synthesis at `CLIENTS` = 20 (miss; the `size` check passes, since it allows 1.5 times the limits' 100,000) | trial 3 |
 | Setup at SS, placed, `eth` (941 ps) | met; issue target about -47 ps at placement | WNS -170.6 ps, TNS -160,213 ps | trial 3 |
 | Setup at SS, placed, `otn` (1,000 ps) | met | WNS -111.6 ps, TNS -81,687 ps | trial 3 |
 | Hold at SS and FF, three modes | met | not run (no clock tree) | |
@@ -43,11 +43,11 @@ records.
 | SLVT share | at most 32% of cells | not measured on this netlist | |
 | Mutants | 26 of 30, 14 of 20 in control logic | 22 of 30 (miss); control passed | mutants run |
 
-Open items:
+Open items (each also stands in signoff/pending with its figure):
 
 * Size. The look-ahead line (35,400 cells) and the client contexts (32,800 at
   20 clients) dominate; the specification's Sizes section gives the breakdown.
-  Meeting 100,000 needs another architecture for these two units.
+  Coming near 50,000 needs another architecture for these two units.
 * Timing at placement. After trial 3 the write stage's subtract was changed to
   a prefix adder; the context residue and residence stores remain near
   -165 ps.

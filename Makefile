@@ -5,10 +5,10 @@ MODELS := $(wildcard rtl/models/*.sv)
 CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 BUILD := build
 
-.PHONY: check lock lint bench mutants fifo-bench model
+.PHONY: check lock lint bench mutants fifo-bench clock-mux-sim model
 
 # the CI gate: sign-off of the sources, the ring FIFO bench, the flow through placement and its checks
-check: lock lint bench mutants fifo-bench check-floorplan early
+check: lock lint bench mutants fifo-bench clock-mux-sim check-floorplan early
 
 lock:
 	signoff validate signoff/stonecrop_fts.limits.toml
@@ -33,6 +33,16 @@ fifo-bench:
 	$(BUILD)/bench/fifo/Vfts_async_fifo_tb > $(BUILD)/bench/fifo/run.log
 	# verilator's own report lines start with a dash and follow the bench's last line
 	grep -v '^- ' $(BUILD)/bench/fifo/run.log | tail -1 | grep -qx "BENCH PASS"
+
+# the core clock mux alone, with the kit's clock gate: no pulse under half the Ethernet period, twenty phase seeds
+clock-mux-sim:
+	mkdir -p $(BUILD)/tests
+	iverilog -g2012 -o $(BUILD)/tests/clock_mux.vvp -s fts_clock_mux_tb tests/fts_clock_mux_tb.sv rtl/fts_clock_mux.sv \
+	  rtl/fts_clock_gate.sv rtl/fts_sync_bit.sv rtl/fts_sync_reset.sv $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v 2> /dev/null
+	for seed in $$(seq 1 20); do \
+	  vvp -n $(BUILD)/tests/clock_mux.vvp +seed=$$seed > $(BUILD)/tests/clock_mux_$$seed.log; \
+	  grep -qx "PASS seed $$seed" $(BUILD)/tests/clock_mux_$$seed.log || { tail -3 $(BUILD)/tests/clock_mux_$$seed.log; exit 1; }; \
+	done
 
 model:
 	$(MAKE) -C model model

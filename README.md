@@ -60,7 +60,9 @@ Open items (each also stands in signoff/pending with its figure):
 * Eight mutant survivors need better tests.
 * No clock tree, routing, GDS, IR drop, DRC, LVS, hand-off views, scan shift
   simulation, four-state simulation or mode-switch simulation of the block
-  yet. The core clock mux was simulated alone outside the repository.
+  yet. The core clock mux alone is simulated by `make clock-mux-sim` (part
+  of `make check`) over 20 phase seeds: its output shows no pulse shorter
+  than 470.5 ps, half the simulated Ethernet period.
 * The SRAM has only a typical Liberty view; timing through it is an estimate.
 
 ## Tools

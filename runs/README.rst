@@ -55,3 +55,12 @@ reached global routing, so overflow and DRC are not measured yet.
      - not run
      - 133,559 (``CLIENTS`` = 20)
      - 19,900 synthesis
+   * - `trial-5 <trial-5.rst>`_
+     - detailed placement (CI, clean checkout)
+     - -95.8 / -36.8
+     - -23,528 / -1,528
+     - +1.3
+     - not run
+     - not run
+     - 132,883 (``CLIENTS`` = 20)
+     - 19,900 synthesis

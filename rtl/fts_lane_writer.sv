@@ -20,13 +20,14 @@ module fts_lane_writer #(
   logic [31:0] next_correction;
   logic [31:0] start_correction;
   logic [31:0] following_correction;
-  logic [31:0] correction;
   logic        valid;
   logic        start_block;
+  logic [55:0] start_stamp;
+  logic [55:0] following_stamp;
   logic [55:0] stored_stamp;
 
   // correction lookup, one cycle ahead of w2
-  // the row after the one in w1 is either row 0 or the next row of the round, so both corrections are ready and w2 keeps only a mux ahead of the subtract
+  // the row after the one in w1 is either row 0 or the next row of the round, so both corrections are ready in w2
   assign next_index = (row_index == 4'd9) ? 4'd0 : row_index + 4'd1;
   assign next_slot = {next_index, 2'b00} + 6'(LANE);
   assign next_correction = mode ? correction_otn[32*next_slot +: 32] : correction_eth[32*next_slot +: 32];
@@ -41,21 +42,31 @@ module fts_lane_writer #(
     end
   end
 
-  assign correction = (row_index == 4'd0) ? start_correction : following_correction;
-
   // stored stamp
   assign valid = row_valid & lane_valid;
   assign start_block = valid & (lane_block[1:0] == 2'd2) & (lane_block[9:2] == 8'h78);
 
-  // subtract as an add of the complement; the explicit prefix tree keeps abc from a ripple chain
+  // One subtract for each correction, both from registers, so the row-0 select comes after the adders and not ahead of
+  // them. Each is an add of the complement through the explicit prefix tree, which keeps abc from a ripple chain.
   fts_prefix_adder #(
     .WIDTH (56)
-  ) stamp_adder (
+  ) start_adder (
     .a        (row_stamp),
-    .b        (~{{24{correction[31]}}, correction}),
+    .b        (~{{24{start_correction[31]}}, start_correction}),
     .carry_in (1'b1),
-    .sum      (stored_stamp)
+    .sum      (start_stamp)
   );
+
+  fts_prefix_adder #(
+    .WIDTH (56)
+  ) following_adder (
+    .a        (row_stamp),
+    .b        (~{{24{following_correction[31]}}, following_correction}),
+    .carry_in (1'b1),
+    .sum      (following_stamp)
+  );
+
+  assign stored_stamp = (row_index == 4'd0) ? start_stamp : following_stamp;
 
   // entry register
   always_ff @(posedge clk) begin

@@ -1,8 +1,8 @@
 module fts_lookahead_line (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         bypass,
-  input  logic [4:0]   write_index,
+  input  logic         next_bypass,
+  input  logic [4:0]   next_write_index,
   input  logic [4:0]   entry_index,
   input  logic [3:0]   entry_valid,
   input  logic [263:0] entry_block,
@@ -78,14 +78,33 @@ module fts_lookahead_line (
 
   // exit row
   // At D = 1 a row stays 16 cycles, so it leaves four rows ahead of the la4 row. Otherwise it stays
-  // 20 cycles and leaves from the row that la4 overwrites one cycle later.
+  // 20 cycles and leaves from the row that la4 overwrites one cycle later. The row is decoded a cycle
+  // ahead from the values that the la4 index and the bypass flag take next, so the wide exit select
+  // starts at a register.
+  logic [4:0] next_exit_index;
+
   always_comb begin
-    exit_index = write_index;
-    if (bypass) begin
-      exit_index = (write_index >= 5'd16) ? write_index - 5'd16 : write_index + 5'd4;
+    next_exit_index = next_write_index;
+    if (next_bypass) begin
+      next_exit_index = (next_write_index >= 5'd16) ? next_write_index - 5'd16 : next_write_index + 5'd4;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      exit_index <= 5'd4;
+    end else begin
+      exit_index <= next_exit_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
-      exit_row[row] = (exit_index == 5'(row));
+      if (!rst_n) begin
+        exit_row[row] <= (row == 4);
+      end else begin
+        exit_row[row] <= (next_exit_index == 5'(row));
+      end
     end
   end
 

@@ -570,21 +570,21 @@ module fts_release #(
   logic [23:0]  exit_client;
 
   fts_lookahead_line line (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .bypass       (bypass),
-    .write_index  (la4_index),
-    .entry_index  (entry_index),
-    .entry_valid  (entry_valid),
-    .entry_block  (entry_block),
-    .entry_client (entry_client),
-    .patch_valid  (patch_valid),
-    .patch_index  (la4_previous_index),
-    .patch_lane   (la4_previous_lane),
-    .patch_mask   (patch_mask),
-    .exit_valid   (exit_valid),
-    .exit_block   (exit_block),
-    .exit_client  (exit_client)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .next_bypass      (dwell <= 4'd1),
+    .next_write_index (la3_index),
+    .entry_index      (entry_index),
+    .entry_valid      (entry_valid),
+    .entry_block      (entry_block),
+    .entry_client     (entry_client),
+    .patch_valid      (patch_valid),
+    .patch_index      (la4_previous_index),
+    .patch_lane       (la4_previous_lane),
+    .patch_mask       (patch_mask),
+    .exit_valid       (exit_valid),
+    .exit_block       (exit_block),
+    .exit_client      (exit_client)
   );
 
   fts_east_out east (

@@ -159,6 +159,7 @@ package fts_reference;
   class client_context;
     bit        in_frame;
     longint    start_arrival;
+    int        start_lane;
     bit [55:0] stored;
     bit        mode;
     int        dwell;
@@ -174,9 +175,10 @@ package fts_reference;
     int        tags;
     bit        event_message;
 
-    function void open(longint arrival, bit [55:0] stamp, bit row_mode, int row_dwell);
+    function void open(longint arrival, int lane, bit [55:0] stamp, bit row_mode, int row_dwell);
       in_frame = 1;
       start_arrival = arrival;
+      start_lane = lane;
       stored = stamp;
       mode = row_mode;
       dwell = row_dwell;
@@ -216,6 +218,15 @@ package fts_reference;
         position += 4;
       end
       event_message = tags <= 2 && pair(position) == 'h88F7 && original[position + 2][3:0] <= 3;
+    endfunction
+
+    function bit address_alias();
+      for (int position = 4; position <= 8; position += 4) begin
+        if (pair(position) == 'h88F7 || pair(position) == 'h8100 || pair(position) == 'h88A8) begin
+          return 1;
+        end
+      end
+      return 0;
     endfunction
   endclass
 
@@ -266,6 +277,8 @@ package fts_reference;
     int long_gap_patched;
     int runt_patches;
     int edge_patches;
+    int start_gap_patches [4];
+    int alias_starts [4];
     int errors;
     bit flushing;
 
@@ -285,6 +298,8 @@ package fts_reference;
       long_gap_patched = 0;
       runt_patches = 0;
       edge_patches = 0;
+      start_gap_patches = '{0, 0, 0, 0};
+      alias_starts = '{0, 0, 0, 0};
       errors = 0;
       flushing = 0;
     endfunction
@@ -607,7 +622,7 @@ package fts_reference;
         if (!stamps.exists(row.arrival)) begin
           fail("no stamp recorded for a start block");
         end
-        state.open(row.arrival, (stamps[row.arrival] - extend_correction(slot_correction)) & STAMP_MASK, row.mode, row.dwell);
+        state.open(row.arrival, lane, (stamps[row.arrival] - extend_correction(slot_correction)) & STAMP_MASK, row.mode, row.dwell);
         return;
       end
       if (!state.in_frame) begin
@@ -636,6 +651,9 @@ package fts_reference;
       // classification and field patch at block B
       if (number == 4 && state.original.size() >= 24) begin
         state.classify();
+        if (state.address_alias() && !state.event_message) begin
+          alias_starts[state.start_lane]++;
+        end
       end
       b_number = (state.tags == 0) ? 4 : 5;
       if (number == b_number && state.event_message && state.original.size() >= 24) begin
@@ -651,6 +669,9 @@ package fts_reference;
           end
           if (row.arrival - state.block_arrival[b_number - 2] == reach(state.dwell)) begin
             edge_patches++;
+          end
+          if (row.arrival - state.start_arrival < 4) begin
+            start_gap_patches[row.arrival - state.start_arrival]++;
           end
           patch_field(state);
         end

@@ -9,6 +9,18 @@ package fts_stimulus;
   bit        field_aim = 0;
   bit [63:0] field_target = '0;
 
+  // share of frames whose addresses hold an EtherType or TPID value at the offsets where the parser
+  // looks for one in later blocks, so that a parse that counts blocks wrongly takes them for real
+  int address_alias_percent = 0;
+
+  function automatic int alias_value();
+    case ($urandom_range(3))
+      0: return 'h8100;
+      1: return 'h88A8;
+      default: return 'h88F7;
+    endcase
+  endfunction
+
   class frame_spec;
     int        tags;
     int        tpid [3];
@@ -17,6 +29,8 @@ package fts_stimulus;
     int        length;
     int        error_block;
     bit [63:0] correction_field;
+    int        destination_alias;
+    int        source_alias;
 
     // a run of ones or zeros in the low bits gives long carries in the field add
     function new(int tag_count = 0, int type_value = 'h88F7, int message = 0, int bytes = 90);
@@ -30,6 +44,12 @@ package fts_stimulus;
       length = bytes;
       error_block = 0;
       correction_field = {$urandom, $urandom};
+      destination_alias = -1;
+      source_alias = -1;
+      if (address_alias_percent > 0 && $urandom_range(99) < address_alias_percent) begin
+        destination_alias = alias_value();
+        source_alias = ($urandom_range(1) == 1) ? alias_value() : -1;
+      end
       if (field_aim) begin
         run = {64{1'b1}} >> $urandom_range(63);
         run = run << $urandom_range(63);
@@ -55,6 +75,18 @@ package fts_stimulus;
     int tail;
     for (int i = 0; i < 12; i++) begin
       bytes.push_back($urandom);
+    end
+
+    // destination bytes 4 and 5 and source bytes 2 and 3, each followed by an event message type nibble
+    if (spec.destination_alias >= 0) begin
+      bytes[4] = spec.destination_alias >> 8;
+      bytes[5] = spec.destination_alias;
+      bytes[6] = bytes[6] & 8'hF3;
+    end
+    if (spec.source_alias >= 0) begin
+      bytes[8] = spec.source_alias >> 8;
+      bytes[9] = spec.source_alias;
+      bytes[10] = bytes[10] & 8'hF3;
     end
     for (int t = 0; t < spec.tags; t++) begin
       bytes.push_back(spec.tpid[t] >> 8);

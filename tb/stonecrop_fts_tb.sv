@@ -111,6 +111,7 @@ module stonecrop_fts_tb;
   int        moved_to = -1;
   bit [65:0] moved_block = '0;
   int        slot_error_budget = 0;
+  bit        slot_error_every_lane = 0;
   int        junk_percent = 50;
   bit [63:0] stamp_value = 64'h0123_4000_0000_0000;
   int        rounds_driven = 0;
@@ -207,6 +208,9 @@ module stonecrop_fts_tb;
       if (slot_error_budget > 0 && is_idle(lane_block) && $urandom_range(7) == 0) begin
         slot[6 * lane +: 6] = (s + 1 + $urandom_range(20)) % 64;
         slot_error_budget--;
+      end
+      if (slot_error_every_lane) begin
+        slot[6 * lane +: 6] = (s + 1 + $urandom_range(20)) % 64;
       end
     end
   endfunction
@@ -731,9 +735,31 @@ module stonecrop_fts_tb;
     end
   endtask
 
+  // The moved client's next frame is an event message placed so that block A (aim 0) or block B
+  // (aim 1) is the block driven on both slots in the round that may take the swap. The request
+  // leaves in row 1 of the round before, which makes the next round the first one in doubt.
+  task automatic aim_moved_frame(int client, int tags, int aim);
+    frame_spec spec;
+    int sent;
+    int blocks;
+    int emitted;
+    spec = new(tags, 'h88F7, $urandom_range(3), 80 + 8 * $urandom_range(4));
+    sent = stream[client].frames_sent;
+    stream[client].plan.push_back(spec);
+    while (stream[client].frames_sent == sent) begin
+      @(core_tick);
+    end
+    blocks = stream[client].pending.size() + 1;
+    emitted = ((tags == 0) ? 3 : 4) + aim;
+    while (stream[client].pending.size() != blocks - emitted || drive_row != 1) begin
+      @(core_tick);
+    end
+  endtask
+
   // a swap under traffic: the clients that change slots stay between frames while the
   // window is open, except one moved single-slot client whose block goes on both slots
-  task automatic swap_under_traffic(int assignment [40], int moved = -1, int from_slot = -1, int to_slot = -1);
+  task automatic swap_under_traffic(int assignment [40], int moved = -1, int from_slot = -1, int to_slot = -1,
+                                    int aim = -1, int aim_tags = 0);
     bit affected [64];
     int target;
     int waited;
@@ -760,6 +786,9 @@ module stonecrop_fts_tb;
     moved_client = moved;
     moved_from = from_slot;
     moved_to = to_slot;
+    if (moved >= 0 && aim >= 0) begin
+      aim_moved_frame(moved, aim_tags, aim);
+    end
     request_swap();
     settle();
     moved_client = -1;
@@ -1027,10 +1056,10 @@ module stonecrop_fts_tb;
     swap_under_traffic(second);
     run_rounds(6);
 
-    // client 1 moves from slot 0 to slot 39 and back, several times so that a frame in
-    // flight is split across the swap at each phase
+    // client 1 moves from slot 0 to slot 39 and back, with block A or block B of an event frame
+    // in the round that may take the swap, so that the pair is split by the 19-cycle gap
     for (int attempt = 0; attempt < 8; attempt++) begin
-      swap_under_traffic(third, 1, 0, 39);
+      swap_under_traffic(third, 1, 0, 39, attempt % 2, attempt % 3);
       run_rounds(1 + attempt % 3);
       swap_under_traffic(second, 1, 39, 0);
       run_rounds(2 + attempt % 4);
@@ -1055,6 +1084,7 @@ module stonecrop_fts_tb;
     run_rounds(5);
     disable_and_drain();
     reg_read(ADDR_SWAP, value);
+    $display("swap: %0d frames patched across a gap of 17 to 19 cycles, %0d late", model.long_gap_patched, model.late_patches);
     if (test_dwell == 1) begin
       check_counters(0, 1, 1);
     end else begin
@@ -1100,18 +1130,52 @@ module stonecrop_fts_tb;
     run_rounds(80);
     disable_and_drain();
 
+    // two blocks a row in every row, so that block B of a frame comes two rows after its start
+    // block and takes the residence before it has been stored
+    for (int row = 0; row < 10; row++) begin
+      assignment[4 * row] = (row % 2 == 0) ? 1 : 3;
+      assignment[4 * row + 1] = 1;
+      assignment[4 * row + 2] = (row % 2 == 0) ? 2 : 1;
+      assignment[4 * row + 3] = 2;
+    end
+    set_calendar(assignment);
+    request_swap();
+    restart_streams();
+    for (int c = 1; c <= 3; c++) begin
+      stream[c].random_percent = 100;
+      stream[c].ptp_percent = 90;
+    end
+    address_alias_percent = 30;
+    start_traffic();
+    run_rounds(40);
+    disable_and_drain();
+
+    // one client on all 40 slots, so that every row is one group; an aliased address reveals a
+    // group whose blocks are counted from the wrong start
     calendar_fill(assignment, 0);
     set_calendar(assignment);
     request_swap();
     restart_streams();
     stream[0].random_percent = 100;
-    stream[0].ptp_percent = 80;
+    stream[0].ptp_percent = 50;
+    address_alias_percent = 60;
     start_traffic();
     run_rounds(60);
     disable_and_drain();
     check_counters(0, 0, 0);
     if (start_lane_count[3] < 2) begin
       fail("no event frame started on lane 3");
+    end
+    $display("spacing: %0d, %0d and %0d patches one, two and three rows after the start; other frames with aliased addresses from lanes %0d %0d %0d %0d",
+             model.start_gap_patches[1], model.start_gap_patches[2], model.start_gap_patches[3],
+             model.alias_starts[0], model.alias_starts[1], model.alias_starts[2], model.alias_starts[3]);
+    if (model.start_gap_patches[2] < 20 || model.start_gap_patches[1] < 10) begin
+      fail("too few patches one and two rows after their start block");
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      if (model.alias_starts[lane] < 5) begin
+        fail($sformatf("too few frames other than event messages with aliased addresses start on lane %0d", lane));
+      end
     end
     finish_run(4000, 60);
   endtask
@@ -1322,6 +1386,28 @@ module stonecrop_fts_tb;
     run_rounds(16);
     disable_and_drain();
     check_counters(0, 0, 0);
+
+    // both event counters past 65,535: every lane with a wrong slot field, then data blocks on
+    // unassigned slots only
+    calendar_fill(assignment, UNASSIGNED);
+    set_calendar(assignment);
+    request_swap();
+    junk_percent = 100;
+    slot_error_every_lane = 1;
+    start_traffic();
+    run_rounds(1700);
+    slot_error_every_lane = 0;
+    run_rounds(1700);
+    disable_and_drain();
+    reg_read(ADDR_SLOT_ERRORS, value);
+    if (value != 'hFFFF) begin
+      fail($sformatf("SLOT_ERRORS reads %0d after %0d slot errors", value, model.slot_errors));
+    end
+    reg_read(ADDR_DROPPED_BLOCKS, value);
+    if (value != 'hFFFF) begin
+      fail($sformatf("DROPPED_BLOCKS reads %0d after %0d dropped blocks", value, model.dropped_blocks));
+    end
+    check_counters(65536, 65536, 0);
     finish_run(4000, 40);
   endtask
 

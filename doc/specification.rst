@@ -381,8 +381,28 @@ is sized for 3% static drop per rail at 3 mW per SRAM.
 
 The core tree starts at the mux beside the west clock pins. Its budget is
 350 ps from either pin: about 30 ps for the port, 60 ps for the mux and 260 ps
-for an SLVT tree on M5 and above. Skew is held within 80 ps. The SRAM clock
-pins are hung on the register tree after it is built.
+for an SLVT tree on M5 and above. Skew is held within 80 ps. The tree is built
+from SLVT buffers (x4, x8 and x12) with clock wires estimated and routed on M5
+to M7. The SRAM clock pins are taken off the clock net while the tree is built
+and are then connected to the leaf whose buffer is nearest, so that each SRAM
+is clocked like the flops around it and not on a branch of its own.
+
+Scan
+====
+
+Every flop except the select registers of the core clock mux is a scan flop
+(SDFHx1 to SDFHx3, which have only an inverted output, so a chain inverts at
+every stage). The select registers run on the raw line clocks and stay off the
+chains (R6). The flops are stitched after global placement into 16 chains
+(``scan_in[k]`` to ``scan_out[k]``) of equal length, ordered in rows of 5 um
+from south to north. All core flops come first and the ring flops last, so a
+chain passes at most once from the core tree to the much shorter ring tree,
+where hold in shift is safe, and never back. No chain ends on the first stage
+of a synchronizer.
+
+Shift is made with ``scan_mode`` and ``scan_en`` high and only ``clk_scan``
+running; both clock muxes then pass the scan clock. The line clocks may keep
+running, since they clock only the select registers.
 
 Sizes
 =====

@@ -39,10 +39,12 @@ if {abs($ratio - 1.5) > 0.02} {
 }
 
 # utilization of the core by cells and macros
+# Fill and decap cells of a routed database are left out.
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -174,7 +176,7 @@ foreach term [$block getBTerms] {
 }
 
 # scan
-# Every register outside the core clock mux and the synchronizer stages is a scan flop, and every scan flop has its
+# Every register outside the select registers of the core clock mux is a scan flop, and every scan flop has its
 # SE on scan_en and its SI driven.
 set line_clocks [list [[$block findBTerm clk_eth] getNet] [[$block findBTerm clk_otn] getNet]]
 # scan_en reaches the flops through the port buffer and repair buffers
@@ -201,8 +203,7 @@ foreach inst [$block getInsts] {
     if {[[$inst findITerm SE] getNet] ni $enable_nets || [[$inst findITerm SI] getNet] eq "NULL"} {
       incr unstitched
     }
-  } elseif {[string match DFF* $master] && [[$inst findITerm CLK] getNet] ni $line_clocks &&
-            ![string match {*.chain\\\[*} [$inst getName]]} {
+  } elseif {[string match DFF* $master] && [[$inst findITerm CLK] getNet] ni $line_clocks} {
     incr plain
   }
 }

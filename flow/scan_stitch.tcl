@@ -1,23 +1,64 @@
 # scan chains
 # The scan flops are ordered in rows of 5 um from south to north, alternately west and east, and cut into 16 chains
-# of equal length, so that each QN reaches the next SI over a short wire.
+# of equal length, so that each QN reaches the next SI over a short wire. The ring flops follow all core flops. The
+# ring tree is much shorter than the core tree, so a chain may pass from core to ring, where hold in shift is safe,
+# but never back.
 set block [ord::get_db_block]
 set band [ord::microns_to_dbu 5.0]
-set flops {}
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 4} {incr step} {
+    if {[$net getName] eq "clk_ring_root"} {
+      return ring
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return core
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return core
+}
+set domains {core {} ring {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   set row [expr {$y / $band}]
-  lappend flops [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  dict lappend domains [clock_domain $inst] [list $row [expr {$row % 2 ? -$x : $x}] $inst]
 }
-set flops [lsort -integer -index 1 $flops]
-set flops [lsort -integer -index 0 $flops]
+set flops {}
+foreach domain {core ring} {
+  set members [lsort -integer -index 1 [dict get $domains $domain]]
+  lappend flops {*}[lsort -integer -index 0 $members]
+}
+puts "scan: [llength [dict get $domains core]] core and [llength [dict get $domains ring]] ring flops"
 set chains 16
-set length [expr {([llength $flops] + $chains - 1) / $chains}]
+set length [expr {[llength $flops] / $chains}]
+set longer [expr {[llength $flops] % $chains}]
+set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous $scan_in
-  foreach entry [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]] {
+  set count [expr {$length + ($chain < $longer)}]
+  set members [lrange $flops $first [expr {$first + $count - 1}]]
+  incr first $count
+
+  # A chain that ends on a synchronizer's first stage would let scan_out sample a metastable flop in capture, so such
+  # a flop trades places with the nearest earlier one that is not.
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![regexp {\.chain\\?\[0\\?\]} [[lindex $members $index 2] getName]]} break
+  }
+  if {$index < 0} {
+    error "scan: chain $chain holds only synchronizer first stages"
+  }
+  if {$index != $last} {
+    set final [lindex $members $last]
+    lset members $last [lindex $members $index]
+    lset members $index $final
+  }
+
+  foreach entry $members {
     set inst [lindex $entry 2]
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -36,4 +77,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbNet_destroy $tie
   }
 }
-puts "scan: [llength $flops] flops in $chains chains of up to $length"
+puts "scan: [llength $flops] flops in $chains chains of $length or [expr {$length + 1}]"

@@ -1,6 +1,6 @@
 # scan flops
 # Every flop becomes the scan flop of its size and Vt, with SE on scan_en. The select registers of the core clock mux,
-# which run on the raw line clocks, and the synchronizer stages stay plain flops, off the chains.
+# which run on the raw line clocks, stay plain flops, off the chains.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set line_clocks [list [[$block findBTerm clk_eth] getNet] [[$block findBTerm clk_otn] getNet]]
@@ -8,7 +8,7 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} continue
-  if {[[$inst findITerm CLK] getNet] in $line_clocks || [string match {*.chain\\\[*} $name]} continue
+  if {[[$inst findITerm CLK] getNet] in $line_clocks} continue
   set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
   if {$master eq "NULL"} {
     error "scan: no SDFHx${size}_ASAP7_75t_$vt"

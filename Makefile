@@ -8,7 +8,7 @@ BUILD := build
 .PHONY: check lock lint bench mutants fifo-bench clock-mux-sim model
 
 # the CI gate: sign-off of the sources, the ring FIFO bench, the flow through placement and its checks
-check: lock lint bench mutants fifo-bench clock-mux-sim check-floorplan early
+check: lock lint bench mutants fifo-bench clock-mux-sim four-state check-floorplan early
 
 lock:
 	signoff validate signoff/stonecrop_fts.limits.toml
@@ -19,12 +19,12 @@ lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-fatal --timing \
 	  --top-module stonecrop_fts $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL) $(MODELS)
 
-# the lock comparison, the testbench and the reference model, judged by signoff
+# the lock comparison, the testbench, its coverage and the reference model, judged by signoff
 bench:
-	signoff run signoff/stonecrop_fts.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/stonecrop_fts.toml --only lock,design,bench,coverage -j 8 --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run signoff/stonecrop_fts.toml --only mutants --out $(BUILD)/signoff/mutants
+	signoff run signoff/stonecrop_fts.toml --only mutants -j 8 --out $(BUILD)/signoff/mutants
 
 fifo-bench:
 	mkdir -p $(BUILD)/bench/fifo
@@ -80,3 +80,67 @@ doc/layout_placed.png: place
 	PLACED_ODB=$(FLOW_RESULTS)/3_place.odb BOXES=$(FLOW_WORK)/3_place_boxes.txt \
 	  openroad -no_init -exit flow/dump_instances.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/3_place_boxes.txt $@
+
+# physical flow beyond placement: clock tree, routing, fill and GDS
+.PHONY: cts route final
+
+cts: place
+	TMPDIR=/tmp $(ORFS) cts
+
+route: cts
+	TMPDIR=/tmp $(ORFS) route
+
+final: route
+	TMPDIR=/tmp $(ORFS) finish
+
+# sign-off of the routed block, then the project's own checks of what the command does not measure
+.PHONY: signoff final-checks own-checks
+
+signoff: final
+	status=0; \
+	signoff run signoff/stonecrop_fts.toml --out $(BUILD)/signoff/full || status=$$?; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks: final-checks scan-sim
+
+# clock tree and Vt share at SS on the routed block, then the floorplan and scan targets again
+final-checks: final
+	for mode in eth otn; do \
+	  FINAL_ODB=$(FLOW_RESULTS)/6_final.odb FINAL_SPEF=$(FLOW_RESULTS)/6_final.spef MODE=$$mode \
+	    openroad -no_init -exit flow/check_final.tcl | tee $(FLOW_WORK)/final_check_$$mode.txt | grep -E '^(FAIL|slvt|eth|otn|final)'; \
+	done
+	CHECK_ODB=$(FLOW_RESULTS)/6_final.odb openroad -no_init -exit flow/check_floorplan.tcl
+
+# gate-level simulations with the kit's cell models
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FOUR_STATE_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+GATE_SIM := $(BUILD)/tests/gates
+
+.PHONY: scan-sim four-state
+
+$(GATE_SIM)/cells.v: tests/gate_models.py
+	mkdir -p $(GATE_SIM)
+	python3 tests/gate_models.py $(CELLS) $@
+
+# shift through all 16 chains with only clk_scan running; each chain's length and inversion come from the trace
+scan-sim: $(GATE_SIM)/cells.v
+	python3 tests/scan_trace.py $(SCAN_NETLIST) $(GATE_SIM)/chains.txt | tee $(GATE_SIM)/scan_trace.log
+	iverilog -g2012 -o $(GATE_SIM)/scan.vvp -s scan_shift_tb tests/scan_shift_tb.sv $(SCAN_NETLIST) \
+	  rtl/models/fakeregfile_128x64.sv $(GATE_SIM)/cells.v 2> $(GATE_SIM)/scan_iverilog.log \
+	  || { grep -v 'ifnone with an edge' $(GATE_SIM)/scan_iverilog.log; exit 1; }
+	vvp -n $(GATE_SIM)/scan.vvp +chains=$(GATE_SIM)/chains.txt +seed=1 | tee $(GATE_SIM)/scan.log
+	tail -1 $(GATE_SIM)/scan.log | grep -qx "SCAN PASS"
+
+# four-state run from power-up through the least reset width: no control output unknown afterwards
+four-state: $(GATE_SIM)/cells.v synth
+	iverilog -g2012 -o $(GATE_SIM)/four_state.vvp -s four_state_tb tests/four_state_tb.sv $(FOUR_STATE_NETLIST) \
+	  rtl/models/fakeregfile_128x64.sv $(GATE_SIM)/cells.v 2> $(GATE_SIM)/four_state_iverilog.log \
+	  || { grep -v 'ifnone with an edge' $(GATE_SIM)/four_state_iverilog.log; exit 1; }
+	vvp -n $(GATE_SIM)/four_state.vvp | tee $(GATE_SIM)/four_state.log
+	tail -1 $(GATE_SIM)/four_state.log | grep -qx "FOUR-STATE PASS"
+
+# the [power] sources of signoff/stonecrop_fts.toml, from the grid of the floorplan
+.PHONY: power-sources
+power-sources: place
+	SOURCES_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -no_init -exit flow/power_sources.tcl | sed -n '/^# power sources/,$$p'

@@ -10,7 +10,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(STONECROP_ROOT)/flow/synth.tcl
 export SDC_FILE = $(STONECROP_ROOT)/flow/stonecrop_fts.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 941
-export ABC_DELAY_TARGET_PS = 750
+export ABC_DELAY_TARGET_PS = 650
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
@@ -22,6 +22,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # DFFHQx4 is the only flop with a Q output and it has no scan twin, so it is barred ahead of the platform's list,
 # which would otherwise overwrite this one.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# corners
+# Hold and slew are repaired at both corners. The register file has only a typical view, which both lists carry.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export CORE_UTILIZATION = 54
@@ -40,6 +46,20 @@ export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(STONECROP_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(STONECROP_ROOT)/flow/global_place.tcl
 
+# clock tree
+# The port budgets count from the built tree, so the tree step repairs nothing itself. Its hooks re-source the
+# constraints with propagated clocks first, then repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(STONECROP_ROOT)/flow/pre_cts.tcl
+export POST_CTS_TCL = $(STONECROP_ROOT)/flow/post_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 10
+# Setup repair after the tree took over 20 minutes on the full failing set; it works on the worst 30% of the failing
+# endpoints, and what remains is left to the routed ECO.
+export TNS_END_PERCENT = 30
+export MIN_CLK_ROUTING_LAYER = M5
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_REPORT_METRICS = 1

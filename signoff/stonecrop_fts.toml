@@ -72,3 +72,82 @@ output_ns = [0.0, 0.376]
 name = "scan_out*"
 modes = ["otn"]
 output_ns = [0.0, 0.400]
+
+# power sources, written by flow/power_sources.tcl
+[power]
+sources.VDD = [
+  ["M7", 227.168, 25.000],
+  ["M7", 227.168, 75.000],
+  ["M7", 227.168, 125.000],
+  ["M7", 207.168, 25.000],
+  ["M7", 207.168, 75.000],
+  ["M7", 207.168, 125.000],
+  ["M7", 187.168, 25.000],
+  ["M7", 187.168, 75.000],
+  ["M7", 187.168, 125.000],
+  ["M7", 167.168, 25.000],
+  ["M7", 167.168, 75.000],
+  ["M7", 167.168, 125.000],
+  ["M7", 147.168, 25.000],
+  ["M7", 147.168, 75.000],
+  ["M7", 147.168, 125.000],
+  ["M7", 127.168, 25.000],
+  ["M7", 127.168, 75.000],
+  ["M7", 127.168, 125.000],
+  ["M7", 107.168, 25.000],
+  ["M7", 107.168, 75.000],
+  ["M7", 107.168, 125.000],
+  ["M7", 87.168, 25.000],
+  ["M7", 87.168, 75.000],
+  ["M7", 87.168, 125.000],
+  ["M7", 67.168, 25.000],
+  ["M7", 67.168, 75.000],
+  ["M7", 67.168, 125.000],
+  ["M7", 47.168, 25.000],
+  ["M7", 47.168, 75.000],
+  ["M7", 47.168, 125.000],
+  ["M7", 27.168, 25.000],
+  ["M7", 27.168, 75.000],
+  ["M7", 27.168, 125.000],
+  ["M7", 7.168, 25.000],
+  ["M7", 7.168, 75.000],
+  ["M7", 7.168, 125.000],
+]
+sources.VSS = [
+  ["M7", 226.080, 25.000],
+  ["M7", 226.080, 75.000],
+  ["M7", 226.080, 125.000],
+  ["M7", 206.080, 25.000],
+  ["M7", 206.080, 75.000],
+  ["M7", 206.080, 125.000],
+  ["M7", 186.080, 25.000],
+  ["M7", 186.080, 75.000],
+  ["M7", 186.080, 125.000],
+  ["M7", 166.080, 25.000],
+  ["M7", 166.080, 75.000],
+  ["M7", 166.080, 125.000],
+  ["M7", 146.080, 25.000],
+  ["M7", 146.080, 75.000],
+  ["M7", 146.080, 125.000],
+  ["M7", 126.080, 25.000],
+  ["M7", 126.080, 75.000],
+  ["M7", 126.080, 125.000],
+  ["M7", 106.080, 25.000],
+  ["M7", 106.080, 75.000],
+  ["M7", 106.080, 125.000],
+  ["M7", 86.080, 25.000],
+  ["M7", 86.080, 75.000],
+  ["M7", 86.080, 125.000],
+  ["M7", 66.080, 25.000],
+  ["M7", 66.080, 75.000],
+  ["M7", 66.080, 125.000],
+  ["M7", 46.080, 25.000],
+  ["M7", 46.080, 75.000],
+  ["M7", 46.080, 125.000],
+  ["M7", 26.080, 25.000],
+  ["M7", 26.080, 75.000],
+  ["M7", 26.080, 125.000],
+  ["M7", 6.080, 25.000],
+  ["M7", 6.080, 75.000],
+  ["M7", 6.080, 125.000],
+]

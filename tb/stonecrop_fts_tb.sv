@@ -816,6 +816,8 @@ module stonecrop_fts_tb;
     $display("run %s: %0d east blocks, %0d ring words, %0d patched frames, %0d fcs patches, %0d unpatched events, %0d late field, %0d late fcs, %0d swaps, %0d busy",
              test_name, east_checked, ring_checked, model.patched_frames, model.fcs_patches,
              model.unpatched_events, model.late_field, model.late_fcs, model.swaps_taken, busy_seen);
+    $display("latency %s: %0d east blocks compared, each 10D + 14 cycles after its west row; D = %0d at the end, %0d cycles",
+             test_name, east_checked, model.dwell, latency(model.dwell));
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

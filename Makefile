@@ -102,7 +102,7 @@ signoff: final
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-own-checks: final-checks scan-sim
+own-checks: final-checks scan-sim latency mode-switch
 
 # clock tree and Vt share at SS on the routed block, then the floorplan and scan targets again
 final-checks: final
@@ -144,3 +144,59 @@ four-state: $(GATE_SIM)/cells.v synth
 .PHONY: power-sources
 power-sources: place
 	SOURCES_ODB=$(FLOW_RESULTS)/2_floorplan.odb openroad -no_init -exit flow/power_sources.tcl | sed -n '/^# power sources/,$$p'
+
+# mode switch with traffic stopped: the RTL in Verilator over ten phase seeds, then the routed netlist in Icarus with
+# SDF delays at SS and at FF
+SWITCH := $(BUILD)/mode_switch
+SWITCH_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SWITCH_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+SWITCH_CLOCK_NETWORK ?= propagated
+SWITCH_NETLIST ?= $(basename $(SWITCH_SDF_SS)).v
+SWITCH_SDF_SS ?= $(SWITCH)/6_final_SS.sdf
+SWITCH_SDF_FF ?= $(SWITCH)/6_final_FF.sdf
+SWITCH_ROUNDS ?= 3
+
+.PHONY: mode-switch mode-switch-rtl mode-switch-netlist
+
+mode-switch: mode-switch-rtl mode-switch-netlist
+
+mode-switch-rtl:
+	mkdir -p $(SWITCH)/rtl
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ps/1fs --top-module mode_switch_tb \
+	  -Mdir $(SWITCH)/rtl tests/mode_switch_tb.sv $(RTL) $(MODELS) $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  > $(SWITCH)/rtl/build.log 2>&1
+	for seed in $$(seq 1 10); do \
+	  $(SWITCH)/rtl/Vmode_switch_tb +seed=$$seed > $(SWITCH)/rtl/run_$$seed.log 2>&1 \
+	    || { tail -5 $(SWITCH)/rtl/run_$$seed.log; exit 1; }; \
+	  grep -v '^- ' $(SWITCH)/rtl/run_$$seed.log | tail -1 | grep -qx "MODE-SWITCH PASS"; \
+	done
+
+# netlist and SDF of one corner (the last word of the name) from the routed database, with plain instance names, the
+# core clock mux output and the clock arrival for the testbench
+$(SWITCH)/%.sdf: $(SWITCH_ODB)
+	mkdir -p $(SWITCH)
+	ODB=$(SWITCH_ODB) SPEF=$(wildcard $(SWITCH_SPEF)) CORNER=$(lastword $(subst _, ,$*)) \
+	  CLOCK_NETWORK=$(SWITCH_CLOCK_NETWORK) SDF_OUT=$(basename $@).full.sdf NETLIST_OUT=$(basename $@).v \
+	  ARGS_OUT=$(basename $@).args CORE_CLOCK_DEFINE=$(basename $@).vh \
+	  openroad -threads 2 -no_init -exit tests/write_sdf.tcl > $(basename $@).log 2>&1
+	python3 tests/icarus_sdf.py $(basename $@).full.sdf $@
+
+# both corners write the same netlist, so the SS one is simulated
+mode-switch-netlist: $(SWITCH_SDF_SS) $(SWITCH_SDF_FF)
+	mkdir -p $(SWITCH)/netlist
+	python3 tests/cell_models.py $(SWITCH)/netlist/cells.v
+	iverilog -g2012 -gspecify -DSDF_ANNOTATE -o $(SWITCH)/netlist/mode_switch.vvp -s mode_switch_tb \
+	  $(basename $(SWITCH_SDF_SS)).vh tests/mode_switch_tb.sv $(SWITCH_NETLIST) $(SWITCH)/netlist/cells.v $(MODELS) \
+	  > $(SWITCH)/netlist/build.log 2>&1
+	for corner in SS FF; do \
+	  sdf=$$([ $$corner = SS ] && echo $(SWITCH_SDF_SS) || echo $(SWITCH_SDF_FF)); \
+	  vvp -n $(SWITCH)/netlist/mode_switch.vvp +sdf=$$sdf $$(cat $${sdf%.sdf}.args) +rounds=$(SWITCH_ROUNDS) \
+	    > $(SWITCH)/netlist/run_$$corner.log 2>&1 || { tail -5 $(SWITCH)/netlist/run_$$corner.log; exit 1; }; \
+	  if grep -aq "SDF ERROR" $(SWITCH)/netlist/run_$$corner.log; then echo "SDF not annotated"; exit 1; fi; \
+	  grep -v 'finish called' $(SWITCH)/netlist/run_$$corner.log | tail -1 | grep -qx "MODE-SWITCH PASS"; \
+	done
+
+# every block's latency across calendar swaps at D = 1 and D = 10, read from the sign-off run's bench logs
+.PHONY: latency
+latency:
+	python3 tests/latency_check.py $(BUILD)/signoff/full/bench $(BUILD)/signoff/full/gatesim

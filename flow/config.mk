@@ -57,6 +57,9 @@ export HOLD_SLACK_MARGIN = 10
 # Setup repair after the tree took over 20 minutes on the full failing set; it works on the worst 30% of the failing
 # endpoints, and what remains is left to the routed ECO.
 export TNS_END_PERCENT = 30
+# the repair after global routing is the project's own, in its hook
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(STONECROP_ROOT)/flow/post_global_route.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 
 # routing

@@ -61,7 +61,10 @@ source $::env(STONECROP_ROOT)/flow/stonecrop_fts.sdc
 estimate_parasitics -placement
 
 # repair
-repair_timing_helper
+# Setup repair after the tree takes about 3.6 s an iteration on this block, and the full set of failing endpoints
+# would take over an hour, so it is bounded here and continued after global routing. Hold is repaired in full.
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 150 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

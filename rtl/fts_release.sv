@@ -211,13 +211,32 @@ module fts_release #(
     end
   end
 
+  // client match
+  // Each lane's client is decoded while the lanes are ranked, and the picked lane's decode is selected after, so the
+  // decode is off the serial path. An empty position matches client 0, as a decode of the zero client would.
+  logic [CLIENTS-1:0] r0_client_match [4];
+  logic [CLIENTS-1:0] r0_pick_match [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int client = 0; client < CLIENTS; client++) begin
+        r0_client_match[lane][client] = (r0_client[lane] == 6'(client));
+      end
+    end
+    for (int position = 0; position < 4; position++) begin
+      r0_pick_match[position] = '0;
+      r0_pick_match[position][0] = !r0_pick_valid[position];
+      for (int lane = 0; lane < 4; lane++) begin
+        r0_pick_match[position] = r0_pick_match[position] | ({CLIENTS{r0_pick[position][lane]}} & r0_client_match[lane]);
+      end
+    end
+  end
+
   // Clients, blocks and flags have no reset because pick and pick_valid gate them.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       pick_client[lane] <= r0_pick_client[lane];
-      for (int client = 0; client < CLIENTS; client++) begin
-        pick_client_match[lane][client] <= (r0_pick_client[lane] == 6'(client));
-      end
+      pick_client_match[lane] <= r0_pick_match[lane];
       raw_block[lane] <= r0_block[lane];
       raw_stored[lane] <= r0_stored[lane];
       raw_flags[lane] <= {r0_data[lane], r0_control[lane], r0_start[lane], r0_terminate[lane], r0_terminate_bytes[lane],

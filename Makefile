@@ -3,6 +3,8 @@ SHELL := /bin/bash
 RTL := $(sort $(wildcard rtl/*.sv))
 MODELS := $(wildcard rtl/models/*.sv)
 CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+# the kit cells that the RTL instantiates: clock gates and the clock mux OR
+KIT_MODELS := $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 BUILD := build
 
 .PHONY: check lock lint bench mutants fifo-bench clock-mux-sim model
@@ -17,7 +19,7 @@ lock:
 lint:
 	@test -n "$(RTL)" || { echo "lint: no RTL found"; exit 1; }
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-SPECIFYIGN -Wno-fatal --timing \
-	  --top-module stonecrop_fts $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RTL) $(MODELS)
+	  --top-module stonecrop_fts $(KIT_MODELS) $(RTL) $(MODELS)
 
 # the lock comparison, the testbench, its coverage and the reference model, judged by signoff
 bench:
@@ -38,7 +40,7 @@ fifo-bench:
 clock-mux-sim:
 	mkdir -p $(BUILD)/tests
 	iverilog -g2012 -o $(BUILD)/tests/clock_mux.vvp -s fts_clock_mux_tb tests/fts_clock_mux_tb.sv rtl/fts_clock_mux.sv \
-	  rtl/fts_clock_gate.sv rtl/fts_sync_bit.sv rtl/fts_sync_reset.sv $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v 2> /dev/null
+	  rtl/fts_clock_gate.sv rtl/fts_sync_bit.sv rtl/fts_sync_reset.sv $(KIT_MODELS) 2> /dev/null
 	for seed in $$(seq 1 20); do \
 	  vvp -n $(BUILD)/tests/clock_mux.vvp +seed=$$seed > $(BUILD)/tests/clock_mux_$$seed.log; \
 	  grep -qx "PASS seed $$seed" $(BUILD)/tests/clock_mux_$$seed.log || { tail -3 $(BUILD)/tests/clock_mux_$$seed.log; exit 1; }; \
@@ -163,7 +165,7 @@ mode-switch: mode-switch-rtl mode-switch-netlist
 mode-switch-rtl:
 	mkdir -p $(SWITCH)/rtl
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ps/1fs --top-module mode_switch_tb \
-	  -Mdir $(SWITCH)/rtl tests/mode_switch_tb.sv $(RTL) $(MODELS) $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  -Mdir $(SWITCH)/rtl tests/mode_switch_tb.sv $(RTL) $(MODELS) $(KIT_MODELS) \
 	  > $(SWITCH)/rtl/build.log 2>&1
 	for seed in $$(seq 1 10); do \
 	  $(SWITCH)/rtl/Vmode_switch_tb +seed=$$seed > $(SWITCH)/rtl/run_$$seed.log 2>&1 \

@@ -5,7 +5,8 @@ module fts_clock_gate (
   output logic gated_clk
 );
 
-  ICGx1_ASAP7_75t_R gate (
+  // The gate drives the mux's OR across the mux area, and an x1 gave 217 ps of slew there.
+  ICGx4_ASAP7_75t_R gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -122,6 +122,12 @@ module fts_clock_mux (
     .gated_clk   (scan_gated)
   );
 
-  assign clk_out = eth_gated | otn_gated | scan_gated;
+  // a strong cell at the root, since the synthesized OR3x1 added 80 ps to the core clock
+  OR3x4_ASAP7_75t_R branch_or (
+    .A (eth_gated),
+    .B (otn_gated),
+    .C (scan_gated),
+    .Y (clk_out)
+  );
 
 endmodule

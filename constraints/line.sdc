@@ -59,12 +59,6 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # test controls
 if {$line_mode eq "flow"} {
-  # The build times the test controls and the chain ports at the core clock edge, so that their paths are repaired and
-  # no clock gate is held open. The modes that are signed off hold the controls by case analysis.
-  set_input_delay 0 -clock clk_core [get_ports {scan_mode scan_en scan_in*}]
-  set_output_delay 0 -clock clk_core [get_ports scan_out*]
-  set_input_delay 0 -clock clk_core [get_ports rst_core_n]
-  set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
   # The build never times shift, so the scan clock is held low.
   set_case_analysis 0 [get_ports clk_scan]
 } else {
@@ -96,6 +90,18 @@ if {$line_mode ne "flow"} {
   set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
   set_output_delay {*}$core_outside -max $east_output_max($line_mode) [get_ports scan_out*]
   set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+}
+
+# The build times the test controls and the chain ports at the mean clock arrival, so that their paths are repaired
+# and no clock gate is held open. Counted from the clock's source instead, after the tree they arrived about 270 ps
+# ahead of the registers, and hold repair added 5,300 buffers without closing them. The reset pins stay at the clock's
+# source, since the maximum delays below bound them without clock latency. The modes that are signed off hold the
+# controls by case analysis.
+if {$line_mode eq "flow"} {
+  set_input_delay {*}$core_outside 0 [get_ports {scan_mode scan_en scan_in*}]
+  set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+  set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+  set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 }
 
 # ring ports, half the ring period

@@ -102,6 +102,10 @@ if {$line_mode eq "flow"} {
   set_output_delay {*}$core_outside 0 [get_ports scan_out*]
   set_input_delay 0 -clock clk_core [get_ports rst_core_n]
   set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
+  # The test controls are constant in every signed-off mode. In the ring domain they reach the ring flops' scan
+  # enables, the ring mux and, through the reset override, the ring registers. Left in, the core-to-ring bound counted
+  # the core clock's mean arrival into them and failed by 451 ps.
+  set_false_path -from [get_ports {scan_mode scan_en}] -to [get_clocks clk_ring]
 }
 
 # ring ports, half the ring period

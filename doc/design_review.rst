@@ -6,9 +6,12 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Cases S1 to S6 come from a second reading of the
 plan, and R14 from the change to a fixed-latency release that S2 and S4 led
 to. Every bench case named below runs in ``make bench`` and passes on the
-current RTL. The cases covered by the clock tree, IR drop and sign-off runs
-(R6, R8, R10, and the IR part of S5) have not run yet, because the flow stops
-at placement.
+current RTL. R6 is covered by ``make scan-sim``, which passed on a placed,
+stitched netlist (trial 8 record); the routed netlist waits for routing. R8
+has been measured on the first clock trees (trial 7 record) and fails: the
+mux took about 190 ps of the 350 ps and the insertion reached 892 ps. The IR
+drop cases (R10 and the IR part of S5) have not run, because nothing is
+routed.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +69,8 @@ at placement.
      - Two cascaded clock muxes broke the 350 ps insertion budget.
      - Serious
      - One three-input mux, SLVT tree on M5 and above.
-     - Insertion and skew script on the routed database
+     - Insertion and skew script on the routed database (flow/check_final.tcl);
+       the first trees missed (trial 7 record)
    * - R9
      - Subtract, four-lane chain, 64-bit add and CRC in one cycle.
      - Serious

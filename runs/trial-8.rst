@@ -1,0 +1,62 @@
+=====================================================
+Trial 8: R0 match decode, x4 clock mux and scan ports
+=====================================================
+
+Placement of the RTL with each lane's client decoded alongside the R0
+ranking, the core clock mux built from ICGx4 gates and an OR3x4, and the
+flow's scan ports counted from the mean clock arrival. Run by ``make place``
+and ``make placed-timing`` on 8 threads.
+
+.. code-block:: text
+
+   134490 2.01E+04 cells
+   scan: 18822 core and 304 ring flops
+   scan: 19126 flops in 16 chains of 1195 or 1196
+   outline 238.75 x 159.90 um, 58.6% utilized, 8 macros, 4 soft blockages
+   floorplan check: clean
+   eth: wns max -144.15   tns max -61435.21   worst slack min -2.08
+   otn: wns max -85.15    tns max -13768.64   worst slack min -2.08
+
+Worst eth slack by start and end register group (placed, SS):
+
+.. code-block:: text
+
+   -144.2  release_path.r0_row          -> contexts.la1_client
+   -142.1  release_path.r0_row          -> contexts.la1_client_match
+   -138.8  contexts.la2_residence_near  -> ptp.field_residue.difference
+   -129.9  contexts.la2_residence_near  -> ptp.la3_block
+   -127.8  release_path.r0_row          -> release_path.pick_valid
+   -118.6  row stamp register           -> bank metadata write data
+   -104.0  ptp.field_residue.difference -> contexts.la3_fetched_residue
+
+The R0 match path improved by 27 ps, but it stays the worst, now through the
+calendar lookup and the ranking alone (``r0_row`` to ``pick_valid`` is
+-127.8 ps). The residence and stamp adder paths, which did not change,
+moved by 30 to 70 ps between trials 6 and 8. They cross between the client
+contexts, which the placer spreads over the west half and a band through the
+middle (doc/layout_placed.png, orange), and the PTP lanes in the middle
+(purple). Their wires, not their logic, decide them: a region for the
+contexts beside the PTP lanes, or a pipeline stage on the residence, is the
+next step, and the calendar lookup needs to move ahead of R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial 6
+     - Trial 8
+   * - eth WNS / TNS (ps)
+     - -169.2 / -32,606
+     - -144.2 / -61,435
+   * - otn WNS / TNS (ps)
+     - -110.2 / -6,940
+     - -85.2 / -13,769
+   * - Cells after synthesis
+     - 134,203
+     - 134,490
+
+``make scan-sim`` on the netlist of the trial 6 placement (written by
+``write_verilog`` from its 3_place.odb, with the same scan scripts) passed:
+19,105 of 19,129 flops on 16 chains of 1,194 and 1,195, the 24 clock mux
+select flops off them, and 1,323 bits shifted through every chain with no
+mismatch.

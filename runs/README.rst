@@ -5,7 +5,9 @@ Runs
 One row for each run of the flow that decided something. Timing is setup at
 SS with wires estimated from placement (``make placed-timing``), in ``eth``
 at 941 ps and ``otn`` at 1,000 ps. Hold is with ideal clocks. No run has
-reached global routing, so overflow and DRC are not measured yet.
+reached global routing, so overflow and DRC are not measured yet. Trial 7
+ran only the clock tree step and probes of it; its figures are in its
+record.
 
 .. list-table::
    :header-rows: 1
@@ -64,3 +66,30 @@ reached global routing, so overflow and DRC are not measured yet.
      - not run
      - 132,883 (``CLIENTS`` = 20)
      - 19,900 synthesis
+   * - `trial-6 <trial-6.rst>`_
+     - detailed placement
+     - -169.2 / -110.2
+     - -32,606 / -6,940
+     - -4.1
+     - not run
+     - not run
+     - 134,203 (``CLIENTS`` = 20)
+     - 20,095 synthesis
+   * - `trial-7 <trial-7.rst>`_
+     - clock tree (stopped), probes
+     -
+     -
+     - -50.7 after the tree, before repair
+     - not run
+     - not run
+     - 134,203
+     -
+   * - `trial-8 <trial-8.rst>`_
+     - detailed placement, clock tree probe
+     - -144.2 / -85.2
+     - -61,435 / -13,769
+     - -2.1
+     - not run
+     - not run
+     - 134,490 (``CLIENTS`` = 20)
+     - 20,106 synthesis

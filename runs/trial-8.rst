@@ -55,8 +55,32 @@ next step, and the calendar lookup needs to move ahead of R0.
      - 134,203
      - 134,490
 
-``make scan-sim`` on the netlist of the trial 6 placement (written by
-``write_verilog`` from its 3_place.odb, with the same scan scripts) passed:
-19,105 of 19,129 flops on 16 chains of 1,194 and 1,195, the 24 clock mux
-select flops off them, and 1,323 bits shifted through every chain with no
-mismatch.
+``make scan-sim`` passed on the netlist of this placement (written by
+``write_verilog`` from 3_place.odb): 19,126 of 19,150 flops on 16 chains of
+1,195 or 1,196, the 24 clock mux select flops off them, and 1,324 bits
+shifted through every chain with no mismatch. It had passed on the trial 6
+placement the same way (19,105 flops).
+
+Clock tree
+----------
+
+A probe of the tree alone on this placement (same arguments as the flow, SS,
+placement parasitics, before any repair):
+
+.. code-block:: text
+
+   Clock clk_core  rise -> rise
+       min     max
+    180.27  202.87 source latency
+    367.13         network latency release_path.contexts.previous[809]$_DFFE_PP_/CLK
+            537.07 network latency lane_gen[0].bank.payload_ram.macro/rclk
+    547.40  739.94 latency
+            192.54 skew
+
+The x4 mux cells took the source latency from 263 ps to 203 ps (240 ps on
+the falling edge), which is still far over the 90 ps planned for the port and
+the mux. Insertion is 740 ps rising and 834 ps falling, and skew 193 to
+205 ps, again between a clock-gated branch (the earliest leaf) and a register
+file clock pin (the latest). The probe also showed the build's constraints
+bounding ``scan_mode`` into the ring domain from the core clock's mean arrival
+(-451 ps); the build now leaves the test controls out of that bound.

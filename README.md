@@ -36,8 +36,8 @@ records, and the RTL of trial 8 is that of commit b3b4f6e and later.
 | Hold at SS and FF, three modes | met | not judged (no routed run) | |
 | West input delay | 424 ps eth, 550 ps otn | in the constraints; judged by the placed timing above | trial 8 |
 | East output delay | 376 ps eth, 400 ps otn | as above | trial 8 |
-| Core clock insertion | 350 ps from either pin | 865 ps rising, 892 ps falling, from `clk_eth` (placement parasitics) | trial 7 |
-| Core clock skew | 80 ps | 204 to 209 ps | trial 7 |
+| Core clock insertion | 350 ps from either pin | 740 ps rising, 834 ps falling, from `clk_eth` (placement parasitics, before repair) | trial 8 |
+| Core clock skew | 80 ps | 193 to 205 ps | trial 8 |
 | Latency | 10D + 14 cycles, every block | every block checked by the bench at D = 1 to 10, across swaps; `tests/latency_check.py` reads the swap runs | bench |
 | Throughput, all 40 slots assigned | 100% | 100% (`bench_throughput_pct`) | bench, workload run |
 | Outline | 1.5:1, 54% starting utilization | 238.8 x 159.9 um (1.49:1), 58.6% after placement | trial 8 |
@@ -45,7 +45,7 @@ records, and the RTL of trial 8 is that of commit b3b4f6e and later.
 | SLVT share | at most 32% of cells | measured by `flow/check_final.tcl` on a routed database, none yet | |
 | Coverage | 90% of lines and branches | 99.8% and 99.7% | CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 19 of 20 | CI |
-| Scan | 16 chains, every flop but the mux selects | 19,105 of 19,129 flops on 16 chains of 1,194 or 1,195, shift passes | trial 8 record, trial 6 netlist |
+| Scan | 16 chains, every flop but the mux selects | 19,126 of 19,150 flops on 16 chains of 1,195 or 1,196, shift passes on the placed netlist | trial 8 |
 | Mode switch | no pulse under 471 ps, resume at the programmed latency | passes on the RTL over ten seeds; the routed netlist is not run | |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | CI |
 
@@ -58,10 +58,11 @@ Open items (each also stands in signoff/pending with its figure):
   lanes) leads in both line modes; the residence paths between the client
   contexts and the PTP lanes, and the stamp adder, follow. They move by 30 to
   70 ps between placements, so their wires matter as much as their logic.
-* Clock tree. The tree below the mux takes about 260 ps, as planned, but the
-  mux took about 190 ps in trial 7 (the x4 cells of trial 8 are not yet
-  measured after the tree), and gated branches and register file leaves give
-  over 200 ps of skew. Setup repair after the tree is not bounded yet.
+* Clock tree. The register tree below the mux takes about 260 ps, as
+  planned, but the port and the mux take 203 ps (trial 8, x4 cells) against
+  90 ps, and gated branches and register file leaves give about 200 ps of
+  skew. Setup repair after the tree is not bounded yet, since
+  `-max_iterations` does not stop it.
 * No routing, GDS, whole sign-off run, IR drop, DRC, LVS or hand-off views.
   The mode switch on the routed netlist with SDF at SS and FF waits for them.
 * At D = 1 the look-ahead reaches 16 cycles. A frame in flight across a

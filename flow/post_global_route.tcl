@@ -1,11 +1,10 @@
 # repair on global routes
-# The stock repair after global routing is replaced by this one, which bounds the setup iterations like the tree
-# step and repairs hold in full at both corners.
+# The stock repair after global routing is replaced by this one. It fixes slew, capacitance and hold at both corners.
+# Setup is left to the repair after the tree and to the routed ECO while the clock tree misses its skew budget, since
+# repair_timing's -max_iterations does not bound it (trial 7) and the skew decides most failing paths.
 estimate_parasitics -global_routing
 repair_design -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations -verbose
 
 global_route -start_incremental
 detailed_placement

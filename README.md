@@ -31,8 +31,8 @@ records, and the RTL of trial 8 is that of commit b3b4f6e and later.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Instances | about 50,000 | 134,490 cells after synthesis at `CLIENTS` = 20 (miss; the `size` check passes, since it allows 1.5 times the limits' 100,000) | trial 8 |
-| Setup at SS, placed, `eth` (941 ps) | met; about -47 ps at placement | WNS -144.2 ps, TNS -61,435 ps | trial 8 |
-| Setup at SS, placed, `otn` (1,000 ps) | met; about -50 ps at placement | WNS -85.2 ps, TNS -13,769 ps | trial 8 |
+| Setup at SS, placed, `eth` (941 ps) | met; about -47 ps at placement | WNS -144.2 ps, TNS -61,435 ps (best -95.8 ps, trial 5) | trial 8 |
+| Setup at SS, placed, `otn` (1,000 ps) | met; about -50 ps at placement | WNS -85.2 ps, TNS -13,769 ps (best -36.8 ps, trial 5) | trial 8 |
 | Hold at SS and FF, three modes | met | not judged (no routed run) | |
 | West input delay | 424 ps eth, 550 ps otn | in the constraints; judged by the placed timing above | trial 8 |
 | East output delay | 376 ps eth, 400 ps otn | as above | trial 8 |

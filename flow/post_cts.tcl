@@ -1,17 +1,28 @@
 # register file clocks
-# Each register file clock pin joins the leaf of its own clock's tree whose driver is nearest, so that it is clocked
-# like the flops that feed it.
+# Each register file gets an x12 SLVT clock buffer of its own, fed from the net that drives the tree's leaf nearest
+# to its clock pins. Hung on the leaf itself, the 50 fF of its two clock pins made it the latest clock pin of the block
+# (trial 8).
 set block [ord::get_db_block]
+set macros [dict create]
 foreach entry $::register_file_clocks {
   lassign $entry inst_name pin_name root_name
+  dict lappend macros $inst_name $pin_name
+  dict set roots $inst_name $root_name
+}
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set index 0
+dict for {inst_name pin_names} $macros {
   set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  lassign [$inst getLocation] pin_x pin_y
+  set root_name [dict get $roots $inst_name]
+  lassign [[$inst findITerm [lindex $pin_names 0]] getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "clock tree: no location for the clock pins of $inst_name"
+  }
 
   set leaves {}
   set root [$block findNet $root_name]
   if {$root eq "NULL"} {
-    error "clock tree: no net $root_name for $inst_name/$pin_name"
+    error "clock tree: no net $root_name for $inst_name"
   }
   set pending [list $root]
   while {[llength $pending] > 0} {
@@ -40,7 +51,7 @@ foreach entry $::register_file_clocks {
   set best_distance 0
   foreach net $leaves {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     lassign [[$driver getInst] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
@@ -49,11 +60,27 @@ foreach entry $::register_file_clocks {
     }
   }
   if {$best eq "NULL"} {
-    error "clock tree: no leaf of $root_name for $inst_name/$pin_name"
+    error "clock tree: no buffered leaf of $root_name for $inst_name"
   }
-  $iterm connect $best
-  puts "clock tree: $inst_name/$pin_name on [$best getName], one of [llength $leaves] leaves, [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_regfile_$index"]
+  lassign [$leaf_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set clock_net [odb::dbNet_create $block "clknet_regfile_$index"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm Y] connect $clock_net
+  foreach pin_name $pin_names {
+    [$inst findITerm $pin_name] connect $clock_net
+  }
+  puts "clock tree: $inst_name on clkbuf_regfile_$index, fed from [$parent getName], [format %.1f [expr {$best_distance / 1000.0}]] um from the leaf"
+  incr index
 }
+global_connect
+detailed_placement
 
 # constraints on the built tree
 set ::clock_tree_built 1

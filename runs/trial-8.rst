@@ -84,3 +84,20 @@ the mux. Insertion is 740 ps rising and 834 ps falling, and skew 193 to
 file clock pin (the latest). The probe also showed the build's constraints
 bounding ``scan_mode`` into the ring domain from the core clock's mean arrival
 (-451 ps); the build now leaves the test controls out of that bound.
+
+A second probe with each register file on an x12 SLVT clock buffer of its
+own, fed from the net above its nearest leaf, instead of hanging its two
+25 fF clock pins on the leaf itself:
+
+.. code-block:: text
+
+       min     max
+    180.05  202.62 source latency
+    367.67         network latency release_path.contexts.previous[615]$_DFFE_PP_/CLK
+            490.82 network latency lane_gen[0].bank.payload_ram.macro/rclk
+    547.72  693.44 latency
+            145.72 skew
+
+Insertion fell to 693 ps rising (790 ps falling) and skew to 146 ps (161 ps).
+The flow now builds those buffers after the tree. The rest of the skew is the
+clock-gated branches, which arrive about 100 ps before the free ones.

@@ -36,8 +36,8 @@ records, and the RTL of trial 8 is that of commit b3b4f6e and later.
 | Hold at SS and FF, three modes | met | not judged (no routed run) | |
 | West input delay | 424 ps eth, 550 ps otn | in the constraints; judged by the placed timing above | trial 8 |
 | East output delay | 376 ps eth, 400 ps otn | as above | trial 8 |
-| Core clock insertion | 350 ps from either pin | 740 ps rising, 834 ps falling, from `clk_eth` (placement parasitics, before repair) | trial 8 |
-| Core clock skew | 80 ps | 193 to 205 ps | trial 8 |
+| Core clock insertion | 350 ps from either pin | 693 ps rising, 790 ps falling, from `clk_eth` (probe of the tree, placement parasitics, before repair) | trial 8 |
+| Core clock skew | 80 ps | 146 to 161 ps | trial 8 |
 | Latency | 10D + 14 cycles, every block | every block checked by the bench at D = 1 to 10, across swaps; `tests/latency_check.py` reads the swap runs | bench |
 | Throughput, all 40 slots assigned | 100% | 100% (`bench_throughput_pct`) | bench, workload run |
 | Outline | 1.5:1, 54% starting utilization | 238.8 x 159.9 um (1.49:1), 58.6% after placement | trial 8 |
@@ -60,8 +60,8 @@ Open items (each also stands in signoff/pending with its figure):
   70 ps between placements, so their wires matter as much as their logic.
 * Clock tree. The register tree below the mux takes about 260 ps, as
   planned, but the port and the mux take 203 ps (trial 8, x4 cells) against
-  90 ps, and gated branches and register file leaves give about 200 ps of
-  skew. Setup repair after the tree is not bounded yet, since
+  90 ps, and the clock-gated branches arrive about 100 ps before the free
+  ones, for 146 to 161 ps of skew. Setup repair after the tree is not bounded yet, since
   `-max_iterations` does not stop it.
 * No routing, GDS, whole sign-off run, IR drop, DRC, LVS or hand-off views.
   The mode switch on the routed netlist with SDF at SS and FF waits for them.

@@ -84,10 +84,14 @@ doc/layout_placed.png: place
 	$(PYTHON_EXE) flow/layout_picture.py $(FLOW_WORK)/3_place_boxes.txt $@
 
 # physical flow beyond placement: clock tree, routing, fill and GDS
-.PHONY: cts route final
+.PHONY: cts grt route final
 
 cts: place
 	TMPDIR=/tmp $(ORFS) cts
+
+# global routing alone, to judge congestion and timing before detailed routing
+grt: cts
+	TMPDIR=/tmp $(ORFS) grt
 
 route: cts
 	TMPDIR=/tmp $(ORFS) route

@@ -101,3 +101,25 @@ own, fed from the net above its nearest leaf, instead of hanging its two
 Insertion fell to 693 ps rising (790 ps falling) and skew to 146 ps (161 ps).
 The flow now builds those buffers after the tree. The rest of the skew is the
 clock-gated branches, which arrive about 100 ps before the free ones.
+
+Clock tree step
+---------------
+
+``make cts`` on this placement with the register file buffers, the scan ports
+at the mean clock arrival and setup repair on the worst 5% of failing
+endpoints (111 of 2,220). The hook took 23 minutes: setup repair took eth WNS
+from -131 ps to -106 ps, and hold repair inserted 4,901 buffers and closed
+hold at both corners with its 10 ps margin. Timed afterwards at SS with
+placement parasitics and propagated clocks:
+
+.. code-block:: text
+
+   eth: wns max -106.94   tns max -74085.37   worst slack min 17.47
+   otn: wns max -50.45    tns max -6279.27    worst slack min 17.47
+   clk_core from clk_eth: latency 547.78 to 693.32 ps rising, skew 145.53 ps
+                          latency 629.26 to 790.03 ps falling, skew 160.77 ps
+   cells 141009 slvt 19046
+
+SLVT is 13.5% of the cells, within the 32% limit. ``otn`` is within about 5%
+of its period after the tree; ``eth`` is not. The 4,901 hold buffers are
+mostly the price of the 146 ps skew.

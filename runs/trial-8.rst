@@ -107,9 +107,9 @@ Clock tree step
 
 ``make cts`` on this placement with the register file buffers, the scan ports
 at the mean clock arrival and setup repair on the worst 5% of failing
-endpoints (111 of 2,220). The hook took 23 minutes: setup repair took eth WNS
-from -131 ps to -106 ps, and hold repair inserted 4,901 buffers and closed
-hold at both corners with its 10 ps margin. Timed afterwards at SS with
+endpoints (111 of 2,220). The hook took 23 minutes: setup repair took the
+flow's WNS from -181.6 ps to -106.7 ps, and hold repair took the worst hold
+slack from -36.0 ps to its 10 ps margin at both corners with 4,901 buffers. Timed afterwards at SS with
 placement parasitics and propagated clocks:
 
 .. code-block:: text

@@ -54,10 +54,8 @@ export PRE_CTS_TCL = $(STONECROP_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL = $(STONECROP_ROOT)/flow/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
-# Setup repair after the tree took over 20 minutes on the full failing set and did not converge while the tree misses
-# its skew budget (trials 7 and 8). It works on the worst 5% of the failing endpoints, and the rest is left to the
-# routed ECO.
-export TNS_END_PERCENT = 5
+# the floorplan's setup repair works on the worst 30% of the failing endpoints; the tree hook sets its own share
+export TNS_END_PERCENT = 30
 # the repair after global routing is the project's own, in its hook
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(STONECROP_ROOT)/flow/post_global_route.tcl

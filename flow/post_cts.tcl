@@ -91,7 +91,9 @@ estimate_parasitics -placement
 # Setup repair after the tree takes about 3.6 s an iteration on this block, and the full set of failing endpoints
 # would take over an hour, so it is meant to be bounded here and continued after global routing. Trial 7 showed that
 # -max_iterations does not stop it at 150 iterations of the repair table. Hold is repaired in full.
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 150 -verbose
+# Over the full failing set it did not converge while the tree misses its skew budget (trials 7 and 8), so it works
+# on the worst 5% of the failing endpoints, and the rest is left to the routed ECO.
+repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 150 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

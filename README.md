@@ -22,8 +22,8 @@ the eight macros black. West is left.
 
 The RTL, the testbench with its reference model, the constraints of the three
 modes and the flow through placement are in place, and the flow builds the
-clock tree. The block is **not signed off**: it has not been routed or through
-a full `signoff run`, it misses timing at placement, its clock tree misses its
+clock tree and routes globally with no overflow. The block is **not signed
+off**: it has not been routed in detail or through a full `signoff run`, it misses timing at placement, its clock tree misses its
 insertion and skew budgets, and it is almost three times the planned size. The
 RTL is not frozen. Figures below come from the runs named; runs/ keeps their
 records, and the RTL of trial 8 is that of commit b3b4f6e and later.
@@ -33,7 +33,9 @@ records, and the RTL of trial 8 is that of commit b3b4f6e and later.
 | Instances | about 50,000 | 134,490 cells after synthesis at `CLIENTS` = 20 (miss; the `size` check passes, since it allows 1.5 times the limits' 100,000) | trial 8 |
 | Setup at SS, placed, `eth` (941 ps) | met; about -47 ps at placement | WNS -144.2 ps, TNS -61,435 ps (best -95.8 ps, trial 5) | trial 8 |
 | Setup at SS, placed, `otn` (1,000 ps) | met; about -50 ps at placement | WNS -85.2 ps, TNS -13,769 ps (best -36.8 ps, trial 5) | trial 8 |
-| Hold at SS and FF, three modes | met | not judged (no routed run) | |
+| Setup at SS after the tree (placement parasitics) | met | eth WNS -106.9 ps, otn WNS -50.5 ps | trial 8 |
+| Hold at SS and FF, three modes | met | closed by the flow after the tree (10 ps margin, 4,901 buffers); not signed off | trial 8 |
+| Global routing | no overflow | 0 overflow, 41.3% of the M2 to M7 resources (M2 65%, M3 61%) | trial 8 |
 | West input delay | 424 ps eth, 550 ps otn | in the constraints; judged by the placed timing above | trial 8 |
 | East output delay | 376 ps eth, 400 ps otn | as above | trial 8 |
 | Core clock insertion | 350 ps from either pin | 693 ps rising, 790 ps falling, from `clk_eth` (probe of the tree, placement parasitics, before repair) | trial 8 |
@@ -42,7 +44,7 @@ records, and the RTL of trial 8 is that of commit b3b4f6e and later.
 | Throughput, all 40 slots assigned | 100% | 100% (`bench_throughput_pct`) | bench, workload run |
 | Outline | 1.5:1, 54% starting utilization | 238.8 x 159.9 um (1.49:1), 58.6% after placement | trial 8 |
 | Static IR drop | 3% per rail | not run; the supply sources at the 50 um crossings are in the sign-off configuration | |
-| SLVT share | at most 32% of cells | measured by `flow/check_final.tcl` on a routed database, none yet | |
+| SLVT share | at most 32% of cells | 13.5% of 141,009 cells after the tree (`flow/check_final.tcl` judges the routed database, none yet) | trial 8 |
 | Coverage | 90% of lines and branches | 99.8% and 99.7% | CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 19 of 20 | CI |
 | Scan | 16 chains, every flop but the mux selects | 19,126 of 19,150 flops on 16 chains of 1,195 or 1,196, shift passes on the placed netlist | trial 8 |
@@ -63,7 +65,8 @@ Open items (each also stands in signoff/pending with its figure):
   90 ps, and the clock-gated branches arrive about 100 ps before the free
   ones, for 146 to 161 ps of skew. Setup repair after the tree is not bounded yet, since
   `-max_iterations` does not stop it.
-* No routing, GDS, whole sign-off run, IR drop, DRC, LVS or hand-off views.
+* No detailed routing, GDS, whole sign-off run, IR drop, DRC, LVS or hand-off
+  views. Detailed routing waits for timing near its target.
   The mode switch on the routed netlist with SDF at SS and FF waits for them.
 * At D = 1 the look-ahead reaches 16 cycles. A frame in flight across a
   calendar swap that moves its client seven or more rows later leaves

@@ -123,3 +123,35 @@ placement parasitics and propagated clocks:
 SLVT is 13.5% of the cells, within the 32% limit. ``otn`` is within about 5%
 of its period after the tree; ``eth`` is not. The 4,901 hold buffers are
 mostly the price of the 146 ps skew.
+
+Global routing
+--------------
+
+``make grt`` on the clock tree database, 25 minutes on 8 threads and 6.9 GB.
+The router removed its overflow in 13 extra iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              873604        569464           65.19%             0 /  0 /  0
+   M3             1238891        758710           61.24%             0 /  0 /  0
+   M4              954295        456635           47.85%             0 /  0 /  0
+   M5              936295        231505           24.73%             0 /  0 /  0
+   M6              619706        148978           24.04%             0 /  0 /  0
+   M7              660336         16911            2.56%             0 /  0 /  0
+   Total          5283127       2182203           41.31%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1573492 um
+
+The repair hook then fixed 209 slew violations (369 buffers) and 467 hold
+endpoints (542 buffers). With global routing parasitics, at both corners and
+in the build's constraints (the eth envelope), it ended at:
+
+.. code-block:: text
+
+   worst slack max -187.31
+   worst slack min 9.88
+
+Setup reads 80 ps worse on global routes than on placement estimates after
+the tree (-106.9 ps). The block is routable as placed, with M2 and M3 at
+about 60% and M5 and above lightly used, but timing is far from the point
+where detailed routing pays. Detailed routing was not started.

@@ -5,7 +5,7 @@ Runs
 One row for each run of the flow that decided something. Timing is setup at
 SS with wires estimated from placement (``make placed-timing``), in ``eth``
 at 941 ps and ``otn`` at 1,000 ps. Hold is with ideal clocks. No run has
-reached global routing, so overflow and DRC are not measured yet. Trial 7
+reached detailed routing, so DRC is not measured yet. Trial 7
 ran only the clock tree step and probes of it; its figures are in its
 record.
 
@@ -85,11 +85,11 @@ record.
      - 134,203
      -
    * - `trial-8 <trial-8.rst>`_
-     - detailed placement, clock tree probe
-     - -144.2 / -85.2
-     - -61,435 / -13,769
-     - -2.1
-     - not run
+     - global routing (clock tree, repair)
+     - -144.2 / -85.2 placed; -106.9 / -50.5 after the tree
+     - -61,435 / -13,769 placed
+     - +9.9 on global routes
+     - 0
      - not run
      - 134,490 (``CLIENTS`` = 20)
      - 20,106 synthesis

@@ -34,7 +34,8 @@ records, and the RTL of trial 8 is that of commit b3b4f6e and later.
 | Setup at SS, placed, `eth` (941 ps) | met; about -47 ps at placement | WNS -144.2 ps, TNS -61,435 ps (best -95.8 ps, trial 5) | trial 8 |
 | Setup at SS, placed, `otn` (1,000 ps) | met; about -50 ps at placement | WNS -85.2 ps, TNS -13,769 ps (best -36.8 ps, trial 5) | trial 8 |
 | Setup at SS after the tree (placement parasitics) | met | eth WNS -106.9 ps, otn WNS -50.5 ps | trial 8 |
-| Hold at SS and FF, three modes | met | closed by the flow after the tree (10 ps margin, 4,901 buffers); not signed off | trial 8 |
+| Setup on global routes (the build's eth envelope, both corners) | met | WNS -187.3 ps | trial 8 |
+| Hold at SS and FF, three modes | met | +9.9 ps in the build on global routes (5,443 hold buffers); not signed off | trial 8 |
 | Global routing | no overflow | 0 overflow, 41.3% of the M2 to M7 resources (M2 65%, M3 61%) | trial 8 |
 | West input delay | 424 ps eth, 550 ps otn | in the constraints; judged by the placed timing above | trial 8 |
 | East output delay | 376 ps eth, 400 ps otn | as above | trial 8 |

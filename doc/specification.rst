@@ -383,9 +383,10 @@ The core tree starts at the mux beside the west clock pins. Its budget is
 350 ps from either pin: about 30 ps for the port, 60 ps for the mux and 260 ps
 for an SLVT tree on M5 and above. Skew is held within 80 ps. The tree is built
 from SLVT buffers (x4, x8 and x12) with clock wires estimated and routed on M5
-to M7. The SRAM clock pins are taken off the clock net while the tree is built
-and are then connected to the leaf whose buffer is nearest, so that each SRAM
-is clocked like the flops around it and not on a branch of its own.
+to M7. The SRAM clock pins are taken off the clock net while the tree is built.
+Each SRAM then gets an x12 SLVT clock buffer of its own, fed from the net that
+drives the leaf nearest to its clock pins, so that it is clocked like the flops
+around it and its 50 fF of clock pins load no leaf.
 
 Scan
 ====

@@ -110,6 +110,14 @@ signoff: final
 
 own-checks: final-checks scan-sim latency mode-switch
 
+# clock tree and Vt share at SS after the tree step, on placement estimates
+.PHONY: tree-checks
+tree-checks: cts
+	for mode in eth otn; do \
+	  FINAL_ODB=$(FLOW_RESULTS)/4_cts.odb FINAL_SPEF= MODE=$$mode \
+	    openroad -no_init -exit flow/check_final.tcl | tee $(FLOW_WORK)/tree_check_$$mode.txt | grep -E '^(FAIL|slvt|eth|otn|final)'; \
+	done
+
 # clock tree and Vt share at SS on the routed block, then the floorplan and scan targets again
 final-checks: final
 	for mode in eth otn; do \

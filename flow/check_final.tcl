@@ -1,5 +1,5 @@
 # usage: openroad -exit -no_init flow/check_final.tcl, with FINAL_ODB and FINAL_SPEF naming the routed database and
-# its parasitics, and MODE eth or otn
+# its parasitics (FINAL_SPEF may be empty before routing), and MODE eth or otn
 # Holds the routed block to the clock tree and Vt targets of the specification at SS: core clock insertion of at most
 # 350 ps from the mode's line clock pin, skew of at most 80 ps over the core registers and register file clock pins,
 # and SLVT cells at most 32% of the cells.
@@ -43,8 +43,16 @@ if {$cells == 0} {
 # core clock
 # The latency report covers every clock pin of the core clock, register files included, and counts from the line
 # clock pin of the mode.
+# A database without extracted parasitics, such as the clock tree step's, is timed on placement estimates.
 set ::clock_tree_built 1
-read_spef $::env(FINAL_SPEF)
+if {[info exists ::env(FINAL_SPEF)] && $::env(FINAL_SPEF) ne ""} {
+  read_spef $::env(FINAL_SPEF)
+} else {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "note: no parasitics given, so wires are estimated from placement"
+}
 foreach mode [list $::env(MODE)] {
   read_sdc constraints/$mode.sdc
   set report [sta::redirect_string_begin; report_clock_latency -clock clk_core; sta::redirect_string_end]

@@ -155,3 +155,16 @@ Setup reads 80 ps worse on global routes than on placement estimates after
 the tree (-106.9 ps). The block is routable as placed, with M2 and M3 at
 about 60% and M5 and above lightly used, but timing is far from the point
 where detailed routing pays. Detailed routing was not started.
+
+``flow/check_final.tcl`` on the clock tree database (``make tree-checks``,
+placement estimates) gave, in both modes, and exited with a failure:
+
+.. code-block:: text
+
+   slvt: 19046 of 141009 cells, 13.5%
+   eth: core clock insertion 790.0 ps, skew 160.8 ps
+   FAIL eth: core clock insertion 790.0 ps is over 350 ps
+   FAIL eth: core clock skew 160.8 ps is over 80 ps
+   otn: core clock insertion 784.0 ps, skew 159.4 ps
+   FAIL otn: core clock insertion 784.0 ps is over 350 ps
+   FAIL otn: core clock skew 159.4 ps is over 80 ps

@@ -23,9 +23,9 @@ the eight macros black. West is left.
 The RTL, the testbench with its reference model, the constraints of the three
 modes and the flow through placement are in place, and the flow builds the
 clock tree and routes globally with no overflow. The block is **not signed
-off**: it has not been routed in detail or through a full `signoff run`, it misses timing at placement, its clock tree misses its
-insertion and skew budgets, and it is almost three times the planned size. The
-RTL is not frozen. Figures below come from the runs named; runs/ keeps their
+off**: it has not been routed in detail or through a full `signoff run`, it
+misses timing, its clock tree misses its insertion and skew budgets, and it is
+almost three times the planned size. The RTL is not frozen. Figures below come from the runs named; runs/ keeps their
 records, and the RTL of trial 8 is that of commit b3b4f6e and later.
 
 | Target | Specification | Measured | Run |
@@ -64,11 +64,12 @@ Open items (each also stands in signoff/pending with its figure):
 * Clock tree. The register tree below the mux takes about 260 ps, as
   planned, but the port and the mux take 203 ps (trial 8, x4 cells) against
   90 ps, and the clock-gated branches arrive about 100 ps before the free
-  ones, for 146 to 161 ps of skew. Setup repair after the tree is not bounded yet, since
-  `-max_iterations` does not stop it.
+  ones, for 146 to 161 ps of skew. `-max_iterations` does not bound setup
+  repair after the tree, so it works on the worst 5% of failing endpoints.
 * No detailed routing, GDS, whole sign-off run, IR drop, DRC, LVS or hand-off
-  views. Detailed routing waits for timing near its target.
-  The mode switch on the routed netlist with SDF at SS and FF waits for them.
+  views. Detailed routing waits for timing near its target. The mode switch
+  on the routed netlist with SDF at SS and FF, and the latency check on the
+  sign-off run's netlist logs, wait for them.
 * At D = 1 the look-ahead reaches 16 cycles. A frame in flight across a
   calendar swap that moves its client seven or more rows later leaves
   unmodified or with a wrong FCS, counted in `LATE_PATCHES`. This stays a

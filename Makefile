@@ -52,8 +52,13 @@ model:
 # physical flow on OpenROAD-flow-scripts, through placement
 FLOW_WORK := $(CURDIR)/$(BUILD)/stonecrop_fts/orfs
 FLOW_THREADS ?= 8
-# Detailed routing holds about 41 GB at 8 threads, and its memory grows with the thread count, so it runs on 7.
-ROUTE_THREADS ?= 7
+# The detailed router routes each iteration in four batches of workers and keeps a batch's results until the batch
+# ends. Under the C library's allocator the freed memory stayed with the process (44 GB after the first iteration
+# of trial 9 on 7 threads, killed at 49 GB in the second); under jemalloc it went back to the system between
+# batches (the same iteration, 32 GB at its highest batch). The route step preloads jemalloc (Debian package
+# libjemalloc2) when it is installed, and runs on 12 threads, pinned so that runs repeat.
+ROUTE_THREADS ?= 12
+JEMALLOC := $(firstword $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2))
 ORFS_AT := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 ORFS := $(ORFS_AT) NUM_CORES=$(FLOW_THREADS)
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/stonecrop_fts/base
@@ -103,7 +108,7 @@ grt: cts
 	TMPDIR=/tmp $(ORFS) grt
 
 route: grt
-	TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(ROUTE_THREADS) route
+	TMPDIR=/tmp $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) $(ORFS_AT) NUM_CORES=$(ROUTE_THREADS) route
 
 final: route
 	TMPDIR=/tmp $(ORFS) finish

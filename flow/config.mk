@@ -42,7 +42,13 @@ export PDN_TCL = $(STONECROP_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(STONECROP_ROOT)/flow/check_supply.tcl
 
 # placement
-export PLACE_DENSITY = 0.62
+# One site of padding each side of every cell in global and detailed placement, so that neighbouring cells' M1 pins
+# are not reached by M2 wires that end a few nanometres apart (trial 9: 82,133 violations after the first
+# detailed-routing iteration, most of them M2 end-of-line keep-outs and shorts). The padding adds about a sixth to
+# the area the placer counts, so the target density rises from 0.62 with it.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PLACE_DENSITY = 0.76
 export PRE_IO_PLACEMENT_TCL = $(STONECROP_ROOT)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(STONECROP_ROOT)/flow/global_place.tcl
 
@@ -62,6 +68,7 @@ export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 30
 # the repair after global routing is the project's own, in its hook
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(STONECROP_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(STONECROP_ROOT)/flow/post_global_route.tcl
 export MIN_CLK_ROUTING_LAYER = M5
 
@@ -69,10 +76,10 @@ export MIN_CLK_ROUTING_LAYER = M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
-# M2 is overloaded: after the first iteration of detailed routing 82,133 violations remained, 32,283 of them M2
-# end-of-line keep-outs, and the second iteration ran past 24 minutes and 46 GB at half way (trial 9). An end
-# iteration of 1 still runs two iterations, and the second was killed at 49 GB by the kernel. Until the placement
-# leaves M2 room, detailed routing stops after its first iteration (index 0) without antenna repair, and the
-# violations that remain are counted by the sign-off decks.
-export DETAILED_ROUTE_END_ITERATION = 0
+# Trial 9 stopped detailed routing after its first iteration: 82,133 violations remained, 32,283 of them M2
+# end-of-line keep-outs, on a placement without padding whose global routes used 65% of M2, and the second
+# iteration was killed by the kernel at 49 GB. With padded cells and M2 half reserved in global routing (trial 10),
+# the router runs to convergence, at most 30 iterations. Antenna repair after detailed routing stays off: each
+# round reruns the router on the whole block, and check_antennas still reports what remains.
+export DETAILED_ROUTE_END_ITERATION = 30
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -33,6 +33,15 @@ scheme = "synchroniser"
 from = ["request_fifo.pointer_sync_gen*.d*", "reply_fifo.pointer_sync_gen*.d*"]
 reason = "Gray-coded FIFO pointers, one two-stage synchronizer per bit"
 
+# Placement stitches the chains, and a chain may end on a ring-domain flop: in trial 10 chain 15 ends on a request
+# FIFO word, whose output is then the scan_out pin's, timed against the line clock in the line modes. Each name of an
+# entry has to take a crossing, so the entry names only the FIFO that ends a chain in this layout.
+[[crossing]]
+scheme = "other"
+from = ["request_fifo.storage*"]
+to = ["scan_out*"]
+reason = "a scan_out pin carries the last flop of its chain; the tester reads it only in shift mode, where every flop runs on clk_scan, and in the line modes its value is unused"
+
 [[crossing]]
 scheme = "qualified"
 from = ["request_fifo.storage*", "reply_fifo.storage*"]
@@ -45,8 +54,13 @@ reason = "each domain's synchronized reset reaches the other domain as a level t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_clock_mux.eth_clock_select_grant*", "core_clock_mux.otn_clock_select_ack*", "core_clock_mux.*_clock_select_sync.d*"]
+from = ["core_clock_mux.eth_clock_select_grant*", "core_clock_mux.eth_clock_select_ack_sync.d", "core_clock_mux.*_clock_select_sync.d*"]
 reason = "clock mux grant, acknowledge and mode select, each through a bit synchronizer on the receiving line clock"
+
+[[allow]]
+what = "unread_input"
+names = ["west_stamp[56]", "west_stamp[57]", "west_stamp[58]", "west_stamp[59]", "west_stamp[60]", "west_stamp[61]", "west_stamp[62]", "west_stamp[63]"]
+reason = "the interface carries a 64-bit PCS stamp, of which the specification (Interface, west_stamp; Specification, residence) uses bits 55:0 and computes modulo 2^56"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

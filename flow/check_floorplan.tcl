@@ -179,6 +179,19 @@ foreach term [$block getBTerms] {
 # Every register outside the select registers of the core clock mux is a scan flop, and every scan flop has its
 # SE on scan_en and its SI driven.
 set line_clocks [list [[$block findBTerm clk_eth] getNet] [[$block findBTerm clk_otn] getNet]]
+# after the tree the line clocks reach the select registers through the repeaters that the tree step puts on them
+for {set index 0} {$index < [llength $line_clocks]} {incr index} {
+  foreach term [[lindex $line_clocks $index] getITerms] {
+    set inst [$term getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$term isInputSignal]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend line_clocks [$output getNet]
+        }
+      }
+    }
+  }
+}
 # scan_en reaches the flops through the port buffer and repair buffers
 set enable_nets [list [[$block findBTerm scan_en] getNet]]
 for {set index 0} {$index < [llength $enable_nets]} {incr index} {

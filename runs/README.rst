@@ -5,7 +5,8 @@ Runs
 One row for each run of the flow that decided something. Timing is setup at
 SS with wires estimated from placement (``make placed-timing``), in ``eth``
 at 941 ps and ``otn`` at 1,000 ps. Hold is with ideal clocks. No run has
-finished detailed routing, so DRC is not measured by the decks yet. Trial 7
+finished detailed routing; trial 9's one-iteration route was taken to a GDS
+and signed off as it stands. Trial 7
 ran only the clock tree step and probes of it; its figures are in its
 record.
 
@@ -94,11 +95,20 @@ record.
      - 134,490 (``CLIENTS`` = 20)
      - 20,106 synthesis
    * - `trial-9 <trial-9.rst>`_
-     - detailed routing (not converged; killed at 49 GB in its second iteration)
-     - -103.0 / -46.7 after the tree; -171.0 / -112.0 on global routes
-     - -59,854 / -6,143 after the tree
-     - +8.1 on global routes
+     - GDS from one detailed-routing iteration; whole sign-off run (recorded)
+     - -103.0 / -46.7 after the tree; -171.0 / -112.0 on global routes; -156.1 / -97.1 signed off at SS
+     - -59,854 / -6,143 after the tree; -157,300 / -37,610 signed off
+     - +8.1 on global routes; shift mode -108.5 signed off
      - 0
-     - 82,133 router violations after the first iteration
+     - 82,133 router violations; 3,418 LVS shorts
      - 134,490 (``CLIENTS`` = 20, trial 8 netlist)
+     - 20,106 synthesis
+   * - `trial-10 <trial-10.rst>`_
+     - detailed routing (stopped after 8 iterations)
+     - -138.0 / -79.0 placed; -103.9 / -61.7 after the tree; -128.6 / -69.6 on global routes
+     - -65,916 / -15,763 placed; -69,421 / -6,396 after the tree
+     - -1.2 on global routes
+     - 0
+     - 2,158 router violations after 8 iterations, all in the bottom right corner
+     - 134,490 (trial 8 netlist)
      - 20,106 synthesis

@@ -140,5 +140,67 @@ and brought them to 26,128 (trial 9's was killed at 70%):
    Short                0   1224     51    877     15    987     13    160      7     91      6     15
    eolKeepOut           0   8001      0   1512      0   3001      0    564      0    165      0     15
 
-The third iteration reached 90% after 29 minutes with 24,159 violations.
-The rest of this record follows the run as it ends.
+Iterations three to eight (``DRT-0199`` and ``DRT-0267`` lines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration (index)
+     - Violations after it
+     - Elapsed (min)
+     - CPU (h:min)
+   * - 0
+     - 76,885
+     - 25.9
+     - 4:49
+   * - 1
+     - 26,128
+     - 39.8
+     - 7:22
+   * - 2
+     - 25,016
+     - 38.5
+     - 7:06
+   * - 3
+     - 5,463
+     - 31.5
+     - 4:28
+   * - 4
+     - 3,603
+     - 21.1
+     - 1:56
+   * - 5
+     - 2,898
+     - 19.1
+     - 1:23
+   * - 6
+     - 2,471
+     - 17.8
+     - 1:13
+   * - 7
+     - 2,158
+     - 18.1
+     - 1:18
+
+From the fourth iteration on, each took about 18 minutes but used only four
+of the twelve threads, and removed 12 to 20% of what was left. The router's
+report after index 5 (``5_route_drc.rpt-5.rpt``, 2,898 violations), binned
+in 20 um squares, shows why: every violation lies in the bottom right
+corner of the core, x from 160 to 240 um and y from 0 to 40 um, most of them
+in the two squares at x 180 to 220 um, y 0 to 20 um (1,194 and 836). The
+nets named most often are VSS and VDD and the root nets of the register
+clock gates (``clknet_0_*``). That corner holds 13,062 cells with
+2,237 um2 of cell area on 3,150 um2 (71%, against 58.5% over the core), 20
+of the clock gates, and 35 of the pins (``clk_scan``, ``scan_en``, all
+``scan_in`` and ``scan_out``); it is also where the first global routing of
+this trial overflowed. Timing-driven placement had raised the target density
+to 0.828, which let the corner fill.
+
+At about 18 minutes an iteration and 22 iterations left, the run would have
+ended after the session, and an unfinished detailed route writes no
+database; it was stopped after index 7, at 4 h 12 min. Its global-route
+database stays in the build cache. The next placement has to thin that
+corner (a partial placement blockage, spreading the scan pins, or a lower
+density there) before detailed routing can converge; since every other part
+of the core routed clean by index 5, the rest of the recipe (padding, the M2
+reservation, jemalloc, 12 threads) stands.

@@ -290,3 +290,85 @@ scan shift and mode switch on the routed netlist, IR drop, DRC and LVS were
 not run. The cause is
 the placement: M2 demand has to come down before detailed routing can
 converge within the machine's 47 GB.
+
+Finish and the first whole sign-off run
+---------------------------------------
+
+Trial 10's detailed route did not end within its session (runs/trial-10.rst),
+so the finish stage was run on this trial's one-iteration route instead:
+ORFS ``do-finish`` and ``do-gds`` on ``5_route.odb`` (fill, extraction, final
+report, GDS merge: 10 minutes). The build cache's flow folder then pointed at
+this trial's, and ``signoff run signoff/stonecrop_fts.toml -j 6 --record``
+ran whole on it, in ``eth``, ``otn`` and ``shift`` at SS, TT and FF, at
+commit 6228f46 (the configuration of that commit; the layout is this trial's,
+made by the flow of commit b7c7470). A first run on the same layout with the
+configuration before that commit had also failed ``structure`` (west_stamp
+bits 63:56 unread, as the specification intends) and ``crossings`` (a
+pattern naming the mux acknowledge register rather than its synchronizer
+input, and chain 15 ending on a request FIFO word); commit 6228f46 lists
+them, and both checks pass in the recorded run.
+
+The router's 82,133 violations stand in the layout, and sign-off sees them:
+
+.. code-block:: text
+
+   FAIL  lvs          6 of 7 items passed, 851 s
+           fail shorts: 3418 shorts: east_block[208] to net1035, ...
+   FAIL  drc          3 of 16 items passed, 1756 s
+           fail rule/M4.AUX.3: 169 of 'M4 may not bend' ...
+           fail rule/M4.S.2: 272 of 'Min. horizontal spacing between M4 : 40nm' ...
+           note: the deck ran on 77 of the die's 384 windows; --seed draws others
+           note: 36168 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Timing on the extracted layout (worst setup and hold of each failing mode and
+corner):
+
+.. code-block:: text
+
+   fail setup/eth/SS: -0.15607 ns, release_path.r0_row[3][0] to release_path.contexts.la1_client_match[20];
+        3334 of 38998 endpoints miss, by 157.3 ns in all
+   fail setup/otn/SS: -0.097065 ns, the same path; 1183 of 38998 endpoints miss, by 37.61 ns in all
+   fail hold/shift/SS: -0.10848 ns, request_fifo.pointer_sync_gen[1].write_pointer_sync.d to its chain[0];
+        19 of 38986 endpoints miss
+   fail hold/shift/TT: -0.10845 ns, the same path; 48 endpoints miss
+   fail hold/shift/FF: -0.10694 ns, the same path; 236 endpoints miss
+   fail output_hold/shift/SS, TT, FF: -0.015, -0.037, -0.048 ns at ring_out_data[27]
+
+Setup in ``eth`` and ``otn`` at TT and FF, and hold in ``eth`` and ``otn``
+at every corner, passed. The shift-mode hold misses are on paths that cross
+between the line and ring domains in the line modes and lie on one clock in
+shift mode; the build's hold repair left them, and their cause is not yet
+read from the reports.
+
+Power, supply and electrical figures:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 5.6213 % (at most 3), 39.3 mV at clkbuf_regfile_0 (116.91, 152.55)
+           fail drop/VSS: 5.237 % (at most 3), 36.7 mV at regs.late_patches[9] (122.985, 152.82)
+   FAIL  electrical   9 of 19 items passed
+           fail slew/eth/SS: 178 pins over; worst _209787_/B 0.4565 ns (at most 0.32)
+           fail port_buffers: 4 ports meet logic with no buffer or pad between: scan_out[0] to scan_out[3]
+
+The worst drop lies near the top edge at the middle, between the upper
+register files. ``scan_out[3:0]`` are driven straight by the last flop of
+their chains.
+
+The project's own checks on this layout:
+
+.. code-block:: text
+
+   flow/check_final.tcl, SS, extracted parasitics, no derates
+   eth: core clock insertion 381.2 ps, skew 84.5 ps over 18838 clock pins
+   otn: core clock insertion 389.3 ps, skew 84.2 ps over 18838 clock pins
+   slvt: 17105 of 139783 cells, 12.2%
+   flow/check_floorplan.tcl: outline 238.75 x 159.90 um, 60.7% utilized, clean
+   make scan-sim on 6_final.v: SCAN PASS (16 chains of 1,195 or 1,196)
+   make latency on the run's bench and gate-level logs: LATENCY PASS
+
+The floorplan check first counted the 24 select registers of the core clock
+mux as plain registers, since the repeaters that the tree step puts on the
+line clocks now drive them; it now follows those repeaters, and still fails
+with a plain register added to the core clock.

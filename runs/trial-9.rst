@@ -320,6 +320,22 @@ The router's 82,133 violations stand in the layout, and sign-off sees them:
            note: the deck ran on 77 of the die's 384 windows; --seed draws others
            note: 36168 markers lie in 16 rules that stock blocks break too, and are not judged
 
+The run ended in 63 minutes with ``SIGNOFF FAIL``: 22 checks passed, and
+routing, ir, drc, lvs, slack and electrical failed (the pending list did not
+yet name their items when it started). The router's own rules, recounted by
+the ``routing`` check, fail in 40 of 43 items:
+
+.. code-block:: text
+
+   FAIL  routing      3 of 43 items passed, 3794 s
+           fail rules/Cut_Short/V2: 250 ...
+           fail rules/Lef58CutSpacingTable/V3: 739 ...
+           fail rules/Lef58CutSpacingTable/V4: 274 ...
+
+Its recorded figures (runs/signoff.csv) include setup slack -0.156 ns, hold
+slack -0.108 ns, 120.0 mW of power, 20,229 um2 of cell area and 1.27 m of
+wire.
+
 Timing on the extracted layout (worst setup and hold of each failing mode and
 corner):
 

@@ -10,25 +10,31 @@ The block is flat, one level `stonecrop_fts`, in ASAP7 at 1,062.5 MHz (SS,
 0.63 V, 100 C), with eight `fakeregfile_128x64` macros, for the modes `eth`,
 `otn` and `shift`.
 
-![placed block](doc/layout_placed.png)
+![routed block](doc/layout.png)
 
-The picture is the placement of trial 8 (runs/trial-8.rst), which trial 9
-also used, made by `make doc/layout_placed.png`: registers coloured by unit
-(blue the look-ahead line, orange the client contexts, purple the PTP lanes,
-green the release path, yellow the write side, red the registers), other
-cells grey, the eight macros black. West is left. No routed block exists yet
-to draw (`make doc/layout.png` draws it once one does).
+The picture is the routed block of trial 9 (runs/trial-9.rst), after one
+detailed-routing iteration, fill and the finish stage, made by the commands of
+`make doc/layout.png`: registers coloured by unit (blue the look-ahead line,
+orange the client contexts, purple the PTP lanes, green the release path,
+yellow the write side, red the registers), other cells grey, the eight
+macros black. West is left. doc/layout_placed.png is the placement of
+trial 8, which trial 9 also used.
 
 ## State
 
 The RTL, the testbench with its reference model, the constraints of the three
-modes, the flow through the clock tree and global routing, the hand-off view
-scripts and the integration notes (doc/integration.rst) are in place. The
-block is **not signed off**. Detailed routing does not converge on the trial 9
-placement: its first iteration leaves 82,133 violations, mostly on M2, and its
-second was killed by the kernel at 49 GB, so there is no GDS and no whole
-`signoff run` yet. It misses setup timing, its core clock insertion misses by
-13 ps, and it is almost three times the planned size.
+modes, the flow to GDS, the hand-off view scripts and the integration notes
+(doc/integration.rst) are in place. The block is **not signed off**. The
+first whole `signoff run` (recorded in runs/signoff.csv) ran in `eth`, `otn`
+and `shift` at SS, TT and FF on trial 9's GDS, whose detailed route stopped
+after one iteration with 82,133 violations: LVS finds 3,418 shorts and the DRC
+deck fails 13 rules, setup misses by 156 ps in `eth` and 97 ps in `otn`, hold
+misses by 108 ps in `shift`, and IR drop is 5.6% against 3%. Trial 10 padded
+the cells and reserved M2 in global routing; its detailed route fell to 2,158
+violations in eight iterations, all in one congested corner, and was stopped
+there, since it would not have ended within the session; it left no
+database. The block is also almost three
+times the planned size.
 
 The RTL is frozen at commit b3b4f6e (the RTL of trials 8 and 9). Its
 synthesis gives 134,490 cells and 20,106 um2 of cell area, and 54% starting
@@ -44,22 +50,23 @@ records are in runs/.
 | Setup at SS, placed, `eth` (941 ps) | met; about -47 ps at placement | WNS -144.2 ps, TNS -61,435 ps (best -95.8 ps, trial 5) | trial 8 |
 | Setup at SS, placed, `otn` (1,000 ps) | met; about -50 ps at placement | WNS -85.2 ps, TNS -13,769 ps (best -36.8 ps, trial 5) | trial 8 |
 | Setup at SS after the tree (placement parasitics) | met | eth WNS -103.0 ps, otn WNS -46.7 ps | trial 9 |
-| Setup on global routes, SS | met | eth WNS -171.0 ps, TNS -129,974 ps; otn WNS -112.0 ps | trial 9 |
-| Hold at SS and FF, three modes | met | +8.1 ps in the build on global routes (4,797 buffers at the tree, 721 after global routing); not signed off | trial 9 |
-| Global routing | no overflow | 0 overflow, 41.2% of the M2 to M7 resources (M2 65%, M3 61%) | trial 9 |
-| Detailed routing | clean | not converged: 82,133 violations after the first iteration (32,283 M2 end-of-line keep-outs); the second killed at 49 GB | trial 9 |
+| Setup on global routes, SS | met | eth WNS -128.6 ps, TNS -140,147 ps; otn WNS -69.6 ps (trial 9: -171.0 and -112.0 ps) | trial 10 |
+| Setup at SS, signed off | met | eth WNS -156.1 ps, 3,334 endpoints, TNS -157.3 ns; otn WNS -97.1 ps, 1,183 endpoints, TNS -37.6 ns (one-iteration route); TT and FF met | trial 9, sign-off at 6228f46 |
+| Hold at SS, TT and FF, three modes | met | eth and otn met at every corner; shift -108.5 ps (19, 48 and 236 endpoints at SS, TT and FF) and output hold -47.7 ps at FF | trial 9, sign-off at 6228f46 |
+| Global routing | no overflow | 0 overflow, 39.9% of the M2 to M7 resources (M2 68% of a capacity half reserved, M3 61%) | trial 10 |
+| Detailed routing | clean | not converged: 2,158 violations after eight iterations, all in the bottom right corner (trial 10); trial 9's one-iteration route has 82,133, and sign-off's LVS finds 3,418 shorts and DRC fails 13 rules in it | trials 9, 10 |
 | West input delay | 424 ps eth, 550 ps otn | in the constraints; judged by the placed timing above | trial 8 |
 | East output delay | 376 ps eth, 400 ps otn | as above | trial 8 |
-| Core clock insertion | 350 ps from either pin | 362.9 ps from `clk_eth`, 363.4 ps from `clk_otn` (tree step, placement estimates, no derates; `flow/check_final.tcl`) | trial 9 |
-| Core clock skew | 80 ps | 49.5 ps | trial 9 |
-| Latency | 10D + 14 cycles, every block | every block checked by the bench at D = 1 to 10, across swaps; `tests/latency_check.py` reads the swap runs | bench |
+| Core clock insertion | 350 ps from either pin | 381.2 ps from `clk_eth`, 389.3 ps from `clk_otn` on the routed, extracted trial 9 layout (no derates; `flow/check_final.tcl`); 361.0 ps after trial 10's tree step | trial 9 routed |
+| Core clock skew | 80 ps | 84.5 ps routed (trial 9); 50.6 ps after trial 10's tree step | trial 9 routed |
+| Latency | 10D + 14 cycles, every block | every block at D = 1 and D = 10 across swaps, in the bench and the gate-level runs of the sign-off run (`make latency`: LATENCY PASS) | trial 9, sign-off at 6228f46 |
 | Throughput, all 40 slots assigned | 100% | 100% (`bench_throughput_pct`) | bench, workload run |
 | Outline | 1.5:1, 54% starting utilization | 238.8 x 159.9 um (1.49:1), 58.6% after placement | trial 8 |
-| Static IR drop | 3% per rail | not run: no routed layout; the supply sources at the 50 um crossings are in the sign-off configuration | |
-| SLVT share | at most 32% of cells | 12.3% of 138,698 cells after the tree | trial 9 |
+| Static IR drop | 3% per rail | VDD 5.6%, VSS 5.2%, worst near the top edge between the upper register files, sources at the 36 crossings of the sign-off configuration | trial 9, sign-off at 6228f46 |
+| SLVT share | at most 32% of cells | 12.2% of 139,783 cells, routed | trial 9 routed |
 | Coverage | 90% of lines and branches | 99.8% and 99.7% | CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 19 of 20 | CI |
-| Scan | 16 chains, every flop but the mux selects | 19,126 of 19,150 flops on 16 chains of 1,195 or 1,196, shift passes on the placed netlist | trial 8 |
+| Scan | 16 chains, every flop but the mux selects | 19,126 of 19,150 flops on 16 chains of 1,195 or 1,196; shift passes on the routed netlist (`make scan-sim`) | trial 9 routed |
 | Mode switch | no pulse under 471 ps, resume at the programmed latency | passes on the RTL over ten seeds; the routed netlist is not run | |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | CI |
 
@@ -72,21 +79,31 @@ Open items (each also stands in signoff/pending with its figure):
   lanes) leads in both line modes; the residence paths between the client
   contexts and the PTP lanes, and the stamp adder, follow. They move by 30 to
   70 ps between placements, so their wires matter as much as their logic.
-* Detailed routing. Global routing uses 65% of M2, and the detailed router
-  cannot meet M2's end-of-line rules there: 82,133 violations after its first
-  iteration, and 46 to 49 GB in its second, past the machine's memory. The
-  next placement must leave M2 room (lower density or a global routing
-  adjustment on M2). Until a routed database exists there is no GDS, whole
-  sign-off run, IR drop, DRC, LVS, routed clock figures, or hand-off views
-  from a routed block, and the scan shift and mode switch have not run on a
-  routed netlist. The flow stops detailed routing after its first iteration
-  for now; that run wrote a routed database with the 82,133 violations
-  (trial 9), on which the finish stage has not run.
-* Clock tree. With the mux at the core's centre, 362.9 ps of insertion
-  against 350 ps: the clock pins lie 120 um from the mux, so the port takes
-  about 55 ps of the planned 30. Skew is 49.5 ps. Both are placement
-  estimates; `flow/check_final.tcl` reads them from pin arrivals without the
-  path derates. `-max_iterations` does not bound setup repair after the
+* Detailed routing. With padded cells and M2 half reserved in global
+  routing (trial 10), the router's violations fell from 76,885 to 2,158 in
+  eight iterations, but from the fourth on every one lay in the bottom right
+  corner (x 160 to 240 um, y 0 to 40 um), where 71% of the area is cells
+  against 58.5% over the core, with 20 clock gates and all the scan pins;
+  there each iteration took 18 minutes and removed 12 to 20%. The run was
+  stopped without a database. The next placement has to thin that corner.
+  Until then the only GDS is trial 9's one-iteration route, in which
+  sign-off finds 3,418 LVS shorts and 13 failing DRC rules.
+* Timing. On that layout setup misses by 156.1 ps in `eth` and 97.1 ps in
+  `otn` at SS (R0 calendar lookup into the client match), hold by 108.5 ps
+  in `shift` (synchronizer first stages of the ring FIFO pointers, and the
+  ring outputs), and 178 pins break the 320 ps slew limit at SS. No ECO
+  stage exists yet; it waits for a converged route.
+* Supply. Static IR drop is 5.6% on VDD and 5.2% on VSS against 3%, worst
+  near the top edge between the upper register files, with the sources at
+  the chip grid's 50 um crossings.
+* Ports. `scan_out[3:0]` are driven straight by the last flop of their
+  chains, with no port buffer (sign-off's `port_buffers`).
+* Clock tree. On the routed trial 9 layout the core clock insertion is
+  381.2 ps from `clk_eth` and 389.3 ps from `clk_otn`, and skew 84.5 ps,
+  against 350 and 80 ps (extracted, no derates). After trial 10's tree step
+  they read 361.0 and 50.6 ps on placement estimates: the clock pins lie
+  120 um from the mux at the core's centre, so the port takes about 55 ps
+  of the planned 30. `-max_iterations` does not bound setup repair after the
   tree, so it works on the worst 5% of failing endpoints.
 * At D = 1 the look-ahead reaches 16 cycles. A frame in flight across a
   calendar swap that moves its client seven or more rows later leaves
@@ -98,7 +115,11 @@ Open items (each also stands in signoff/pending with its figure):
   Ethernet clock gate's clock inverted, and the scan term of a mux reset
   synchronizer. A third in the control set (a register request taken one
   cycle earlier) changes no specified reply. The saturation of
-  `LATE_PATCHES` is the one line that coverage does not reach.
+  `LATE_PATCHES` is the one line that coverage does not reach. The recorded
+  sign-off run's draw left two survivors: the scan term of a mux reset
+  synchronizer, and `regs.reply_valid` stuck at 0 in the request-ready
+  logic, which no bench run tells apart yet (a request accepted while a
+  reply waits); the second needs a better test.
 * The SRAM has only a typical Liberty view; timing through it is an estimate.
 * Icarus cannot parse the RTL (packed array parameters), so the four-state
   run is on the synthesized netlist.
@@ -108,7 +129,9 @@ Open items (each also stands in signoff/pending with its figure):
 The project needs the installed `signoff` command (sign-off is its verdict
 alone), Verilator, Icarus Verilog, Yosys with `read_slang`,
 OpenROAD-flow-scripts with the ASAP7 platform, KLayout's Python module for the
-picture, and, for `make model` only, the Debian package `rumur`.
+picture, jemalloc (Debian package `libjemalloc2`), which the route step
+preloads when it is installed, and, for `make model` only, the Debian package
+`rumur`.
 
 ## Test
 

@@ -384,6 +384,26 @@ The project's own checks on this layout:
    make scan-sim on 6_final.v: SCAN PASS (16 chains of 1,195 or 1,196)
    make latency on the run's bench and gate-level logs: LATENCY PASS
 
+``make mode-switch-netlist`` on this layout (netlist and SDF from the
+extracted parasitics at SS and FF, three rounds, 94 minutes) fails on pulse
+width alone:
+
+.. code-block:: text
+
+   SS: shortest high pulse 515.923 ps, shortest low pulse 425.077 ps
+       rows sent 270, rows checked 270, blocks checked 270 (90, 90, 90 by phase)
+       MODE-SWITCH FAIL, 2067 errors
+   FF: shortest high pulse 488.471 ps, shortest low pulse 452.529 ps
+       rows sent 290, rows checked 290, blocks checked 290 (100, 90, 100 by phase)
+       MODE-SWITCH FAIL, 1571 errors
+
+The errors are the low phase of every steady-mode cycle (``core clock low
+pulse of 425.077 ps``, each 941 ps apart), so they come from duty-cycle
+distortion on the routed clock path from the pins through the mux, not from
+the switch: both stops are clean and every block leaves at the programmed
+latency. The placed run with ideal clocks had passed. How much of the
+distortion the routing shorts cause is not yet known.
+
 The floorplan check first counted the 24 select registers of the core clock
 mux as plain registers, since the repeaters that the tree step puts on the
 line clocks now drive them; it now follows those repeaters, and still fails

@@ -67,7 +67,7 @@ records are in runs/.
 | Coverage | 90% of lines and branches | 99.8% and 99.7% | CI |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 and 19 of 20 | CI |
 | Scan | 16 chains, every flop but the mux selects | 19,126 of 19,150 flops on 16 chains of 1,195 or 1,196; shift passes on the routed netlist (`make scan-sim`) | trial 9 routed |
-| Mode switch | no pulse under 471 ps, resume at the programmed latency | passes on the RTL over ten seeds; the routed netlist is not run | |
+| Mode switch | no pulse under 471 ps, resume at the programmed latency | RTL passes over ten seeds; the routed netlist with SDF fails on pulse width: low 425.1 ps at SS and 452.5 ps at FF in steady mode (duty-cycle distortion of the routed clock path), while every block resumes at the programmed latency | trial 9 routed |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | CI |
 
 Open items (each also stands in signoff/pending with its figure):
@@ -93,6 +93,11 @@ Open items (each also stands in signoff/pending with its figure):
   in `shift` (synchronizer first stages of the ring FIFO pointers, and the
   ring outputs), and 178 pins break the 320 ps slew limit at SS. No ECO
   stage exists yet; it waits for a converged route.
+* Mode switch on the routed netlist. With SDF from trial 9's extracted
+  parasitics the core clock at the mux output runs high 515.9 ps and low
+  425.1 ps at SS in steady mode (488.5 and 452.5 ps at FF), under the 471 ps
+  floor; the switch itself and the latency after it pass. Whether the
+  routing shorts take part is not yet read from the delays.
 * Supply. Static IR drop is 5.6% on VDD and 5.2% on VSS against 3%, worst
   near the top edge between the upper register files, with the sources at
   the chip grid's 50 um crossings.

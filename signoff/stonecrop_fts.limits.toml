@@ -95,3 +95,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100
+
+# outline at RTL freeze: 54% starting utilization of the frozen RTL's synthesis, 1.5:1, 238.750 x 159.895 um
+[[goal]]
+figure = "die_area_um2"
+max = 38175

@@ -10,7 +10,6 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(STONECROP_ROOT)/flow/synth.tcl
 export SDC_FILE = $(STONECROP_ROOT)/flow/stonecrop_fts.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 941
-export ABC_DELAY_TARGET_PS = 650
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =

@@ -2,7 +2,14 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# generic synthesis, flat
+# generic synthesis, flat but for the prefix adders
+# Each prefix adder stays a module of its own through abc, so that it is mapped against its own depth. Flat, abc
+# spends the slack that its wire-less model sees on area and turns the adders into MAJ ripples, whose stages the
+# placed wires then lengthen.
+setattr -mod -set keep_hierarchy 1 {fts_prefix_adder$*}
+if {![llength [tee -q -s result.string select -list-mod A:keep_hierarchy]]} {
+  error "synthesis: no prefix adder found"
+}
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
@@ -30,15 +37,20 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 
-# gates
-# Abc's delay model has no wires. Trial 3 lost 150 to 200 ps between synthesis and placement and abc turned the
-# stored-stamp adder back into a carry ripple, so abc aims at a shorter period than the clock's.
-set delay_flag [lsearch -exact $abc_args -D]
-if {$delay_flag < 0} {
-  error "synthesis: abc was given no delay target"
-}
-lset abc_args [expr {$delay_flag + 1}] $::env(ABC_DELAY_TARGET_PS)
-log_cmd abc {*}$abc_args
+# adders
+# The adders get one mapping pass without the speed script's rounds of resynthesis. On its own the 56-bit adder
+# came out at 408 ps with it and at 527 ps with the speed script.
+set adder_args $abc_args
+lset adder_args [expr {[lsearch -exact $adder_args -script] + 1}] \
+  "+&get,-n;&st;&dch;&nf;&put;buffer,-c;topo;stime,-c;upsize,-c;dnsize,-c"
+log_cmd abc {*}$adder_args A:keep_hierarchy
+
+# other gates
+log_cmd abc {*}$abc_args $::env(DESIGN_NAME)
+
+# adders into the top
+setattr -mod -unset keep_hierarchy
+flatten
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

@@ -3,17 +3,27 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Cases S1 to S6 come from a second reading of the
-plan, and R14 from the change to a fixed-latency release that S2 and S4 led
-to. Every bench case named below runs in ``make bench`` and passes on the
-current RTL. R6 is covered by ``make scan-sim``, which passed on a placed,
-stitched netlist (trial 8 record); the routed netlist waits for routing. R8
-has been measured on the clock trees of trials 7 to 9 and still fails by
-13 ps: with one three-input mux at the core's centre the insertion is
-362.9 ps and the skew 49.5 ps on placement estimates (trial 9 record), and no
-routed tree exists yet. The IR
-drop cases (R10 and the IR part of S5) have not run, because nothing is
-routed.
+requirements and the plan, and who worked concrete cases through it. Cases R1
+to R13 come from that review and S1 to S6 from a second reading of the plan.
+R14 comes from the change to a fixed-latency release that S2 and S4 led to,
+and its outcome was changed later, so that a frame whose FCS can no longer be
+made correct ends in an error block. Cases P1 to P9 come from a review of the
+floorplan that puts the banks west of the release pipeline, made in the same
+way from the requirements and the specification alone.
+
+The bench cases named for R1 to S6 are part of the testbench, and the
+recorded sign-off run of trial 11 listed no failure of it. ``make latency``
+found every block of that run's bench and gate-level simulations at 10D + 14
+cycles. The scan shift simulation (R6) passed on trial 11's routed netlist,
+and the floorplan check was clean on its placed and routed layouts (R11, S5).
+
+Three checks have run and still fail on trial 11's routed layout. Core clock
+insertion (R8) is 373.1 ps from ``clk_eth`` and 372.6 ps from ``clk_otn``
+against 350 ps, with skew at 70.9 ps. Static IR drop (R10 and S5) is 5.5% on
+VDD and 5.2% on VSS against 3%. Setup at SS (R9) misses by 132.3 ps in
+``eth`` and 73.3 ps in ``otn``, on the residence paths from the client
+contexts into the PTP lanes. No run in the records covers the new outcome of
+R14 yet, nor any of P1 to P9, since the new floorplan has not been placed.
 
 .. list-table::
    :header-rows: 1
@@ -141,7 +151,100 @@ routed.
      - At D = 1 the look-ahead reaches 16 cycles, while a swap that moves a
        client seven or more rows later makes a gap of 17 to 19.
      - Serious
-     - None yet: the frame leaves unmodified or with a wrong FCS and is
-       counted in ``LATE_PATCHES``. Listed as a miss until a shorter pipeline
-       at D = 1 removes it.
-     - Bench: swap from row 0 to row 9 at D = 1 expects the count
+     - If A has left when B reaches LA4, the frame leaves unmodified and its
+       correction is lost. If P has left when T reaches LA4, T leaves as an
+       error block, so the frame ends in error. Both are counted in
+       ``LATE_PATCHES``. A lost correction stays a listed miss until a shorter
+       pipeline at D = 1 removes it.
+     - Bench: swaps at D = 1 that reach both cases, expecting the count and a
+       correct FCS or an error block in every frame. Not run yet
+   * - P1
+     - The clock insertion budget adds up to 55 + 60 + 260 = 375 ps against
+       350 ps. The plan raised the port to 55 ps and changed nothing else.
+     - Serious
+     - The port nets from the west clock pins to the mux run on M6 and M7
+       with a wide non-default rule, estimated at 7 to 10 ps over 120 um, so
+       the budget is 30 ps for the port, 60 ps for the mux and 260 ps for the
+       tree.
+     - Insertion and skew on the routed layout (flow/check_final.tcl). Not
+       run on this floorplan yet
+   * - P2
+     - The north bank row (y 125.0 to 158.6 um) lies wholly beyond the last
+       source row at y 125 um and is fed from one side over 33.8 um, about
+       twice the drop of the south row. Its channels hold cells between 3 mW
+       macros, the same kind of spot as trial 11's worst drop.
+     - Serious
+     - More M5, M6 and M7 conduction over the north and south bands, to at
+       most about 0.24 ohm/um per rail across each north macro. The sources
+       stay at the chip's crossings, every 50 um at y 25, 75 and 125 um.
+     - Sign-off IR on the routed layout. Not run on this floorplan yet
+   * - P3
+     - The grid takes the whole 3% at block level and leaves nothing for the
+       chip grid.
+     - Moderate
+     - None. The 3% per rail is this block's own figure, with the chip's
+       crossings as the sources, because the flat block is the only level of
+       this project. The chip grid's drop up to the crossings belongs to the
+       chip, as the integration notes state.
+     - Integration notes, section Power; sign-off IR with the sources at the
+       crossings
+   * - P4
+     - LA1 had no region. R0 of lanes 0 and 1 at the north mouths and of
+       lanes 2 and 3 at the south mouths lay 88 um apart while the LA1
+       crossbar reads all four, and the LA1 fetch, lane chain and write-back
+       loop (287 to 382 um of wire in one cycle) was missing from the wire
+       table.
+     - Moderate
+     - R0, the calendar and LA1 stand together in the middle of the band,
+       with the context storage east of them. The LA1 loop is in the wire
+       table as an estimate and is named as the path to watch at placement.
+     - Placement of the new floorplan, unit picture and worst paths. Not run
+       yet
+   * - P5
+     - The sign-off size limit (100,000 cells, checked at 1.5 times) is twice
+       the required 50,000.
+     - Moderate
+     - None. The limits are locked and are not the project's to change. The
+       size stays a listed miss against the required 50,000, as the Sizes
+       section says.
+     - Synthesis of the frozen RTL (134,490 cells); the ``instances`` entry
+       of the pending list
+   * - P6
+     - Macro corners off the site and row grid (x 62.86, 73.38 and 95.74 um,
+       y 125.04 and 1.10 um), and the north and south halos reach past the
+       core.
+     - Minor
+     - Corners given as the floorplan script asks for them, x on the
+       0.054 um site and y on a row (north 125.010 um, south 1.080 um). The
+       halo past the core edge covers no row.
+     - Macro placement log and macro check (flow/check_macros.tcl) of the
+       next run. Not run yet
+   * - P7
+     - The 56 row stamp wires run about 157 um, to the residence adders at
+       LA2, not 80 um.
+     - Minor
+     - Restated in the wire table. With its adder the path still fits the
+       cycle (estimate).
+     - Placement of the new floorplan, worst paths. Not run yet
+   * - P8
+     - Region table: line and east hold 5,000 + 820 + 250 = 6,070 um2
+       (58.6%), not 6,110. The south-east partial blockage had no box, the
+       context region no y range, and its box is 7.7 times its registers'
+       area, not three times.
+     - Minor
+     - Figures corrected. Blockage x 160 to 237.7 um, y 1.1 to 40 um, 70%,
+       global placement only. Context region x 64 to 104 um by y 36 to 124 um
+       and x 104 to 140 um by y 15 to 145 um, 5.4 times its registers. The
+       first placement run uses no regions.
+     - Placement of the new floorplan, density by region. Not run yet
+   * - P9
+     - The banks span 0.17 to 0.44 of the width, not the west quarter. The
+       outline was given as 237.2 by 158.8 um in Sizes and as the frozen
+       238.750 by 159.895 um in the floorplan. W2, R0 and the SRAM clock
+       buffers were said to stand at the mouths, which are soft keep-outs.
+     - Minor
+     - Reworded: banks between 0.17 and 0.44 of the width, the frozen outline
+       in both sections, W2 just outside the mouths, R0 in the middle of the
+       band, and each SRAM clock buffer at its nearest leaf, which a soft
+       keep-out admits.
+     - Floorplan check and placement of the new floorplan. Not run yet

@@ -363,34 +363,346 @@ it.
 Floorplan, power and clock tree
 ===============================
 
-The outline is a 1.5:1 rectangle, long side west to east, sized from the first
-synthesis at 54% utilization (about 180 by 120 um on the planned size). Banks 0
-and 1 stand against the north edge and banks 2 and 3 against the south edge,
-each bank's two macros mirrored so that their pins face a shared channel.
+The outline is a 1.5:1 rectangle, long side west to east, of 238.750 by
+159.895 um (1.49:1), set from the synthesis of the frozen RTL at 54% starting
+utilization (see Sizes). The core lies 1.08 um inside the die and holds 584
+rows of 0.27 um (236.574 by 157.680 um). The units stand in data-flow order
+from west to east: the write side, the four banks with the release pipeline
+between their two rows, the client contexts and the PTP lanes, and the
+look-ahead line with the east registers. Signals route on M2 to M7.
+
+Banks
+-----
+
+Banks 0 and 1 stand against the north edge and banks 2 and 3 against the
+south edge, between 0.17 and 0.44 of the width (x 40.5 to 104.1 um), just
+east of the write side. In each bank the payload macro faces the metadata
+macro across a 14 um channel. The two banks of a row stand 2.17 um apart,
+just over their two halos of 1.08 um, so no cell row lies between them.
+The south banks are mirrored about the x axis, so in all four banks the read
+data pins lie at the end of the channel that opens onto the band between the
+rows, and the clock, enable and mask pins at the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - x (um)
+     - y (um)
+     - Orientation
+   * - payload 0 / metadata 0
+     - 40.500 / 62.856
+     - 125.010
+     - MY / R0
+   * - payload 1 / metadata 1
+     - 73.386 / 95.742
+     - 125.010
+     - MY / R0
+   * - payload 2 / metadata 2
+     - 40.500 / 62.856
+     - 1.080
+     - R180 / MX
+   * - payload 3 / metadata 3
+     - 73.386 / 95.742
+     - 1.080
+     - R180 / MX
+
+The figures are the lower left corners that the floorplan script asks for.
+x is rounded to the 0.054 um site from the core origin, and y lies on a row
+boundary: the south banks on the core bottom, the north banks 459 rows above
+it, the most that leaves 33.6 um below the core top (floor((157.680 - 33.6) /
+0.27) = 459). ``place_macro`` then aligns the macro pins with the M4 tracks
+and can raise y by up to one 0.048 um pitch, as it did in trial 11 (125.040
+and 1.104 um). The halos of the north and south macros reach past the core
+edge, where they cover no row.
+
+The write side is small (3,300 um2 of cells), so the banks stand just east of
+it. With the banks in the middle of the width (trial 11) the west third was
+left to the client contexts, whose storage then lay 120 um west of the PTP
+lanes. A single column of four banks was rejected because all 1,015 read and
+bypass wires would then have to cross the macros on M6. Rotated macros were
+rejected as well, because their M4 pins would then be reached in the
+non-preferred direction.
+
+Regions
+-------
+
+Cell areas are measured on trial 11's placement. A combinational cell counts
+for the unit whose registers it feeds, and a cell that feeds two units is
+split between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Units
+     - Cells (um2)
+     - Free core (um2)
+     - Density
+   * - Write side
+     - x 1.1 to 39.4
+     - west registers, lane writers, correction tables and registers
+     - 3,300
+     - 6,040
+     - 55%
+   * - Release band
+     - x 39.4 to 104.1, y 35.8 to 124.0
+     - W2 entry registers beside the channel mouths, R0, the calendar and
+       the LA1 fetch selects in the middle, west part of the context storage
+     - 1,170 + 2,240
+     - 5,470
+     - 62%
+   * - Contexts and PTP
+     - x 104.1 to 172
+     - rest of the contexts (3,030), LA2 to LA4 stage registers (1,520),
+       PTP lanes (2,000)
+     - 6,550
+     - 10,530
+     - 62%
+   * - Line and east
+     - x 172 to 237.7
+     - line (5,000), exit multiplexer and east registers (820), ring node
+       (250)
+     - 6,070
+     - 10,350
+     - 59%
+
+R0 of all four lanes, the calendar and the LA1 fetch selects stand together
+in the middle of the band, about x 50 to 100 um and y 50 to 110 um. The LA1
+crossbar reads every R0 lane, and R0 looks the client of each lane up in the
+calendar. The context storage follows east of them, from the band's east part
+into the next region, and the PTP lanes lie at its east side, position 0 to 3
+from north to south like the east lanes. In trial 11 the calendar and R0 lay
+in the north-east, 139 um on average from the LA1 client registers, and the
+context storage lay at x 2 to 52 um, 157 um from the PTP lane that it feeds
+two cycles later.
+
+The first placement run of this floorplan uses no region constraints. The
+bank positions and the pins alone set the order, since each group of units is
+bounded by macros or by its neighbours in the data flow. If that run still
+splits the contexts from the PTP lanes, a later run gives their registers an
+inclusive region each, found by name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Boxes (um)
+     - Registers
+     - Box area / register area
+   * - contexts (``release_path.contexts.*``)
+     - x 64 to 104, y 36 to 124, and x 104 to 140, y 15 to 145
+     - 4,167 flops, 1,519 um2
+     - 5.4
+   * - PTP lanes (``release_path.la[234]_*``,
+       ``release_path.lane_gen[*].ptp.*``)
+     - x 130 to 172, y 5 to 155
+     - 2,756 flops, 1,005 um2
+     - 6.3
+
+The boxes overlap between x 130 and 140 um. They bind only the registers,
+because the flat netlist gives the combinational cells no hierarchy names.
+The global placer of this OpenROAD keeps region members strictly inside
+their region and leaves buffers it inserts outside of them, so a region acts
+as a fence for the registers and has to be proved on a placement run before
+it is kept. No exclusive region is used. Only soft keep-outs apply to every
+cell: the channels and their mouths, and a 70% partial blockage over the
+south-east corner (x 160 to 237.7 um, y 1.1 to 40 um), which global placement
+alone sees.
+
+Critical wires
+--------------
+
+Distances are Manhattan, from register to register, and averaged over every
+connected pair. Trial 11 figures are measured on its placement. The figures
+for this plan are estimates from cells spread evenly over their boxes, with
+the R0 registers of each lane in its own quarter of the middle box. On
+trial 11's own boxes this model gives 76.0 um for contexts to PTP lanes,
+against 76.1 um measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Wires
+     - Trial 11 (um)
+     - Plan (um)
+   * - context storage to the PTP lane, centroids
+     - 916
+     - 157
+     - 70
+   * - ``la2_residence_near`` to ``la3_block``
+     - 16 registers
+     - 106, at most 173
+     - 64
+   * - contexts to PTP lanes, every pair
+     - 916
+     - 76
+     - 90
+   * - R0 row to LA1 client match
+     - 16 registers
+     - 139
+     - 37
+   * - calendar to R0 / to contexts
+     - 481 / 480
+     - 147 / 171
+     - 37 / 65
+   * - LA1 loop, context storage through the fetch select and the lane
+       chain back to the storage
+     - 4 x 164
+     - not measured
+     - 180, nine in ten below 260
+   * - bank read data to R0, from the macro pin
+     - 512
+     - 33
+     - 44
+   * - row stamp, west pins to the residence adders at LA2, through the
+       release copy
+     - 56
+     - not measured
+     - 157
+   * - line to east registers
+     - 5,863
+     - 67
+     - 82
+   * - east registers to east pins
+     - 292
+     - 27
+     - 27
+
+Every context feeds every lane, so the mean over all pairs does not shrink.
+The gain is on the chain from the storage through LA2 to the PTP lane, which
+holds the worst paths in both line modes. The line keeps trial 11's place.
+The bank read data run further than in trial 11, from the mouths to R0 in the
+middle of the band, in return for R0 standing with LA1.
+
+The LA1 loop is the path to watch at placement. The fetch select, the chain
+over up to four lanes of one client and the write-back select share one cycle
+with its wire, which reaches about 360 um for a register at the far corner of
+the storage.
+
+The row stamp is registered in W1 five times, once for each lane writer and
+once for the release path, all from the same pins in the same cycle. One
+shared register would stand between the stored-stamp subtracts in the west
+and the residence adders at LA2 in the east, and both paths would carry the
+long wire. Each copy is placed at its own adders instead, so the long wire
+runs from the west pins to the release copy, with the cycle less the input
+delay to cross the block. The copies are marked to be kept, because
+synthesis otherwise merges registers of equal input into one.
+
+Pins and channels
+-----------------
+
 Lanes 0 and 1 enter the north half of the west edge, lanes 2 and 3 the south
-half. The release pipeline, the contexts, the line and the PTP logic lie east
-of the banks. The ring node sits at the north edge and the scan ports at the
-south edge. Signals route on M2 to M7.
+half, and the stamp, the row controls, ``clk_eth``, ``clk_otn`` and
+``rst_core_n`` the middle. The east lanes leave in the same order. The ring
+pins stay on the north edge from 0.75 of the width. The test pins spread over
+the south edge from 0.45 of the width, which is just east of the south banks.
+That gives 3.7 um a pin, against 2.1 um when they started at 0.68 of the width.
+
+A channel carries 292 signal pins (64 read data, 64 write data, 16 address and
+enable bits and the clock of each macro) and the 128 mask pins, which are tied
+by cells inside the channel. Its 14 um hold about 380 M3 and 270 M5 tracks clear
+of the grid, so the signals leaving the mouth use 45% of the vertical tracks.
+The read data pins are the first 9.1 um of the edge, at the mouth. Trial 11
+routed this channel clean, with the read data at the far end in its south
+banks. The channels and their mouths are soft keep-outs that admit only
+buffers, so the W2 entry registers of each lane stand in the band just
+outside its mouth. The bypass from W2 to R0 (503 wires) and the calendar
+lookups cross the band with no macro in the way.
+
+Routing risks
+-------------
+
+Trial 11 used 68% of M2, of which half is reserved, and 60% of M3. Most of
+the vertical traffic in the band comes from the four mouths, the read data
+running to R0 in the middle and the write data leaving W2 beside each mouth,
+so the band is not filled beyond 62%. The south-east corner, which crowded in
+trial 10, now holds the south part of the line and about half the test pins
+per micron, and its partial blockage stays until a run shows it at the core
+average without it.
+
+Supply
+------
 
 The mesh is on M5 and M6 and reaches the macros' M4 supply pins through M5
-straps over them. M7 supply straps, 0.544 um wide every 20 um, are connected to
-the M6 mesh and are the block's supply pins, so that no signal crosses them and
+straps over them. M7 supply straps, 0.544 um wide, stand in VSS and VDD pairs
+every 5 um, with a pair on the middle of the core. They are connected to the
+M6 mesh and are the block's supply pins, so that no signal crosses them and
 the chip's M8 straps can land on them. The chip grid is assumed to cross them
-every 50 um. Sign-off is given those crossings as the supply sources. The grid
-is sized for 3% static drop per rail at 3 mW per SRAM.
+every 50 um, at y 25, 75 and 125 um. Sign-off is given those crossings as the
+supply sources. The grid is sized for 3% static drop per rail at 3 mW per
+SRAM. The 3% is the block's own drop, counted from the crossings, and the
+chip grid's drop up to them belongs to the chip (Integration notes, section
+Power).
+
+The north bank row (y 125.0 to 158.6 um) lies wholly beyond the last row of
+sources, so the north band is fed from one side over 33.8 um, against 23.9 um
+below the row at y 25. At a 20 um pitch of M7 straps, trial 11's layout
+dropped 5.5% on VDD. With pairs every 5 um each strap and crossing carries a
+quarter of the current. A gap between the banks of two lanes in one row gets
+M5 and M7 pairs at half the mesh pitch; this floorplan has no such gap. The
+grid takes 26.5% of the M7 tracks, where trial 11's global routes used 1.9%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid, on trial 11's placement and routed power
+     - Worst drop VDD / VSS
+   * - M7 every 20 um (trial 11)
+     - 5.53% / 5.19%
+   * - M7 every 5 um, with gap pairs
+     - 2.20% / 2.08%
+
+The second row is an estimate by ``analyze_power_grid`` with the sign-off
+run's per-instance power of trial 11 and the typical-only SRAM model.
+
+Clock tree
+----------
 
 The core clock mux is fixed at the centre of the core, where the tree's roots
-are placed, and the line clocks reach it on their port nets. The budget is
-350 ps from either pin: about 30 ps for the port, 60 ps for the mux and 260 ps
-for an SLVT tree on M5 and above. Skew is held within 80 ps. Both are read
-from the rising-edge arrivals at the core registers and SRAM clock pins at SS,
-without the path derates. The pins lie 120 um from the centre, so the port
-takes about 55 ps in place of 30. The tree is built from SLVT buffers (x4, x8
-and x12) with leaf clusters of up to 30 sinks, and with clock wires estimated
-and routed on M5 to M7. The SRAM clock pins are taken off the clock net while
-the tree is built. Each SRAM then gets an x12 SLVT clock buffer of its own, fed
-from the net two levels above the leaf nearest to its clock pins, so that it is
-clocked like the flops around it and its 50 fF of clock pins load no leaf.
+are placed. The centroid of the core registers in this floorplan lies at about
+x 127 um, so the mux stays there. The line clocks reach it on their port nets,
+which run 120 um east at mid-height from the west clock pins through the write
+side and the release band, with one x12 SLVT repeater for every 80 um. Insertion
+from either pin is budgeted as below, and skew is held within 80 ps. Both are
+read from the rising-edge arrivals at the core registers and SRAM clock pins
+at SS, without the path derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (ps)
+     - Built from
+   * - port net, pin to mux
+     - 30
+     - one x12 SLVT repeater over 120 um
+   * - mux
+     - 60
+     - x4 SLVT clock gates, a three-input NOR and an x8 inverter, SLVT
+   * - tree
+     - 260
+     - SLVT buffers (x4, x8 and x12) on M5 to M7, leaf clusters of up to
+       20 sinks within 25 um
+   * - insertion
+     - 350
+     - from either pin
+
+The port takes about 55 ps on these wires (trial 9), so the budget holds only
+if the mux and the tree come in under theirs. The mux's root is a NOR followed
+by an inverter, whose rising and falling delays match within about 3 ps at SS
+and FF, where the OR it replaced stretched the high phase by about 45 ps at SS.
+The inverter is kept from the flow's clock inverter repair, which would clone
+it next to its loads.
+
+The SRAM clock pins are taken off the clock net while the tree is built. Each
+SRAM clock pin then gets an x12 SLVT clock buffer of its own in its bank's
+channel, at the end that faces the core, fed from the tree net whose arrival
+meets the median arrival of the registers outside the clock gates, so that
+the macro is clocked like the flops around it and its 50 fF of clock pins
+load no leaf.
 
 Scan
 ====
@@ -417,9 +729,11 @@ The first synthesis with the flow's settings gave 154,798 cells at
 and the rest of the block about 102,000. ``CLIENTS`` is set to 20, the
 least accepted value and the nearest to the planned 50,000 instances, and the
 planned size is corrected to about 135,000 cells. That is 2.7 times the
-required 50,000 and stays a listed miss, although the ``size`` check of
-sign-off passes it, because that check allows 1.5 times the 100,000 cells of
-the specification's limits.
+required 50,000 instances, and it stands as a listed miss against that
+figure. The specification's limits set the size at 100,000 cells, twice the
+required figure, and the sign-off check allows 1.5 times that. The limits are
+locked and are not this project's to change, so a pass of that check says
+nothing about the requirement.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +761,9 @@ every context bit has four read ports and a write from four lanes. A smaller
 block needs another architecture for these two units, for example fewer
 write-back sources per slot or contexts held in a register file macro.
 
-The outline at 54% starting utilization is 237.2 by 158.8 um (1.49:1) from
-this synthesis.
+The outline is set from the synthesis of the frozen RTL, 134,490 cells and
+20,106 um2, at 54% starting utilization and 1.5:1, and is given in the
+section Floorplan, power and clock tree.
 
 Protocol models
 ===============

@@ -16,7 +16,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach {key wanted} {CORE_UTILIZATION 54 CORE_ASPECT_RATIO 0.6667 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+foreach {key wanted} {DIE_AREA {0 0 238.75 159.895} MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   if {![dict exists $settings $key] || [dict get $settings $key] ne $wanted} {
     fault "setting $key is [expr {[dict exists $settings $key] ? [dict get $settings $key] : {unset}}], not $wanted"
   }
@@ -32,7 +32,10 @@ proc um {value} {
 set width [um [$die dx]]
 set height [um [$die dy]]
 
-# outline
+# outline, frozen with the RTL
+if {abs($width - 238.75) > 0.001 || abs($height - 159.895) > 0.001} {
+  fault [format "outline %.3f x %.3f um is not the frozen 238.750 x 159.895 um" $width $height]
+}
 set ratio [expr {$width / $height}]
 if {abs($ratio - 1.5) > 0.02} {
   fault [format "outline %.2f x %.2f um is %.3f:1, not 1.5:1 west to east" $width $height $ratio]
@@ -57,7 +60,8 @@ if {$utilization < 50 || $utilization > 70} {
 }
 
 # macros
-# Banks 0 and 1 against the north edge, 2 and 3 against the south edge, payload mirrored to face its metadata macro.
+# Banks 0 and 1 against the north edge, 2 and 3 against the south edge, all in the west 45% of the width, payload
+# mirrored to face its metadata macro and the south banks mirrored about the x axis.
 set halo [ord::microns_to_dbu 1.08]
 if {[llength $macros] != 8} {
   fault "[llength $macros] macros, not 8"
@@ -69,7 +73,11 @@ foreach inst $macros {
     fault "macro $name has no lane or role"
     continue
   }
-  set wanted [expr {$role eq "payload" ? "MY" : "R0"}]
+  if {$lane < 2} {
+    set wanted [expr {$role eq "payload" ? "MY" : "R0"}]
+  } else {
+    set wanted [expr {$role eq "payload" ? "R180" : "MX"}]
+  }
   if {[$inst getOrient] ne $wanted} {
     fault "macro $name is [$inst getOrient], not $wanted"
   }
@@ -79,9 +87,8 @@ foreach inst $macros {
   if {$lane >= 2 && [$box yMin] - [$core yMin] > [ord::microns_to_dbu 0.5]} {
     fault "macro $name of bank $lane is not against the south edge"
   }
-  set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  if {abs($middle - ([$die xMin] + [$die xMax]) / 2.0) > 0.25 * [$die dx]} {
-    fault "macro $name is not near the middle of the width"
+  if {[$box xMax] - [$die xMin] > 0.45 * [$die dx]} {
+    fault "macro $name reaches beyond the west 45% of the width"
   }
 }
 

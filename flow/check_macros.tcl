@@ -1,4 +1,4 @@
-# every register file placed, fixed, mirrored at most, on the grid, inside the core and clear of the others
+# every register file placed, fixed, mirrored or turned by 180 degrees at most, on the grid, inside the core and clear of the others
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -12,7 +12,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     lappend faults "$name is [$inst getPlacementStatus]"
   }
-  if {[$inst getOrient] ni {R0 MX MY}} {
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
     lappend faults "$name is oriented [$inst getOrient]"
   }
   if {$x % $grid || $y % $grid} {

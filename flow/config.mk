@@ -29,10 +29,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.6667
-# a margin of four rows keeps the outer rails inside the die, where their vias can land
-export CORE_MARGIN = 1.08
+# The outline was frozen with the RTL: 54% starting utilization of the frozen RTL's synthesis at 1.5:1 gave
+# 238.750 x 159.895 um. A margin of four rows keeps the outer rails inside the die, where their vias can land.
+export DIE_AREA = 0 0 238.75 159.895
+export CORE_AREA = 1.08 1.08 237.67 158.815
 export POST_FLOORPLAN_TCL = $(STONECROP_ROOT)/flow/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(STONECROP_ROOT)/flow/check_macros.tcl
 export MACRO_ROWS_HALO_X = 1.08

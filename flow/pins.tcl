@@ -45,4 +45,4 @@ set_io_pin_constraint -group -order -pin_names [concat [east_lane 2] [east_lane 
 set ring [concat clk_ring rst_ring_n ring_in_valid [lane_bits ring_in_data 49 0] ring_out_valid [lane_bits ring_out_data 49 0]]
 set_io_pin_constraint -group -order -pin_names $ring -region [span top [expr {0.75 * $width}] [expr {$width - 2}]]
 set test [concat clk_scan scan_mode scan_en [lane_bits scan_in 16 0] [lane_bits scan_out 16 0]]
-set_io_pin_constraint -group -order -pin_names $test -region [span bottom [expr {0.68 * $width}] [expr {$width - 2}]]
+set_io_pin_constraint -group -order -pin_names $test -region [span bottom [expr {0.45 * $width}] [expr {$width - 2}]]

@@ -92,78 +92,288 @@ output_ns = [0.0, 0.400]
 # power sources, written by flow/power_sources.tcl
 [power]
 sources.VDD = [
-  ["M7", 227.168, 25.000],
-  ["M7", 227.168, 75.000],
-  ["M7", 227.168, 125.000],
-  ["M7", 207.168, 25.000],
-  ["M7", 207.168, 75.000],
-  ["M7", 207.168, 125.000],
-  ["M7", 187.168, 25.000],
-  ["M7", 187.168, 75.000],
-  ["M7", 187.168, 125.000],
-  ["M7", 167.168, 25.000],
-  ["M7", 167.168, 75.000],
-  ["M7", 167.168, 125.000],
-  ["M7", 147.168, 25.000],
-  ["M7", 147.168, 75.000],
-  ["M7", 147.168, 125.000],
-  ["M7", 127.168, 25.000],
-  ["M7", 127.168, 75.000],
-  ["M7", 127.168, 125.000],
-  ["M7", 107.168, 25.000],
-  ["M7", 107.168, 75.000],
-  ["M7", 107.168, 125.000],
-  ["M7", 87.168, 25.000],
-  ["M7", 87.168, 75.000],
-  ["M7", 87.168, 125.000],
-  ["M7", 67.168, 25.000],
-  ["M7", 67.168, 75.000],
-  ["M7", 67.168, 125.000],
-  ["M7", 47.168, 25.000],
-  ["M7", 47.168, 75.000],
-  ["M7", 47.168, 125.000],
-  ["M7", 27.168, 25.000],
-  ["M7", 27.168, 75.000],
-  ["M7", 27.168, 125.000],
-  ["M7", 7.168, 25.000],
-  ["M7", 7.168, 75.000],
-  ["M7", 7.168, 125.000],
+  ["M7", 234.911, 25.000],
+  ["M7", 234.911, 75.000],
+  ["M7", 234.911, 125.000],
+  ["M7", 229.911, 25.000],
+  ["M7", 229.911, 75.000],
+  ["M7", 229.911, 125.000],
+  ["M7", 224.911, 25.000],
+  ["M7", 224.911, 75.000],
+  ["M7", 224.911, 125.000],
+  ["M7", 219.911, 25.000],
+  ["M7", 219.911, 75.000],
+  ["M7", 219.911, 125.000],
+  ["M7", 214.911, 25.000],
+  ["M7", 214.911, 75.000],
+  ["M7", 214.911, 125.000],
+  ["M7", 209.911, 25.000],
+  ["M7", 209.911, 75.000],
+  ["M7", 209.911, 125.000],
+  ["M7", 204.911, 25.000],
+  ["M7", 204.911, 75.000],
+  ["M7", 204.911, 125.000],
+  ["M7", 199.911, 25.000],
+  ["M7", 199.911, 75.000],
+  ["M7", 199.911, 125.000],
+  ["M7", 194.911, 25.000],
+  ["M7", 194.911, 75.000],
+  ["M7", 194.911, 125.000],
+  ["M7", 189.911, 25.000],
+  ["M7", 189.911, 75.000],
+  ["M7", 189.911, 125.000],
+  ["M7", 184.911, 25.000],
+  ["M7", 184.911, 75.000],
+  ["M7", 184.911, 125.000],
+  ["M7", 179.911, 25.000],
+  ["M7", 179.911, 75.000],
+  ["M7", 179.911, 125.000],
+  ["M7", 174.911, 25.000],
+  ["M7", 174.911, 75.000],
+  ["M7", 174.911, 125.000],
+  ["M7", 169.911, 25.000],
+  ["M7", 169.911, 75.000],
+  ["M7", 169.911, 125.000],
+  ["M7", 164.911, 25.000],
+  ["M7", 164.911, 75.000],
+  ["M7", 164.911, 125.000],
+  ["M7", 159.911, 25.000],
+  ["M7", 159.911, 75.000],
+  ["M7", 159.911, 125.000],
+  ["M7", 154.911, 25.000],
+  ["M7", 154.911, 75.000],
+  ["M7", 154.911, 125.000],
+  ["M7", 149.911, 25.000],
+  ["M7", 149.911, 75.000],
+  ["M7", 149.911, 125.000],
+  ["M7", 144.911, 25.000],
+  ["M7", 144.911, 75.000],
+  ["M7", 144.911, 125.000],
+  ["M7", 139.911, 25.000],
+  ["M7", 139.911, 75.000],
+  ["M7", 139.911, 125.000],
+  ["M7", 134.911, 25.000],
+  ["M7", 134.911, 75.000],
+  ["M7", 134.911, 125.000],
+  ["M7", 129.911, 25.000],
+  ["M7", 129.911, 75.000],
+  ["M7", 129.911, 125.000],
+  ["M7", 124.911, 25.000],
+  ["M7", 124.911, 75.000],
+  ["M7", 124.911, 125.000],
+  ["M7", 119.911, 25.000],
+  ["M7", 119.911, 75.000],
+  ["M7", 119.911, 125.000],
+  ["M7", 114.911, 25.000],
+  ["M7", 114.911, 75.000],
+  ["M7", 114.911, 125.000],
+  ["M7", 109.911, 25.000],
+  ["M7", 109.911, 75.000],
+  ["M7", 109.911, 125.000],
+  ["M7", 104.911, 25.000],
+  ["M7", 104.911, 75.000],
+  ["M7", 104.911, 125.000],
+  ["M7", 99.911, 25.000],
+  ["M7", 99.911, 75.000],
+  ["M7", 99.911, 125.000],
+  ["M7", 94.911, 25.000],
+  ["M7", 94.911, 75.000],
+  ["M7", 94.911, 125.000],
+  ["M7", 89.911, 25.000],
+  ["M7", 89.911, 75.000],
+  ["M7", 89.911, 125.000],
+  ["M7", 84.911, 25.000],
+  ["M7", 84.911, 75.000],
+  ["M7", 84.911, 125.000],
+  ["M7", 79.911, 25.000],
+  ["M7", 79.911, 75.000],
+  ["M7", 79.911, 125.000],
+  ["M7", 74.911, 25.000],
+  ["M7", 74.911, 75.000],
+  ["M7", 74.911, 125.000],
+  ["M7", 69.911, 25.000],
+  ["M7", 69.911, 75.000],
+  ["M7", 69.911, 125.000],
+  ["M7", 64.911, 25.000],
+  ["M7", 64.911, 75.000],
+  ["M7", 64.911, 125.000],
+  ["M7", 59.911, 25.000],
+  ["M7", 59.911, 75.000],
+  ["M7", 59.911, 125.000],
+  ["M7", 54.911, 25.000],
+  ["M7", 54.911, 75.000],
+  ["M7", 54.911, 125.000],
+  ["M7", 49.911, 25.000],
+  ["M7", 49.911, 75.000],
+  ["M7", 49.911, 125.000],
+  ["M7", 44.911, 25.000],
+  ["M7", 44.911, 75.000],
+  ["M7", 44.911, 125.000],
+  ["M7", 39.911, 25.000],
+  ["M7", 39.911, 75.000],
+  ["M7", 39.911, 125.000],
+  ["M7", 34.911, 25.000],
+  ["M7", 34.911, 75.000],
+  ["M7", 34.911, 125.000],
+  ["M7", 29.911, 25.000],
+  ["M7", 29.911, 75.000],
+  ["M7", 29.911, 125.000],
+  ["M7", 24.911, 25.000],
+  ["M7", 24.911, 75.000],
+  ["M7", 24.911, 125.000],
+  ["M7", 19.911, 25.000],
+  ["M7", 19.911, 75.000],
+  ["M7", 19.911, 125.000],
+  ["M7", 14.911, 25.000],
+  ["M7", 14.911, 75.000],
+  ["M7", 14.911, 125.000],
+  ["M7", 9.911, 25.000],
+  ["M7", 9.911, 75.000],
+  ["M7", 9.911, 125.000],
+  ["M7", 4.911, 25.000],
+  ["M7", 4.911, 75.000],
+  ["M7", 4.911, 125.000],
 ]
 sources.VSS = [
-  ["M7", 226.080, 25.000],
-  ["M7", 226.080, 75.000],
-  ["M7", 226.080, 125.000],
-  ["M7", 206.080, 25.000],
-  ["M7", 206.080, 75.000],
-  ["M7", 206.080, 125.000],
-  ["M7", 186.080, 25.000],
-  ["M7", 186.080, 75.000],
-  ["M7", 186.080, 125.000],
-  ["M7", 166.080, 25.000],
-  ["M7", 166.080, 75.000],
-  ["M7", 166.080, 125.000],
-  ["M7", 146.080, 25.000],
-  ["M7", 146.080, 75.000],
-  ["M7", 146.080, 125.000],
-  ["M7", 126.080, 25.000],
-  ["M7", 126.080, 75.000],
-  ["M7", 126.080, 125.000],
-  ["M7", 106.080, 25.000],
-  ["M7", 106.080, 75.000],
-  ["M7", 106.080, 125.000],
-  ["M7", 86.080, 25.000],
-  ["M7", 86.080, 75.000],
-  ["M7", 86.080, 125.000],
-  ["M7", 66.080, 25.000],
-  ["M7", 66.080, 75.000],
-  ["M7", 66.080, 125.000],
-  ["M7", 46.080, 25.000],
-  ["M7", 46.080, 75.000],
-  ["M7", 46.080, 125.000],
-  ["M7", 26.080, 25.000],
-  ["M7", 26.080, 75.000],
-  ["M7", 26.080, 125.000],
-  ["M7", 6.080, 25.000],
-  ["M7", 6.080, 75.000],
-  ["M7", 6.080, 125.000],
+  ["M7", 233.823, 25.000],
+  ["M7", 233.823, 75.000],
+  ["M7", 233.823, 125.000],
+  ["M7", 228.823, 25.000],
+  ["M7", 228.823, 75.000],
+  ["M7", 228.823, 125.000],
+  ["M7", 223.823, 25.000],
+  ["M7", 223.823, 75.000],
+  ["M7", 223.823, 125.000],
+  ["M7", 218.823, 25.000],
+  ["M7", 218.823, 75.000],
+  ["M7", 218.823, 125.000],
+  ["M7", 213.823, 25.000],
+  ["M7", 213.823, 75.000],
+  ["M7", 213.823, 125.000],
+  ["M7", 208.823, 25.000],
+  ["M7", 208.823, 75.000],
+  ["M7", 208.823, 125.000],
+  ["M7", 203.823, 25.000],
+  ["M7", 203.823, 75.000],
+  ["M7", 203.823, 125.000],
+  ["M7", 198.823, 25.000],
+  ["M7", 198.823, 75.000],
+  ["M7", 198.823, 125.000],
+  ["M7", 193.823, 25.000],
+  ["M7", 193.823, 75.000],
+  ["M7", 193.823, 125.000],
+  ["M7", 188.823, 25.000],
+  ["M7", 188.823, 75.000],
+  ["M7", 188.823, 125.000],
+  ["M7", 183.823, 25.000],
+  ["M7", 183.823, 75.000],
+  ["M7", 183.823, 125.000],
+  ["M7", 178.823, 25.000],
+  ["M7", 178.823, 75.000],
+  ["M7", 178.823, 125.000],
+  ["M7", 173.823, 25.000],
+  ["M7", 173.823, 75.000],
+  ["M7", 173.823, 125.000],
+  ["M7", 168.823, 25.000],
+  ["M7", 168.823, 75.000],
+  ["M7", 168.823, 125.000],
+  ["M7", 163.823, 25.000],
+  ["M7", 163.823, 75.000],
+  ["M7", 163.823, 125.000],
+  ["M7", 158.823, 25.000],
+  ["M7", 158.823, 75.000],
+  ["M7", 158.823, 125.000],
+  ["M7", 153.823, 25.000],
+  ["M7", 153.823, 75.000],
+  ["M7", 153.823, 125.000],
+  ["M7", 148.823, 25.000],
+  ["M7", 148.823, 75.000],
+  ["M7", 148.823, 125.000],
+  ["M7", 143.823, 25.000],
+  ["M7", 143.823, 75.000],
+  ["M7", 143.823, 125.000],
+  ["M7", 138.823, 25.000],
+  ["M7", 138.823, 75.000],
+  ["M7", 138.823, 125.000],
+  ["M7", 133.823, 25.000],
+  ["M7", 133.823, 75.000],
+  ["M7", 133.823, 125.000],
+  ["M7", 128.823, 25.000],
+  ["M7", 128.823, 75.000],
+  ["M7", 128.823, 125.000],
+  ["M7", 123.823, 25.000],
+  ["M7", 123.823, 75.000],
+  ["M7", 123.823, 125.000],
+  ["M7", 118.823, 25.000],
+  ["M7", 118.823, 75.000],
+  ["M7", 118.823, 125.000],
+  ["M7", 113.823, 25.000],
+  ["M7", 113.823, 75.000],
+  ["M7", 113.823, 125.000],
+  ["M7", 108.823, 25.000],
+  ["M7", 108.823, 75.000],
+  ["M7", 108.823, 125.000],
+  ["M7", 103.823, 25.000],
+  ["M7", 103.823, 75.000],
+  ["M7", 103.823, 125.000],
+  ["M7", 98.823, 25.000],
+  ["M7", 98.823, 75.000],
+  ["M7", 98.823, 125.000],
+  ["M7", 93.823, 25.000],
+  ["M7", 93.823, 75.000],
+  ["M7", 93.823, 125.000],
+  ["M7", 88.823, 25.000],
+  ["M7", 88.823, 75.000],
+  ["M7", 88.823, 125.000],
+  ["M7", 83.823, 25.000],
+  ["M7", 83.823, 75.000],
+  ["M7", 83.823, 125.000],
+  ["M7", 78.823, 25.000],
+  ["M7", 78.823, 75.000],
+  ["M7", 78.823, 125.000],
+  ["M7", 73.823, 25.000],
+  ["M7", 73.823, 75.000],
+  ["M7", 73.823, 125.000],
+  ["M7", 68.823, 25.000],
+  ["M7", 68.823, 75.000],
+  ["M7", 68.823, 125.000],
+  ["M7", 63.823, 25.000],
+  ["M7", 63.823, 75.000],
+  ["M7", 63.823, 125.000],
+  ["M7", 58.823, 25.000],
+  ["M7", 58.823, 75.000],
+  ["M7", 58.823, 125.000],
+  ["M7", 53.823, 25.000],
+  ["M7", 53.823, 75.000],
+  ["M7", 53.823, 125.000],
+  ["M7", 48.823, 25.000],
+  ["M7", 48.823, 75.000],
+  ["M7", 48.823, 125.000],
+  ["M7", 43.823, 25.000],
+  ["M7", 43.823, 75.000],
+  ["M7", 43.823, 125.000],
+  ["M7", 38.823, 25.000],
+  ["M7", 38.823, 75.000],
+  ["M7", 38.823, 125.000],
+  ["M7", 33.823, 25.000],
+  ["M7", 33.823, 75.000],
+  ["M7", 33.823, 125.000],
+  ["M7", 28.823, 25.000],
+  ["M7", 28.823, 75.000],
+  ["M7", 28.823, 125.000],
+  ["M7", 23.823, 25.000],
+  ["M7", 23.823, 75.000],
+  ["M7", 23.823, 125.000],
+  ["M7", 18.823, 25.000],
+  ["M7", 18.823, 75.000],
+  ["M7", 18.823, 125.000],
+  ["M7", 13.823, 25.000],
+  ["M7", 13.823, 75.000],
+  ["M7", 13.823, 125.000],
+  ["M7", 8.823, 25.000],
+  ["M7", 8.823, 75.000],
+  ["M7", 8.823, 125.000],
+  ["M7", 3.823, 25.000],
+  ["M7", 3.823, 75.000],
+  ["M7", 3.823, 125.000],
 ]

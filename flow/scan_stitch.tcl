@@ -38,8 +38,20 @@ set length [expr {[llength $flops] / $chains}]
 set longer [expr {[llength $flops] % $chains}]
 set first 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set previous $scan_in
+  # port buffer ahead of the first flop
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_port_$chain"]
+    $port connect $port_net
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  set pin_box [$port getBBox]
+  $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_chain_$chain"]
+  [$buffer findITerm Y] connect $previous
   set count [expr {$length + ($chain < $longer)}]
   set members [lrange $flops $first [expr {$first + $count - 1}]]
   incr first $count

@@ -3,8 +3,9 @@ SHELL := /bin/bash
 RTL := $(sort $(wildcard rtl/*.sv))
 MODELS := $(wildcard rtl/models/*.sv)
 CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-# the kit cells that the RTL instantiates: clock gates and the clock mux OR
-KIT_MODELS := $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+# the kit cells that the RTL instantiates: clock gates and the clock mux NOR and inverter
+KIT_MODELS := $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  $(CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 BUILD := build
 
 .PHONY: check lock lint bench mutants fifo-bench clock-mux-sim model

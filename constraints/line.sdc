@@ -33,12 +33,27 @@ proc core_clock_mux_output {} {
     }
     lappend walks $cells
   }
-  foreach name [lindex $walks 0] {
+  set walk [lindex $walks 0]
+  set root ""
+  foreach name $walk {
     if {$name in [lindex $walks 1] && $name in [lindex $walks 2]} {
-      return [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+      set root $name
+      break
     }
   }
-  error "core clock mux: the three branches meet in no gate"
+  if {$root eq ""} {
+    error "core clock mux: the three branches meet in no gate"
+  }
+
+  # The branches meet in a NOR, so the core clock is taken at the inverter after it, where it has the sense of the
+  # line clocks.
+  if {[string match NOR* [get_property [get_cells $root] ref_name]]} {
+    set root [lindex $walk [expr {[lsearch -exact $walk $root] + 1}]]
+    if {$root eq "" || ![string match INV* [get_property [get_cells $root] ref_name]]} {
+      error "core clock mux: no inverter after the NOR where the branches meet"
+    }
+  }
+  return [get_pins -of_objects [get_cells $root] -filter "direction == output"]
 }
 create_generated_clock -name clk_core -source [get_ports $line_port($line_mode)] -master_clock $line_port($line_mode) \
   -divide_by 1 -combinational [core_clock_mux_output]

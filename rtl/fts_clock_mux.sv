@@ -26,6 +26,7 @@ module fts_clock_mux (
   logic       eth_gated;
   logic       otn_gated;
   logic       scan_gated;
+  logic       clk_out_n;
 
   // ethernet side
   fts_sync_reset eth_clock_select_reset (
@@ -122,11 +123,18 @@ module fts_clock_mux (
     .gated_clk   (scan_gated)
   );
 
-  // a strong cell at the root, since the synthesized OR3x1 added 80 ps to the core clock
-  OR3x4_ASAP7_75t_R branch_or (
+  // root
+  // The branches meet in a NOR and an inverter rather than an OR. An OR3x4 falls 25 ps later than it rises (SLVT at
+  // SS, 15 fF), which stretches every high phase of the core clock by as much. The pair is matched within 3 ps.
+  NOR3x2_ASAP7_75t_R branch_nor (
     .A (eth_gated),
     .B (otn_gated),
     .C (scan_gated),
+    .Y (clk_out_n)
+  );
+
+  INVx8_ASAP7_75t_R root_inverter (
+    .A (clk_out_n),
     .Y (clk_out)
   );
 

@@ -46,7 +46,7 @@ Each stage is named by the register that holds the row.
    * - W1
      - 1
      - 1
-     - West port registers, row counter, slot check
+     - West port registers, row counter, slot check, row stamp
    * - W2
      - 2
      - 2
@@ -54,7 +54,8 @@ Each stage is named by the register that holds the row.
    * - R0
      - 3
      - 10D - 11
-     - Row register: from W2 at D = 1, from the bank read data at D >= 2
+     - Row register: from W2 at D = 1, from the bank read data at D >= 2;
+       interval less stored stamp of each lane
    * - LA1
      - 4
      - 10D - 10
@@ -218,7 +219,9 @@ east pin (20 cycles at D = 1, 24 cycles at D >= 2) at the nominal period of
 the current mode, 61,682 units a cycle in Ethernet mode and 65,536 in OTN mode.
 A wrap of the 56-bit stamp between arrival and departure is therefore removed.
 The constant stands for stamp values that the block cannot see yet. A
-frequency offset of 100 ppm makes it wrong by about 2.3 ps.
+frequency offset of 100 ppm makes it wrong by about 2.3 ps. The interval less
+the stored stamp is formed in R0, ahead of the lane crossbar, so that LA2 adds
+only the stamp to it.
 
 The sum ``correctionField + residence`` is formed in LA2 of block B, from the
 high bytes of A kept in the client context (or in the adjacent lane of the
@@ -250,12 +253,22 @@ last four bytes. Such frames are below the minimum frame size.
 Late patches
 ------------
 
-At D = 1 a write-back to a block that has left is not made. If A has left when
-B reaches LA4, the whole frame leaves unmodified and ``LATE_PATCHES`` counts
-it. If P has left when T reaches LA4, the FCS is wrong and ``LATE_PATCHES``
-counts it too. Both occur only at D = 1 across a calendar swap that moves the
-client seven or more rows later, and stand as a listed miss until a shorter
-pipeline removes them.
+At D = 1 a write-back to a block that has left is not made. Every frame still
+leaves with a correct FCS or explicitly marked as errored:
+
+* If A has left when B reaches LA4, the frame is not patched. B leaves with
+  its own low bytes, no residue is formed, and the frame leaves unmodified
+  with its original FCS. Its correction is lost.
+* If P has left when T reaches LA4, A and B have left patched and P has left
+  with its old FCS bytes, so the frame can no longer be made correct. T then
+  leaves as an error block (sync header 2, block type 0x1E and all eight
+  control codes 0x1E), so the frame ends in error and the receiving MAC
+  discards it. T is replaced in the first cycle of the line, where its FCS
+  bytes would otherwise be placed.
+
+``LATE_PATCHES`` counts both. They occur only at D = 1 across a calendar swap
+that moves the client seven or more rows later. A lost correction stands as a
+listed miss until a shorter pipeline at D = 1 removes it.
 
 Client context
 ==============
@@ -287,7 +300,12 @@ write-back through forwarding from the previous row, so every earlier row's
 update is visible. The client match of each lane is decoded in R0 and
 registered. The residence is stored from LA3 and the CRC residue from LA4, so
 their fetches (in LA1 and LA2) forward from every row between the fetch and
-the store.
+the store. A start block in the row one ahead is still in LA2 when the
+residence is fetched, and its residence is taken from its adder into the
+fetching lane's register at the end of LA1, so that the sum of block B in LA2
+starts from a register. Block B follows its start block by four or five
+blocks, so such a start block lies in a lane whose number is at most that of
+B's lane, and only those lanes are forwarded.
 
 Configuration ring
 ==================

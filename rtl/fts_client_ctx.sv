@@ -83,9 +83,10 @@ module fts_client_ctx #(
   logic        outer_tag_at [4][4];
   logic [4:0]  kill_index;
 
+  logic [55:0] residence_stored [4];
   logic [55:0] residence_fetch [4];
+  logic [3:0]  residence_far [4];
   logic [3:0]  residence_near [4];
-  logic [3:0]  la2_residence_near [4];
   logic [55:0] la2_residence_held [4];
   logic [55:0] la3_residence [4];
   logic [31:0] residue_fetch [4];
@@ -384,9 +385,8 @@ module fts_client_ctx #(
   end
 
   // Residence of the latest start block. It is stored from la3, so that the adder of la2 drives
-  // only a register. The fetch in la1 forwards the row in la3, and a start block in the row just
-  // ahead (in la2 at the fetch) is taken from la3 in la2 through a registered select. Only a patch
-  // uses the residence, and a patch always follows a start block, so the store needs no reset.
+  // only registers. Only a patch uses the residence, and a patch always follows a start block, so
+  // the store needs no reset.
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       la3_residence[lane] <= la2_residence[56*lane +: 56];
@@ -403,22 +403,34 @@ module fts_client_ctx #(
     end
   end
 
+  // The fetch in la1 forwards the row in la3 from its register and a start block in the row in la2
+  // straight from its adder, so the sum of block b in la2 starts from a register. Block b follows
+  // its start block by four or five blocks, so a start in the row just ahead of lane p lies in a
+  // lane up to p, and no other lane is forwarded to it.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      residence_fetch[lane] = '0;
+      residence_stored[lane] = '0;
       for (int client = 0; client < CLIENTS; client++) begin
-        residence_fetch[lane] = residence_fetch[lane] | ({56{la1_client_match[CLIENTS*lane + client]}} & residence[client]);
+        residence_stored[lane] = residence_stored[lane] | ({56{la1_client_match[CLIENTS*lane + client]}} & residence[client]);
       end
+
+      residence_far[lane] = '0;
       for (int source = 0; source < 4; source++) begin
         if (la3_valid[source] && la3_start[source] && (la3_client[6*source +: 6] == la1_client[6*lane +: 6])) begin
-          residence_fetch[lane] = la3_residence[source];
+          residence_far[lane] = 4'd1 << source;
         end
       end
       residence_near[lane] = '0;
-      for (int source = 0; source < 4; source++) begin
+      for (int source = 0; source <= lane; source++) begin
         if (la2_valid[source] && la2_start[source] && (la2_client[6*source +: 6] == la1_client[6*lane +: 6])) begin
           residence_near[lane] = 4'd1 << source;
         end
+      end
+
+      residence_fetch[lane] = ((residence_near[lane] == 4'd0) && (residence_far[lane] == 4'd0)) ? residence_stored[lane] : '0;
+      for (int source = 0; source < 4; source++) begin
+        residence_fetch[lane] = residence_fetch[lane] | ({56{residence_far[lane][source] && (residence_near[lane] == 4'd0)}} & la3_residence[source]);
+        residence_fetch[lane] = residence_fetch[lane] | ({56{residence_near[lane][source]}} & la2_residence[56*source +: 56]);
       end
     end
   end
@@ -426,16 +438,12 @@ module fts_client_ctx #(
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       la2_residence_held[lane] <= residence_fetch[lane];
-      la2_residence_near[lane] <= residence_near[lane];
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      la2_client_residence[56*lane +: 56] = (la2_residence_near[lane] == 4'd0) ? la2_residence_held[lane] : '0;
-      for (int source = 0; source < 4; source++) begin
-        la2_client_residence[56*lane +: 56] = la2_client_residence[56*lane +: 56] | ({56{la2_residence_near[lane][source]}} & la3_residence[source]);
-      end
+      la2_client_residence[56*lane +: 56] = la2_residence_held[lane];
     end
   end
 

@@ -14,6 +14,7 @@ module fts_ptp_lane (
   input  logic        la4_patch,
   input  logic        la4_frame_end,
   input  logic        la4_same_previous,
+  input  logic        la4_previous_live,
   input  logic [2:0]  la4_terminate_bytes,
   input  logic [31:0] la4_residue,
   input  logic        la4_residue_valid,
@@ -31,6 +32,9 @@ module fts_ptp_lane (
   logic [7:0]  block_byte [8];
   logic [7:0]  previous_new [6];
   logic [7:0]  block_new [8];
+  logic        take_low;
+  logic        take_high;
+  logic [7:0]  block_out [6];
   logic [95:0] difference;
   logic [65:0] la3_block;
   logic [95:0] la3_difference;
@@ -58,6 +62,8 @@ module fts_ptp_lane (
   logic [55:0] terminate_mask;
   logic [47:0] previous_fcs_mask;
   logic        previous_fcs;
+  logic        fcs_late;
+  logic        line_terminate_late;
 
   // residence of a start block, row stamp + (offset - stored)
   fts_prefix_adder #(
@@ -94,6 +100,12 @@ module fts_ptp_lane (
     .sum      (field_new)
   );
 
+  // new bytes of a and b in block order
+  // The byte selects come from the registered patch flag and version alone, so each new byte of b
+  // is one select after the sum.
+  assign take_low = la2_patch & (la2_version == 2'd1);
+  assign take_high = la2_patch & (la2_version != 2'd1);
+
   always_comb begin
     for (int j = 0; j < 6; j++) begin
       previous_new[j] = previous_byte[j];
@@ -118,11 +130,20 @@ module fts_ptp_lane (
       difference[8*j +: 8] = la2_patch ? (previous_new[j] ^ previous_byte[j]) : 8'd0;
       difference[48+8*j +: 8] = la2_patch ? (block_new[j] ^ block_byte[j]) : 8'd0;
     end
+    for (int j = 0; j < 6; j++) begin
+      block_out[j] = take_high ? field_new[47-8*j -: 8] : block_byte[j];
+    end
+    block_out[0] = take_low ? field_new[15:8] : block_out[0];
+    block_out[1] = take_low ? field_new[7:0] : block_out[1];
   end
 
   // Data registers carry no reset because the stage flags that use them do.
   always_ff @(posedge clk) begin
-    la3_block <= la2_block ^ {16'd0, difference[95:48], 2'd0};
+    la3_block[1:0] <= la2_block[1:0];
+    for (int j = 0; j < 6; j++) begin
+      la3_block[8*j+2 +: 8] <= block_out[j];
+    end
+    la3_block[65:50] <= la2_block[65:50];
     la3_difference <= difference;
   end
 
@@ -182,6 +203,7 @@ module fts_ptp_lane (
   end
 
   assign previous_fcs = la4_frame_end & la4_residue_valid & (la4_terminate_bytes < 3'd4);
+  assign fcs_late = previous_fcs & !la4_same_previous & !la4_previous_live;
   assign la4_previous_patch = la4_patch | previous_fcs;
   assign la4_previous_mask = la4_patch ? la4_field_mask : la4_early_mask;
 
@@ -218,6 +240,7 @@ module fts_ptp_lane (
     line_word <= word;
     line_terminate_bytes <= la4_terminate_bytes;
     line_terminate_fcs <= la4_frame_end & la4_residue_valid;
+    line_terminate_late <= fcs_late;
     line_previous_patch <= la4_same_previous & (la4_patch | previous_fcs);
     line_patch <= la4_patch;
     line_field_mask <= la4_field_mask;
@@ -242,7 +265,17 @@ module fts_ptp_lane (
     end
   end
 
-  assign line_block = line_terminate_fcs ? (line_block_held ^ {terminate_mask, 10'd0}) : line_block_held;
+  // A terminate block whose fcs bytes in p can no longer be written leaves as an error block
+  // (type 0x1E, every control code 0x1E), so that the frame ends in error.
+  always_comb begin
+    line_block = line_block_held;
+    if (line_terminate_fcs) begin
+      line_block = line_block_held ^ {terminate_mask, 10'd0};
+    end
+    if (line_terminate_late) begin
+      line_block = {{8{7'h1E}}, 8'h1E, 2'd2};
+    end
+  end
   assign line_previous_mask = line_patch ? line_field_mask : previous_fcs_mask;
 
 endmodule

@@ -185,13 +185,28 @@ module fts_release #(
     end
   end
 
+  // Offset less stored stamp, formed from the r0 register of each lane, so that the crossbar of la1
+  // passes it on and la2 adds only the row stamp to it
+  logic [55:0] r0_stamp_base [4];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : base_gen
+    fts_prefix_adder #(
+      .WIDTH (56)
+    ) base_adder (
+      .a        (stamp_offset),
+      .b        (~r0_stored[lane]),
+      .carry_in (1'b1),
+      .sum      (r0_stamp_base[lane])
+    );
+  end
+
   // la1: row before the crossbar, with registered selects
   logic [3:0]  pick [4];
   logic        pick_valid [4];
   logic [5:0]  pick_client [4];
   logic [CLIENTS-1:0] pick_client_match [4];
   logic [65:0] raw_block [4];
-  logic [55:0] raw_stored [4];
+  logic [55:0] raw_stamp_base [4];
   logic [10:0] raw_flags [4];
   logic [4:0]  line_index;
 
@@ -238,7 +253,7 @@ module fts_release #(
       pick_client[lane] <= r0_pick_client[lane];
       pick_client_match[lane] <= r0_pick_match[lane];
       raw_block[lane] <= r0_block[lane];
-      raw_stored[lane] <= r0_stored[lane];
+      raw_stamp_base[lane] <= r0_stamp_base[lane];
       raw_flags[lane] <= {r0_data[lane], r0_control[lane], r0_start[lane], r0_terminate[lane], r0_terminate_bytes[lane],
                           r0_tag_high[lane], r0_event_high[lane], r0_tag_low[lane], r0_event_low[lane]};
     end
@@ -246,7 +261,7 @@ module fts_release #(
 
   // lane crossbar
   logic [65:0]  la1_block [4];
-  logic [55:0]  la1_stored [4];
+  logic [55:0]  la1_stamp_base [4];
   logic [10:0]  la1_flags [4];
   logic [3:0]   la1_valid;
   logic [23:0]  la1_client;
@@ -264,11 +279,11 @@ module fts_release #(
   always_comb begin
     for (int position = 0; position < 4; position++) begin
       la1_block[position] = '0;
-      la1_stored[position] = '0;
+      la1_stamp_base[position] = '0;
       la1_flags[position] = '0;
       for (int lane = 0; lane < 4; lane++) begin
         la1_block[position] = la1_block[position] | ({66{pick[position][lane]}} & raw_block[lane]);
-        la1_stored[position] = la1_stored[position] | ({56{pick[position][lane]}} & raw_stored[lane]);
+        la1_stamp_base[position] = la1_stamp_base[position] | ({56{pick[position][lane]}} & raw_stamp_base[lane]);
         la1_flags[position] = la1_flags[position] | ({11{pick[position][lane]}} & raw_flags[lane]);
       end
       la1_valid[position] = pick_valid[position];
@@ -320,7 +335,6 @@ module fts_release #(
   logic [3:0]   la2_previous_live;
   logic [191:0] la2_previous_bytes;
   logic [65:0]  la2_block [4];
-  logic [55:0]  la1_stamp_base [4];
   logic [55:0]  la2_stamp_base [4];
 
   logic [3:0]   la3_valid;
@@ -490,18 +504,6 @@ module fts_release #(
   logic [3:0]  line_previous_patch;
   logic [47:0] line_previous_mask [4];
 
-  // Offset less stored stamp, formed in la1 so that la2 adds only the row stamp to it
-  for (genvar position = 0; position < 4; position++) begin : base_gen
-    fts_prefix_adder #(
-      .WIDTH (56)
-    ) base_adder (
-      .a        (stamp_offset),
-      .b        (~la1_stored[position]),
-      .carry_in (1'b1),
-      .sum      (la1_stamp_base[position])
-    );
-  end
-
   for (genvar position = 0; position < 4; position++) begin : lane_gen
     fts_ptp_lane ptp (
       .clk                  (clk),
@@ -519,6 +521,7 @@ module fts_release #(
       .la4_patch            (la4_patch[position]),
       .la4_frame_end        (la4_frame_end[position]),
       .la4_same_previous    (la4_same_previous[position]),
+      .la4_previous_live    (la4_previous_live[position]),
       .la4_terminate_bytes  (la4_terminate_bytes[3*position +: 3]),
       .la4_residue          (la4_residue[32*position +: 32]),
       .la4_residue_valid    (la4_residue_valid[position]),

@@ -12,7 +12,8 @@ module fts_west_in (
   output logic [3:0]   row_index,
   output logic [3:0]   lane_valid,
   output logic [263:0] lane_block,
-  output logic [55:0]  row_stamp,
+  output logic [223:0] lane_stamp,
+  output logic [55:0]  release_stamp,
   output logic [6:0]   bank_write_address,
   output logic [2:0]   slot_error_count,
   output logic         drained
@@ -64,10 +65,31 @@ module fts_west_in (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_block <= '0;
-      row_stamp <= '0;
     end else begin
       lane_block <= west_block;
-      row_stamp <= west_stamp;
+    end
+  end
+
+  // row stamp copies
+  // The stamp is registered once for each lane writer and once for the release path, so that each copy is placed at
+  // its own adders instead of one register between the west and the east. Keep stops synthesis from merging them.
+  for (genvar lane = 0; lane < 4; lane++) begin : stamp_gen
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane_stamp[56*lane +: 56] <= '0;
+      end else begin
+        lane_stamp[56*lane +: 56] <= west_stamp;
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_stamp <= '0;
+    end else begin
+      release_stamp <= west_stamp;
     end
   end
 

@@ -225,7 +225,8 @@ module stonecrop_fts #(
   logic [3:0]     row_index;
   logic [3:0]     lane_valid;
   logic [263:0]   lane_block;
-  logic [55:0]    row_stamp;
+  logic [223:0]   lane_stamp;
+  logic [55:0]    release_stamp;
   logic [6:0]     bank_write_address;
   logic [511:0]   write_entry;
   logic [511:0]   read_entry;
@@ -246,7 +247,8 @@ module stonecrop_fts #(
     .row_index          (row_index),
     .lane_valid         (lane_valid),
     .lane_block         (lane_block),
-    .row_stamp          (row_stamp),
+    .lane_stamp         (lane_stamp),
+    .release_stamp      (release_stamp),
     .bank_write_address (bank_write_address),
     .slot_error_count   (slot_error_count),
     .drained            (drained)
@@ -265,7 +267,7 @@ module stonecrop_fts #(
       .row_select      (row_calendar_select),
       .lane_valid      (lane_valid[lane]),
       .lane_block      (lane_block[66*lane +: 66]),
-      .row_stamp       (row_stamp),
+      .row_stamp       (lane_stamp[56*lane +: 56]),
       .correction_eth  (correction_eth),
       .correction_otn  (correction_otn),
       .entry           (write_entry[128*lane +: 128])
@@ -290,7 +292,7 @@ module stonecrop_fts #(
     .rst_n                   (core_rst_n),
     .mode                    (mode),
     .dwell                   (dwell),
-    .row_stamp               (row_stamp),
+    .row_stamp               (release_stamp),
     .bank_write_address      (bank_write_address),
     .bank_read_enable        (bank_read_enable),
     .bank_read_address       (bank_read_address),

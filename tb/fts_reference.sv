@@ -684,7 +684,7 @@ package fts_reference;
       if (count >= 0) begin
         state.in_frame = 0;
         if (state.patched) begin
-          patch_fcs(state, count, row.arrival);
+          patch_fcs(state, count, row.arrival, departure, lane);
         end
       end
     endfunction
@@ -725,7 +725,8 @@ package fts_reference;
 
     // the new fcs is the old one corrected by the crc change of the field, so the check is
     // independent of how the block folds it, and holds for runts whose fcs overlaps the field
-    function void patch_fcs(client_context state, int count, longint terminate_arrival);
+    function void patch_fcs(client_context state, int count, longint terminate_arrival, longint terminate_departure,
+                            int terminate_lane);
       int length;
       octet_t original_bytes [$];
       octet_t after [$];
@@ -744,19 +745,21 @@ package fts_reference;
       fcs = fcs ^ crc32(original_bytes, length - 4) ^ crc32(after, length - 4);
       previous_block = state.block_arrival.size() - 2;
       late = count < 4 && terminate_arrival - state.block_arrival[previous_block] > reach(state.dwell);
-      for (int i = 0; i < 4; i++) begin
-        int position;
-        bit in_terminate;
-        position = length - 4 + i;
-        in_terminate = position >= length - count;
-        if (in_terminate || !late) begin
-          patch_byte(state.byte_departure[position], state.byte_lane[position], state.byte_index[position], fcs[8 * i +: 8]);
-        end
-      end
+
+      // P has already left with its old fcs bytes, so the frame can only be ended in error
       if (late) begin
+        east_row_t row;
+        row = expected[terminate_departure];
+        row.block[66 * terminate_lane +: 66] = error_block();
+        expected[terminate_departure] = row;
         late_patches++;
         late_fcs++;
       end else begin
+        for (int i = 0; i < 4; i++) begin
+          int position;
+          position = length - 4 + i;
+          patch_byte(state.byte_departure[position], state.byte_lane[position], state.byte_index[position], fcs[8 * i +: 8]);
+        end
         fcs_patches++;
         if (count < 4 && terminate_arrival - state.block_arrival[previous_block] == reach(state.dwell)) begin
           edge_patches++;

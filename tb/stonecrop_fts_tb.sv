@@ -124,20 +124,23 @@ module stonecrop_fts_tb;
   int        pause_left = 0;
   int        pauses_at_max = 0;
 
-  function automatic bit [65:0] slot_block(int client);
-    bit [65:0] block;
+  // The block is returned through an output argument, because Verilator 5.046 turns an if-else that
+  // assigns one wide variable in both arms into a conditional expression and calls the function even
+  // when its arm is not taken. As a return value it took a block from the moved client's stream in
+  // every round in doubt.
+  function automatic void slot_block(int client, output bit [65:0] block);
     octet_t bytes [8];
     if (client != UNASSIGNED) begin
       block = stream[client].next();
-      return block;
+      return;
     end
+    block = idle_block();
     if ($urandom_range(99) < junk_percent) begin
       for (int i = 0; i < 8; i++) begin
         bytes[i] = $urandom;
       end
-      return make_block(0, bytes);
+      block = make_block(0, bytes);
     end
-    return idle_block();
   endfunction
 
   function automatic void build_row(output bit valid, output bit round_start, output bit [263:0] block,
@@ -194,7 +197,7 @@ module stonecrop_fts_tb;
       now_client = model.calendar[bench_select][s];
       other_client = model.calendar[1 - bench_select][s];
       if (!round_ambiguous || now_client == other_client) begin
-        lane_block = slot_block(now_client);
+        slot_block(now_client, lane_block);
       end else if (moved_client >= 0 && (s == moved_from || s == moved_to)) begin
         lane_block = moved_block;
       end else begin
@@ -269,11 +272,122 @@ module stonecrop_fts_tb;
     end
   end
 
+  // every frame on the east pins ends with a correct fcs or carries an error block, checked
+  // without the model
+  octet_t east_frame [64][$];
+  bit     east_in_frame [64];
+  bit     east_marked [64];
+  int     frames_correct = 0;
+  int     frames_marked = 0;
+  int     frames_cut = 0;
+  longint frames_reset [$];
+
+  // event frames with the start block on east lane 3 and block B on lane 2 two cycles later
+  longint east_start_cycle [64];
+  int     east_start_lane [64];
+  int     far_start_frames = 0;
+
+  function automatic void count_far_start(longint at, int lane, int client);
+    int tags;
+    int position;
+    bit event_message;
+    if (east_frame[client].size() < 24 || east_marked[client]) begin
+      return;
+    end
+    tags = 0;
+    position = 12;
+    while (tags < 3 && ({east_frame[client][position], east_frame[client][position + 1]} == 16'h8100 ||
+                        {east_frame[client][position], east_frame[client][position + 1]} == 16'h88A8)) begin
+      tags++;
+      position += 4;
+    end
+    event_message = tags <= 2 && {east_frame[client][position], east_frame[client][position + 1]} == 16'h88F7 &&
+                    east_frame[client][position + 2][3:0] <= 3;
+    if (event_message && east_frame[client].size() == ((tags == 0) ? 32 : 40) &&
+        east_start_lane[client] == 3 && lane == 2 && at - east_start_cycle[client] == 2) begin
+      far_start_frames++;
+    end
+  endfunction
+
+  function automatic void frame_check(longint at, east_row_t row);
+    for (int lane = 0; lane < 4; lane++) begin
+      bit [65:0] block;
+      int client;
+      int count;
+      if (!row.valid[lane]) begin
+        continue;
+      end
+      block = row.block[66 * lane +: 66];
+      client = row.client[6 * lane +: 6];
+      count = terminate_bytes(block);
+      if (east_in_frame[client] && (is_data(block) || is_error(block))) begin
+        for (int i = 0; i < 8; i++) begin
+          east_frame[client].push_back(is_data(block) ? block_byte(block, i) : 8'h00);
+        end
+        east_marked[client] |= is_error(block);
+        count_far_start(at, lane, client);
+        continue;
+      end
+      if (east_in_frame[client] && count >= 0) begin
+        for (int i = 1; i <= count; i++) begin
+          east_frame[client].push_back(block_byte(block, i));
+        end
+        frame_end(at, lane, client);
+      end else if (east_in_frame[client] && east_marked[client]) begin
+        frames_marked++;
+      end else if (east_in_frame[client]) begin
+        frames_cut++;
+      end
+      east_in_frame[client] = is_start(block);
+      east_start_cycle[client] = at;
+      east_start_lane[client] = lane;
+      east_marked[client] = 0;
+      east_frame[client].delete();
+    end
+  endfunction
+
+  function automatic void frame_end(longint at, int lane, int client);
+    int length;
+    bit [31:0] sent;
+    bit [31:0] want;
+    length = east_frame[client].size();
+    if (east_marked[client]) begin
+      frames_marked++;
+      return;
+    end
+    if (length < 5) begin
+      fail($sformatf("east cycle %0d lane %0d: frame of client %0d has %0d bytes", at, lane, client, length));
+      return;
+    end
+    for (int i = 0; i < 4; i++) begin
+      sent[8 * i +: 8] = east_frame[client][length - 4 + i];
+    end
+    want = crc32(east_frame[client], length - 4);
+    if (sent != want) begin
+      fail($sformatf("east cycle %0d lane %0d: frame of client %0d, %0d bytes, ends with FCS %h, its bytes give %h",
+                     at, lane, client, length, sent, want));
+    end else begin
+      frames_correct++;
+    end
+  endfunction
+
   function automatic void compare_until(longint last);
     while (compared_until < last) begin
       compared_until++;
       if (compared_until >= check_from) begin
         east_checked += model.compare(compared_until);
+
+        // rows leaving from the second cycle after a core reset were accepted after it
+        if (frames_reset.size() > 0 && compared_until == frames_reset[0] + 2) begin
+          void'(frames_reset.pop_front());
+          for (int c = 0; c < 64; c++) begin
+            frames_cut += east_in_frame[c];
+            east_in_frame[c] = 0;
+          end
+        end
+        if (model.observed.exists(compared_until)) begin
+          frame_check(compared_until, model.observed[compared_until]);
+        end
       end
       model.observed.delete(compared_until - 400);
       model.expected.delete(compared_until - 400);
@@ -735,22 +849,30 @@ module stonecrop_fts_tb;
     end
   endtask
 
-  // The moved client's next frame is an event message placed so that block A (aim 0) or block B
-  // (aim 1) is the block driven on both slots in the round that may take the swap. The request
-  // leaves in row 1 of the round before, which makes the next round the first one in doubt.
+  // The moved client's next frame is an event message placed so that block A (aim 0), block B
+  // (aim 1), block P (aim 2) or the terminate block T (aim 3) is the block driven on both slots in
+  // the round that may take the swap. For P and T the terminate block carries fewer than four data
+  // bytes, so the FCS spans both. The request leaves in row 1 of the round before, which makes the
+  // next round the first one in doubt.
   task automatic aim_moved_frame(int client, int tags, int aim);
     frame_spec spec;
+    int message;
+    int length;
+    int tail;
     int sent;
     int blocks;
     int emitted;
-    spec = new(tags, 'h88F7, $urandom_range(3), 80 + 8 * $urandom_range(4));
+    message = $urandom_range(3);
+    length = 80 + 8 * $urandom_range(4);
+    tail = $urandom_range(3);
+    spec = new(tags, 'h88F7, message, (aim < 2) ? length : length + tail);
     sent = stream[client].frames_sent;
     stream[client].plan.push_back(spec);
     while (stream[client].frames_sent == sent) begin
       @(core_tick);
     end
     blocks = stream[client].pending.size() + 1;
-    emitted = ((tags == 0) ? 3 : 4) + aim;
+    emitted = (aim < 2) ? ((tags == 0) ? 3 : 4) + aim : spec.length / 8 + aim - 2;
     while (stream[client].pending.size() != blocks - emitted || drive_row != 1) begin
       @(core_tick);
     end
@@ -816,6 +938,11 @@ module stonecrop_fts_tb;
     $display("run %s: %0d east blocks, %0d ring words, %0d patched frames, %0d fcs patches, %0d unpatched events, %0d late field, %0d late fcs, %0d swaps, %0d busy",
              test_name, east_checked, ring_checked, model.patched_frames, model.fcs_patches,
              model.unpatched_events, model.late_field, model.late_fcs, model.swaps_taken, busy_seen);
+    $display("frames %s: %0d with a correct FCS, %0d marked by an error block, %0d cut short", test_name,
+             frames_correct, frames_marked, frames_cut);
+    if (frames_correct < 1) begin
+      fail("no frame on the east pins ended with its FCS");
+    end
     $display("latency %s: %0d east blocks compared, each 10D + 14 cycles after its west row; D = %0d at the end, %0d cycles",
              test_name, east_checked, model.dwell, latency(model.dwell));
     if (failures == 0) begin
@@ -1067,6 +1194,15 @@ module stonecrop_fts_tb;
       run_rounds(2 + attempt % 4);
     end
 
+    // At D = 1 the moves go on until B has been split from A and T from P. Only the east pins show
+    // which round took a swap, so each pair is aimed at the first and the second round in doubt in turn.
+    for (int attempt = 0; test_dwell == 1 && attempt < 16 && (model.late_field < 1 || model.late_fcs < 1); attempt++) begin
+      swap_under_traffic(third, 1, 0, 39, (model.late_field < 1) ? attempt % 2 : 2 + attempt % 2, attempt % 3);
+      run_rounds(1);
+      swap_under_traffic(second, 1, 39, 0);
+      run_rounds(2);
+    end
+
     // calendar in use and a value out of range are refused
     reg_write(bench_select ? ADDR_CALENDAR_B + 7 : ADDR_CALENDAR_A + 7, 3, STATUS_REFUSED);
     reg_write((1 - bench_select) ? ADDR_CALENDAR_B + 7 : ADDR_CALENDAR_A + 7, 62, STATUS_REFUSED);
@@ -1088,7 +1224,10 @@ module stonecrop_fts_tb;
     reg_read(ADDR_SWAP, value);
     $display("swap: %0d frames patched across a gap of 17 to 19 cycles, %0d late", model.long_gap_patched, model.late_patches);
     if (test_dwell == 1) begin
-      check_counters(0, 1, 1);
+      check_counters(0, 1, 2);
+      if (model.late_field < 1 || model.late_fcs < 1) begin
+        fail($sformatf("late cases not reached: %0d frames with B late, %0d with T late", model.late_field, model.late_fcs));
+      end
     end else begin
       check_counters(0, 1, 0);
       if (model.long_gap_patched < 1) begin
@@ -1101,7 +1240,8 @@ module stonecrop_fts_tb;
     finish_run(3000, 120);
   endtask
 
-  // clients one, two and three rows apart, several lanes in a row, then one client on all 40 slots
+  // clients one, two and three rows apart, several lanes in a row, one client on all 40 slots, then
+  // block B on lane 2 two rows after a start block on lane 3
   task automatic test_spacing();
     int assignment [40];
     calendar_fill(assignment, UNASSIGNED);
@@ -1164,7 +1304,43 @@ module stonecrop_fts_tb;
     start_traffic();
     run_rounds(60);
     disable_and_drain();
+
+    // Client 6 starts on the last lane of row 1 and has block B on lane 2 of row 3, client 9 the
+    // same in rows 5 and 7 with tagged frames. B then takes the residence while the start block's
+    // row is between LA2 and the store. Frames of 10 and 12 blocks keep each start on its slot.
+    assignment = '{1, 2, 3, 4,
+                   6, 1, 2, 3,
+                   6, 7, 8, UNASSIGNED,
+                   7, 6, 6, 6,
+                   1, 2, 3, 4,
+                   4, 9, 5, 8,
+                   9, 1, 9, UNASSIGNED,
+                   9, 9, 10, 9,
+                   1, 2, 3, 4,
+                   5, 7, 8, 10};
+    set_calendar(assignment);
+    request_swap();
+    restart_streams();
+    random_traffic(60, 70);
+    address_alias_percent = 0;
+    stream[6].random_percent = 0;
+    stream[9].random_percent = 0;
+    for (int i = 0; i < 12; i++) begin
+      frame_spec spec;
+      spec = new(0, 'h88F7, i % 4, 64 + $urandom_range(7));
+      stream[6].plan.push_back(spec);
+      spec = new(1 + i % 2, 'h88F7, (i + 1) % 4, 80 + $urandom_range(7));
+      stream[9].plan.push_back(spec);
+    end
+    start_traffic();
+    run_rounds(26);
+    disable_and_drain();
     check_counters(0, 0, 0);
+    $display("spacing: %0d event frames with the start block on lane 3 and block B on lane 2 two cycles later",
+             far_start_frames);
+    if (far_start_frames < 20) begin
+      fail("too few event frames with block B on lane 2 two rows after a start block on lane 3");
+    end
     if (start_lane_count[3] < 2) begin
       fail("no event frame started on lane 3");
     end
@@ -1303,6 +1479,7 @@ module stonecrop_fts_tb;
     @(core_tick);
     rst_core_n = 0;
     model.core_reset(cycle + 1);
+    frames_reset.push_back(cycle + 1);
     for (int i = 0; i < ring_waiting.size(); i++) begin
       ring_waiting[i].status = STATUS_RESET_ERROR;
       ring_waiting[i].check_value = 0;

@@ -44,12 +44,13 @@ export POST_PDN_TCL = $(STONECROP_ROOT)/flow/check_supply.tcl
 # One site of padding each side of every cell in global and detailed placement, so that neighbouring cells' M1 pins
 # are not reached by M2 wires that end a few nanometres apart (trial 9: 82,133 violations after the first
 # detailed-routing iteration, most of them M2 end-of-line keep-outs and shorts). The padding adds about a sixth to
-# the area the placer counts, so the target density rises from 0.62 with it.
+# the area the placer counts, so the target density rises from 0.62 with it. At 0.76 the tree step's 5,640 hold
+# buffers left 80 look-ahead flops with no legal site (trial 13), next to a bin of 76% cell area, so the target
+# is 0.72, about ten points above the padded utilization.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
-export PLACE_DENSITY = 0.76
+export PLACE_DENSITY = 0.72
 export PRE_IO_PLACEMENT_TCL = $(STONECROP_ROOT)/flow/pins.tcl
-export PRE_GLOBAL_PLACE_TCL = $(STONECROP_ROOT)/flow/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(STONECROP_ROOT)/flow/global_place.tcl
 
 # clock tree

@@ -120,17 +120,19 @@ port budgets and crossing bounds of both line modes and sources the SDC
 helper of the sign-off command. ``shift.sdc`` sources that helper itself. The
 files must be read with the views folder as working directory, on a machine
 where the sign-off command is installed. They find the core clock mux by
-query in the block's netlist, so they apply to the netlist and not to a
-model. Setting the Tcl variable ``clock_tree_built`` to 1 before they are read
-gives propagated clocks.
+query in the block's netlist and define ``clk_core`` at the output of its
+root inverter, so they apply to the netlist and not to a model. Setting the
+Tcl variable ``clock_tree_built`` to 1 before they are read gives propagated
+clocks.
 
 Outline and pins
 ================
 
 The die is 238.750 by 159.895 um (38,174.9 um2), long side west to east.
 Banks 0 and 1 stand against the north edge and banks 2 and 3 against the
-south edge, two macros to a bank. Signals route on M2 to M7 and clock wires
-on M5 to M7, and the abstract blocks M1 to M7 over the whole outline.
+south edge, two macros to a bank, all between x 40.5 and 104.1 um. Signals
+route on M2 to M7 and clock wires on M5 to M7, and the abstract blocks M1 to
+M7 over the whole outline.
 
 Pins are placed in order within each group below. The west and east pins are
 on M4, the north and south pins on M5, and the floorplan check in CI holds
@@ -180,16 +182,21 @@ corner of the die.
      - M5
      - ``clk_scan``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 35
-     - 179.1 to 236.8
+     - 107.4 to 236.8
 
 Supply pins
 -----------
 
 The supply pins are the M7 straps of the block's grid. They run south to
-north in VSS and VDD pairs, 0.544 um wide and 0.544 um apart, every 20 um
-across the width, and are connected to the M6 mesh below. No signal of the
-block crosses them. The chip's M8 straps are expected to cross them every
-50 um, and sign-off feeds the grid at those crossings.
+north in VSS and VDD pairs, 0.544 um wide and 0.544 um apart, every 5 um
+across the width, and are connected to the M6 mesh below. One pair is
+centred on the middle of the core (x 119.367 um), so the east and west edges
+lie equally far from the last strap. No signal of the block crosses them.
+
+The chip's M8 straps must cross the block at y 25, 75 and 125 um and connect
+to every M7 strap at each of these rows. Sign-off feeds the grid at exactly
+these crossings, 141 on each rail, and the block's IR drop holds only for a
+chip grid that feeds it there.
 
 .. list-table::
    :header-rows: 1
@@ -198,14 +205,11 @@ block crosses them. The chip's M8 straps are expected to cross them every
      - Strap centres, x (um)
      - Crossings, y (um)
    * - VSS
-     - 6.080 + 20k, k = 0 to 11
+     - 3.823 + 5k, k = 0 to 46
      - 25, 75, 125
    * - VDD
-     - 7.168 + 20k, k = 0 to 11
+     - 4.911 + 5k, k = 0 to 46
      - 25, 75, 125
-
-A chip grid that crosses the straps elsewhere does not match the supply
-sources that the block's IR drop is measured with.
 
 Clocks
 ======
@@ -235,15 +239,21 @@ Clocks
      - scan branches of both muxes, shift only
 
 The four clocks are asynchronous to one another. The core clock is the output
-of one glitch-free mux of the two line clocks and the scan clock. The mux is
-fixed at the core's centre, where the roots of the tree are placed, and the
-line clocks reach it on their port nets through an x12 SLVT repeater for
-every 80 um of the path.
+of one glitch-free mux of the two line clocks and the scan clock. The three
+clock gates of the mux meet in a three-input NOR
+(``core_clock_mux.branch_nor``) followed by an x8 inverter
+(``core_clock_mux.root_inverter``), both SLVT, whose rising and falling
+delays match within about 3 ps at SS and FF. ``clk_core`` is defined at the
+inverter's output. The mux stands at the core's centre, where the roots of
+the tree are placed, and the line clocks reach it on their port nets
+through an x12 SLVT repeater for every 80 um of the path.
 
-The core tree was last measured after the second clock tree of trial 9, at SS
-on placement estimates and without derates (run record *Trial 9: core clock
-mux at the root, first routing*, section *Second clock tree and global
-routing*). Routed figures follow in the README's table when they exist.
+The core tree was last measured on the routed and extracted layout of
+trial 11, at SS and without derates (run record *Trial 11: a thinner
+south-east corner, to GDS*, section *Own checks on the routed block*). That
+layout still had an OR gate at the root of the mux, the banks in the middle
+of the width and the register file clock buffers between the north banks.
+The present mux and tree have not been routed yet.
 
 .. list-table::
    :header-rows: 1
@@ -254,12 +264,12 @@ routing*). Routed figures follow in the README's table when they exist.
      - From ``clk_otn``
    * - Core clock insertion from the pin
      - 350 ps
-     - 362.9 ps
-     - 363.4 ps
+     - 373.1 ps
+     - 372.6 ps
    * - Core clock skew
      - 80 ps
-     - 49.5 ps
-     - 49.2 ps
+     - 70.9 ps
+     - 70.5 ps
 
 The chip's clock tree should allow for this latency inside the block. The west
 and east budgets are counted from the mean arrival of the core clock at the
@@ -362,7 +372,9 @@ flop except the select registers of the core clock mux. Shift is made with
 ``scan_mode`` and ``scan_en`` high and only ``clk_scan`` running, at 10 ns.
 Both clock muxes then pass the scan clock. The line clocks may keep running,
 because they clock only the select registers, and ``clk_ring`` is held low as
-the shift constraints assume. The constraints time shift alone.
+the shift constraints assume. The constraints time shift alone. Every
+``scan_in`` and ``scan_out`` pin has a ``BUFx4`` of its own between it and
+its chain.
 
 The specification gives the chains equal length, core flops first and ring
 flops last. Every scan flop is an SDFH cell, which has only an inverted
@@ -377,26 +389,47 @@ Power
 
 The grid is sized for a static IR drop of 3% per rail, with each of the eight
 SRAMs taken at 3 mW, the figure that the specification's limits assume for
-both power and IR drop. The 3% is the block's share, counted from the
-crossings above, so the chip grid's own drop up to the M7 straps adds to it.
+both power and IR drop. The 3% is the block's own share, counted from the
+crossings above. The chip grid's drop up to the M7 straps adds to it and
+must fit in the chip's share of the supply budget.
 
 Static IR drop and power are measured by the sign-off run, with the supply
-sources at the crossings. See the README's table for the figures. Neither
-has been measured yet, because the block is not routed.
+sources at the crossings. Trial 11's routed layout, with M7 pairs every 20 um
+and the banks in the middle of the width, dropped 5.53% on VDD and 5.19% on
+VSS and drew 119.9 mW (run record *Trial 11: a thinner south-east corner, to
+GDS*, section *Finish and sign-off*). The present grid has not been through
+a sign-off run. On trial 11's layout and power it is estimated at 2.20% on
+VDD and 2.08% on VSS (specification, section *Supply*).
 
 Known limits
 ============
 
-* The block is not signed off. It has not been routed in detail, it misses
-  setup at placement, its clock insertion is over budget, and its size is
-  about 2.7 times the planned 50,000 instances. The README's *State* section
-  lists each miss with its figure.
+* The block is not signed off. The last layout taken to sign-off (trial 11)
+  had the banks in the middle of the width, the 20 um supply straps and the
+  OR root of the clock mux. It missed setup in both line modes, hold in
+  ``shift``, the slew limit, the clock insertion budget and the IR drop
+  limit. The present floorplan, grid and clock mux have not been routed. The
+  block's size is about 2.7 times the planned 50,000 instances. The README's
+  *State* section lists each miss with its figure.
 * The SRAM has only a typical Liberty view, which every corner reads, so
   timing through it is an estimate at SS, TT and FF, in the models too.
 * The kit has no layout for the register file, so the GDS carries none for
   the eight macros.
 * The residence adds the fixed interval to the east pin at the nominal
   period of the mode, which is off by about 2.3 ps at 100 ppm.
-* At D = 1 a calendar swap that moves a client seven or more rows later
-  leaves a frame in flight unmodified or with a wrong FCS, and counts it in
-  ``LATE_PATCHES`` (design review, case R14).
+* On trial 9's routed netlist, whose one-iteration route still had shorts,
+  the mode-switch simulation showed a low phase of 425.1 ps at SS at the mux
+  output, under the floor of 470.5 ps, half the ``clk_eth`` period (run
+  record *Trial 9: core clock mux at the root, first routing*, section
+  *Finish and the first whole sign-off run*). The OR root then in place fell
+  later than it rose. The present NOR and inverter root has not been
+  simulated on a routed netlist.
+* At D = 1 a calendar swap that moves a client seven or more rows later can
+  catch a frame in flight. If the block that holds the high bytes of its
+  correctionField has already left, the frame leaves unmodified with its
+  original FCS, and its correction is lost. If the FCS spans two blocks and
+  the first of them has already left unpatched, the terminate block leaves
+  as an error block (sync header 2, block type 0x1E and all eight control
+  codes 0x1E), so the receiving MAC discards the frame. No frame leaves with
+  a wrong FCS that is not marked in this way. ``LATE_PATCHES`` counts both
+  cases (design review, case R14).

@@ -525,9 +525,10 @@ The global placer of this OpenROAD keeps region members strictly inside
 their region and leaves buffers it inserts outside of them, so a region acts
 as a fence for the registers and has to be proved on a placement run before
 it is kept. No exclusive region is used. Only soft keep-outs apply to every
-cell: the channels and their mouths, and a 70% partial blockage over the
-south-east corner (x 160 to 237.7 um, y 1.1 to 40 um), which global placement
-alone sees.
+cell: the channels and their mouths. The south-east corner has no blockage in
+this floorplan, because with one it held 40 to 50% cell area while the bins
+beside it reached 76%, and the hold buffers of the tree step then left 80
+look-ahead flops with no legal site (trial 13).
 
 Critical wires
 --------------
@@ -638,8 +639,8 @@ the vertical traffic in the band comes from the four mouths, the read data
 running to R0 in the middle and the write data leaving W2 beside each mouth,
 so the band is not filled beyond 62%. The south-east corner, which crowded in
 trial 10, now holds the south part of the line and about half the test pins
-per micron, and its partial blockage stays until a run shows it at the core
-average without it.
+per micron. It is left without a blockage, since one kept it well below the
+core average and crowded the bins around it (see Regions).
 
 Supply
 ------

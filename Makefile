@@ -111,6 +111,61 @@ grt: cts
 route: grt
 	TMPDIR=/tmp $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) $(ORFS_AT) NUM_CORES=$(ROUTE_THREADS) route
 
+# routed ECO: port buffers, shift hold, slew, capacitance, setup and hold on the extracted routed block, then an
+# incremental route. Its result replaces 5_route.odb, which the finish stage reads. Its repair sessions ran on
+# trial 11's route, but its detailed route has never finished (runs/trial-12.rst), so make final does not run it yet.
+ECO_THREADS ?= 6
+# the routed and filled database of the route step
+ECO_INPUT := 5_3_fillcell.odb
+ECO_RUN := TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(ECO_THREADS) ECO_INPUT=$(ECO_INPUT) run
+ECO_SCRIPTS := $(wildcard flow/eco*.tcl)
+ECO_CONSTRAINTS := flow/stonecrop_fts.sdc constraints/line.sdc constraints/shift.sdc constraints/eth.sdc constraints/otn.sdc
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/stonecrop_fts/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/stonecrop_fts/base
+
+.PHONY: eco
+
+eco: $(FLOW_RESULTS)/5_6_eco_route.odb
+	cmp -s $< $(FLOW_RESULTS)/5_route.odb || cp $< $(FLOW_RESULTS)/5_route.odb
+	cmp -s $(FLOW_RESULTS)/5_5_eco_repair.sdc $(FLOW_RESULTS)/5_route.sdc || cp $(FLOW_RESULTS)/5_5_eco_repair.sdc $(FLOW_RESULTS)/5_route.sdc
+
+# The shift constraints cannot share a session with the line modes, so shift hold is repaired in a session of its own
+# first. The detailed route runs like the route step, on its threads and with jemalloc. It keeps every wire that the
+# ECO left alone, but it still works over the whole block in batches of a quarter of it, and its first iteration
+# peaked at 38 GB on 8 threads, the thread count changing the rate and not the peak.
+$(FLOW_RESULTS)/5_6_eco_route.odb: $(FLOW_RESULTS)/$(ECO_INPUT) $(ECO_SCRIPTS) $(ECO_CONSTRAINTS) | route
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_repair
+	TMPDIR=/tmp $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) /usr/bin/time -v -o $(FLOW_LOGS)/5_6_eco_route.time \
+	  $(ORFS_AT) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
+	$(MAKE) eco-figures
+	grep -E 'Elapsed|Maximum resident' $(FLOW_LOGS)/5_6_eco_route.time >> $(FLOW_REPORTS)/5_eco.rpt
+	test -s $@
+
+# figures before and after the ECO, each mode at each corner in a session of its own, three at a time
+ECO_FIGURES := $(FLOW_WORK)/eco_figures
+.PHONY: eco-figures
+eco-figures:
+	mkdir -p $(ECO_FIGURES)
+	rm -f $(ECO_FIGURES)/*.txt
+	for stage in before after; do \
+	  if [ $$stage = before ]; then odb=$(FLOW_RESULTS)/$(ECO_INPUT); spef=$(FLOW_RESULTS)/5_4_eco_before.spef; \
+	  else odb=$(FLOW_RESULTS)/5_6_eco_route.odb; spef=$(FLOW_RESULTS)/5_6_eco_route.spef; fi; \
+	  for corner in slow fast; do \
+	    for mode in eth otn shift; do \
+	      ECO_STAGE=$$stage ECO_MODE=$$mode ECO_CORNER=$$corner ECO_ODB=$$odb ECO_SPEF=$$spef \
+	        ECO_FIGURES=$(ECO_FIGURES)/$${stage}_$${mode}_$$corner.txt \
+	        $(ORFS_AT) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
+	        RUN_LOG_NAME_STEM=5_eco_$${stage}_$${mode}_$$corner > /dev/null & \
+	    done; \
+	    wait; \
+	  done; \
+	done
+	test $$(ls $(ECO_FIGURES)/*.txt | wc -l) = 12
+	cat $(FLOW_REPORTS)/5_4_eco_shift.rpt $(FLOW_REPORTS)/5_5_eco_repair.rpt $(FLOW_REPORTS)/5_6_eco_route.rpt \
+	  $(ECO_FIGURES)/before_*.txt $(ECO_FIGURES)/after_*.txt > $(FLOW_REPORTS)/5_eco.rpt
+	cat $(FLOW_REPORTS)/5_eco.rpt
+
 final: route
 	TMPDIR=/tmp $(ORFS) finish
 

@@ -87,3 +87,11 @@ export SKIP_REPORT_METRICS = 1
 # check_antennas still reports what remains.
 export DETAILED_ROUTE_END_ITERATION = 8
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# routed ECO
+export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
+# Setup repair after the threshold swaps works on the worst 5% of the failing endpoints, 100 iterations at most.
+export ECO_TNS_END_PERCENT = 5
+export ECO_SETUP_ITERATIONS = 100
+# SLVT share that the threshold swaps may fill, under the specification's 32%
+export ECO_SLVT_LIMIT_PCT = 30

@@ -1,0 +1,161 @@
+# shared steps of the routed ECO sessions
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# The kit's clock gates pass GCLK only under a condition on ENA and SE, which OpenSTA does not meet while SE is held
+# at 1 (shift), so every register behind a gate went untimed there. The sessions read a run-time copy of the
+# sequential libraries without that condition, as sign-off does.
+proc eco_libraries {corner} {
+  set folder $::env(OBJECTS_DIR)/eco_liberty
+  file mkdir $folder
+  set libraries {}
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    if {![string match *_SEQ_* [file tail $library]]} {
+      lappend libraries $library
+      continue
+    }
+    set copy $folder/[file tail $library]
+    if {![file exists $copy]} {
+      set file [open $library]
+      set text [read $file]
+      close $file
+      set file [open $copy.[pid] w]
+      puts -nonewline $file [string map [list {when : "(ENA) + (!ENA * SE)";} ""] $text]
+      close $file
+      file rename -force $copy.[pid] $copy
+    }
+    lappend libraries $copy
+  }
+  return $libraries
+}
+
+# libraries of both corners and the routed database
+proc eco_load {odb} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach library [eco_libraries $corner] {
+      read_liberty -corner $corner $library
+    }
+  }
+  read_db $odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# ASAP7 has one set of extraction rules, so both corners read the same parasitics. Nets that an earlier session
+# added have no detailed route yet and get no parasitics of their own.
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  eco_read_spef $spef
+}
+
+proc eco_read_spef {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# The constraints set the output loads, which the timer takes only from the next reading of the parasitics, so
+# these are read again.
+proc eco_constraints {sdc spef} {
+  set ::clock_tree_built 1
+  set here [pwd]
+  cd $::env(STONECROP_ROOT)
+  read_sdc $sdc
+  cd $here
+  eco_read_spef $spef
+}
+
+proc eco_figures {label} {
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set line [format "%s: setup %.1f ps (%d endpoints), hold %.1f ps (%d endpoints), slew %d, capacitance %d" \
+    $label [sta::time_sta_ui $setup] [sta::endpoint_violation_count max] [sta::time_sta_ui $hold] \
+    [sta::endpoint_violation_count min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts "eco $line"
+  return $line
+}
+
+# master, place and pin nets of every instance, to find afterwards the nets that the edits touched
+proc eco_snapshot {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $state
+}
+
+# A threshold swap keeps the footprint and the pins, so a cell that changed only its flavour keeps its wires.
+proc eco_footprint {entry} {
+  lset entry 0 [regsub {_ASAP7_75t_(L|R|SL)$} [lindex $entry 0] ""]
+  return $entry
+}
+
+proc eco_touched_nets {before} {
+  set after [eco_snapshot]
+  set nets {}
+  dict for {name entry} $after {
+    if {[dict exists $before $name] && [eco_footprint [dict get $before $name]] eq [eco_footprint $entry]} continue
+    foreach {pin net} [lindex $entry 3] {
+      dict set nets $net 1
+    }
+    if {[dict exists $before $name]} {
+      foreach {pin net} [lindex [dict get $before $name] 3] {
+        dict set nets $net 1
+      }
+    }
+  }
+  dict for {name entry} $before {
+    if {[dict exists $after $name]} continue
+    foreach {pin net} [lindex $entry 3] {
+      dict set nets $net 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Cells that kept their master are locked, so that the legalizer moves only new and resized cells.
+proc eco_legalize {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+proc eco_write_names {names file_name} {
+  set file [open $file_name w]
+  puts $file [join [lsort $names] \n]
+  close $file
+  puts "eco: [llength $names] names written to $file_name"
+}
+
+proc eco_new_instances {before} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}

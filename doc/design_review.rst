@@ -22,8 +22,9 @@ insertion (R8) is 373.1 ps from ``clk_eth`` and 372.6 ps from ``clk_otn``
 against 350 ps, with skew at 70.9 ps. Static IR drop (R10 and S5) is 5.5% on
 VDD and 5.2% on VSS against 3%. Setup at SS (R9) misses by 132.3 ps in
 ``eth`` and 73.3 ps in ``otn``, on the residence paths from the client
-contexts into the PTP lanes. No run in the records covers the new outcome of
-R14 yet, nor any of P1 to P9, since the new floorplan has not been placed.
+contexts into the PTP lanes. The new outcome of R14 runs in the bench. The
+new floorplan has been placed and taken to the tree step (trial 13), which
+covers P4 and P6 to P9; P1 and P2 wait for a routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -156,18 +157,18 @@ R14 yet, nor any of P1 to P9, since the new floorplan has not been placed.
        error block, so the frame ends in error. Both are counted in
        ``LATE_PATCHES``. A lost correction stays a listed miss until a shorter
        pipeline at D = 1 removes it.
-     - Bench: swaps at D = 1 that reach both cases, expecting the count and a
-       correct FCS or an error block in every frame. Not run yet
+     - Bench: the swap run at D = 1 reaches both cases (four late B, one late
+       T) and every frame leaves with a correct FCS or an error block
    * - P1
      - The clock insertion budget adds up to 55 + 60 + 260 = 375 ps against
        350 ps. The plan raised the port to 55 ps and changed nothing else.
      - Serious
-     - The port nets from the west clock pins to the mux run on M6 and M7
-       with a wide non-default rule, estimated at 7 to 10 ps over 120 um, so
-       the budget is 30 ps for the port, 60 ps for the mux and 260 ps for the
-       tree.
-     - Insertion and skew on the routed layout (flow/check_final.tcl). Not
-       run on this floorplan yet
+     - The budget stays 30 ps for the port, 60 ps for the mux and 260 ps for
+       the tree. The mux cells are SLVT (31 ps less at SS) and the register
+       file clock buffers hang on the net that meets the median register
+       arrival. A wide rule on the port nets was proposed and not built.
+     - Tree step on trial 11's placement: 350.0 ps insertion, 59.4 ps skew.
+       Routed insertion on this floorplan not run yet
    * - P2
      - The north bank row (y 125.0 to 158.6 um) lies wholly beyond the last
        source row at y 125 um and is fed from one side over 33.8 um, about
@@ -177,7 +178,9 @@ R14 yet, nor any of P1 to P9, since the new floorplan has not been placed.
      - More M5, M6 and M7 conduction over the north and south bands, to at
        most about 0.24 ohm/um per rail across each north macro. The sources
        stay at the chip's crossings, every 50 um at y 25, 75 and 125 um.
-     - Sign-off IR on the routed layout. Not run on this floorplan yet
+     - M7 pairs every 5 um: 2.20% / 2.08% by ``analyze_power_grid`` on
+       trial 11's routed power (estimate). Sign-off IR on this floorplan not
+       run yet
    * - P3
      - The grid takes the whole 3% at block level and leaves nothing for the
        chip grid.
@@ -198,8 +201,9 @@ R14 yet, nor any of P1 to P9, since the new floorplan has not been placed.
      - R0, the calendar and LA1 stand together in the middle of the band,
        with the context storage east of them. The LA1 loop is in the wire
        table as an estimate and is named as the path to watch at placement.
-     - Placement of the new floorplan, unit picture and worst paths. Not run
-       yet
+     - Placement of trial 13d: the LA1 loop's worst path, ``la1_client`` to
+       ``frame``, at -1.9 ps, with eth WNS -13.6 ps; R0 and the calendar
+       were placed in the band, not pinned there
    * - P5
      - The sign-off size limit (100,000 cells, checked at 1.5 times) is twice
        the required 50,000.
@@ -217,15 +221,16 @@ R14 yet, nor any of P1 to P9, since the new floorplan has not been placed.
      - Corners given as the floorplan script asks for them, x on the
        0.054 um site and y on a row (north 125.010 um, south 1.080 um). The
        halo past the core edge covers no row.
-     - Macro placement log and macro check (flow/check_macros.tcl) of the
-       next run. Not run yet
+     - Macro check (flow/check_macros.tcl) and floorplan check of trial 13:
+       clean
    * - P7
      - The 56 row stamp wires run about 157 um, to the residence adders at
        LA2, not 80 um.
      - Minor
      - Restated in the wire table. With its adder the path still fits the
        cycle (estimate).
-     - Placement of the new floorplan, worst paths. Not run yet
+     - Placement of trial 13c and 13d: no stamp path among the failing
+       families
    * - P8
      - Region table: line and east hold 5,000 + 820 + 250 = 6,070 um2
        (58.6%), not 6,110. The south-east partial blockage had no box, the
@@ -236,7 +241,8 @@ R14 yet, nor any of P1 to P9, since the new floorplan has not been placed.
        global placement only. Context region x 64 to 104 um by y 36 to 124 um
        and x 104 to 140 um by y 15 to 145 um, 5.4 times its registers. The
        first placement run uses no regions.
-     - Placement of the new floorplan, density by region. Not run yet
+     - Placement of trial 13c: the corner held 39 to 50% beside 76% bins,
+       and the blockage was removed in trial 13d
    * - P9
      - The banks span 0.17 to 0.44 of the width, not the west quarter. The
        outline was given as 237.2 by 158.8 um in Sizes and as the frozen
@@ -247,4 +253,4 @@ R14 yet, nor any of P1 to P9, since the new floorplan has not been placed.
        in both sections, W2 just outside the mouths, R0 in the middle of the
        band, and each SRAM clock buffer at its nearest leaf, which a soft
        keep-out admits.
-     - Floorplan check and placement of the new floorplan. Not run yet
+     - Floorplan check of trial 13c and 13d: clean

@@ -17,7 +17,11 @@ estimate_parasitics -placement
 # on the worst 5% of the failing endpoints, and the rest is left to the routed ECO.
 repair_timing -setup -setup_margin 0 -repair_tns 5 -max_iterations 150 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
+
+# Hold repair puts about 5,600 buffers beside their sinks, many of them at the ring and east ports in the north-east
+# corner, where 86 look-ahead flops then found no legal site within the legalizer's default reach of 27 um
+# (trial 13), so it may move cells four times as far here.
+detailed_placement -max_displacement {110 110}
 check_placement -verbose
 report_worst_slack -max
 report_worst_slack -min

@@ -121,3 +121,48 @@ record.
      - 0 router violations after 8 iterations; LVS and DRC clean
      - 134,490 (``CLIENTS`` = 20)
      - 20,106 synthesis; 20,142 signed off
+   * - `trial-12 <trial-12.rst>`_
+     - routed ECO sessions on trial 11's route; incremental route stopped
+     - -74.8 in the flow constraints after the sessions (changed nets on global routes)
+     -
+     - shift +10.0 after the shift session
+     - not run
+     - 37,361 after the first iteration of the incremental route (stopped)
+     - 134,490 (``CLIENTS`` = 20)
+     -
+   * - `trial-13 <trial-13.rst>`_ a
+     - tree step; stopped at the hook's legality check
+     - -133.7 / -74.7 placed; -121.5 eth after the tree's setup repair
+     - -67,741 / -17,915 placed
+     - 5,777 hold buffers
+     - not run
+     - not run
+     - 134,490 (``CLIENTS`` = 20)
+     -
+   * - `trial-13 <trial-13.rst>`_ b
+     - detailed placement
+     - -166.5 / -107.5 placed
+     - -81,704 / -28,137 placed
+     -
+     - not run
+     - not run
+     - 134,490 (``CLIENTS`` = 20)
+     -
+   * - `trial-13 <trial-13.rst>`_ c
+     - tree step; detailed placement failed after hold repair
+     - -27.1 / met placed; +0.9 eth after the tree's setup repair
+     - -1,582 / 0 placed
+     - 5,640 hold buffers
+     - not run
+     - not run
+     - 142,100 (``CLIENTS`` = 20)
+     - 20,998 synthesis
+   * - `trial-13 <trial-13.rst>`_ d
+     - tree step; global routing stopped with overflow after over 100 extra iterations
+     - -13.6 / met placed; +0.02 eth after the tree's setup repair
+     - -81.7 / 0 placed
+     - +10.0 after the tree, 5,618 hold buffers
+     - not removed (stopped)
+     - not run
+     - 142,100 (``CLIENTS`` = 20)
+     - 20,998 synthesis

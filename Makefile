@@ -108,24 +108,29 @@ cts: place
 grt: cts
 	TMPDIR=/tmp $(ORFS) grt
 
-# Setup on the global routes, then shift hold and slew with a margin, are repaired in sessions of their own, since
-# the shift constraints cannot share one with the line modes. The second session routes the block globally again,
-# and its database takes the place of the global route's, with the same date, so that the route step reads it and
-# neither step runs again.
-SETUP_GRT := $(FLOW_RESULTS)/5_1_setup.odb
+$(FLOW_RESULTS)/5_1_grt.odb: | grt
+
+# Shift hold and slew with a margin, then setup of the line modes, are repaired on the global routes in sessions of
+# their own, since the shift constraints cannot share one with the line modes. The shift session routes the block
+# globally again, so the line modes come last. The last database takes the place of the global route's, with the
+# same date, so that the route step reads it and no step runs again. The step's own database is kept aside first,
+# unless 5_1_grt.odb is already a copy of the last session's.
+GRT_FLOW := $(FLOW_RESULTS)/5_1_grt_flow.odb
 SHIFT_HOLD := $(FLOW_RESULTS)/5_1_shift_hold.odb
+SETUP_GRT := $(FLOW_RESULTS)/5_1_setup.odb
 
-$(SETUP_GRT): $(FLOW_RESULTS)/5_1_grt.odb flow/setup_grt.tcl flow/eco_session.tcl flow/stonecrop_fts.sdc
-	TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/setup_grt.tcl \
-	  RUN_LOG_NAME_STEM=5_1_setup
-
-$(SHIFT_HOLD): $(SETUP_GRT) flow/shift_hold.tcl constraints/shift.sdc
+$(SHIFT_HOLD): $(FLOW_RESULTS)/5_1_grt.odb flow/shift_hold.tcl flow/eco_session.tcl constraints/shift.sdc
+	cmp -s $(FLOW_RESULTS)/5_1_grt.odb $(SETUP_GRT) || cp -p $(FLOW_RESULTS)/5_1_grt.odb $(GRT_FLOW)
 	TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
 	  RUN_LOG_NAME_STEM=5_1_shift_hold
-	cp -p $@ $(FLOW_RESULTS)/5_1_grt.odb
-	touch -r $@ $(SETUP_GRT)
 
-route: grt $(SHIFT_HOLD)
+$(SETUP_GRT): $(SHIFT_HOLD) flow/setup_grt.tcl flow/stonecrop_fts.sdc
+	TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/setup_grt.tcl \
+	  RUN_LOG_NAME_STEM=5_1_setup
+	cp -p $@ $(FLOW_RESULTS)/5_1_grt.odb
+	touch -r $@ $(SHIFT_HOLD)
+
+route: grt $(SETUP_GRT)
 	TMPDIR=/tmp $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) $(ORFS_AT) NUM_CORES=$(ROUTE_THREADS) route
 
 # routed ECO: port buffers, shift hold, slew, capacitance, setup and hold on the extracted routed block, then an

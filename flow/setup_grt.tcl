@@ -1,5 +1,5 @@
 source $::env(STONECROP_ROOT)/flow/eco_session.tcl
-eco_load $::env(RESULTS_DIR)/5_1_grt.odb
+eco_load $::env(RESULTS_DIR)/5_1_shift_hold.odb
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(STONECROP_ROOT)
@@ -11,11 +11,17 @@ estimate_parasitics -global_routing
 # setup on global routes
 # Placement estimates left the line modes within 2 ps after the tree, but the global routes of trial 14 read -239 ps
 # at SS on 88 endpoints, where a broadcast select of the context read ran through two wire buffers placed 60 um off
-# its path, and other paths up to -66 ps. The worst endpoints are repaired here, before detailed routing, with hold
-# repaired again behind them.
+# its path, and other paths up to -66 ps. The worst endpoints are repaired here, on the routes that detailed routing
+# follows, with hold repaired again behind them. This session comes last: trial 14 repaired the line modes before
+# the shift session's full route, which then detoured their worst nets, and signed off at -885 ps.
 set report [open $::env(REPORTS_DIR)/5_1_setup.rpt w]
 puts $report [eco_figures "line modes before"]
 set before [eco_snapshot]
+
+# slew and capacitance with the shift session's margins, on the new routes
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+puts $report [eco_figures "line modes after slew"]
+
 repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_TNS_END_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -verbose
 puts $report [eco_figures "line modes after setup"]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -26,4 +32,5 @@ puts $report [eco_figures "line modes after"]
 puts $report "cells added: [llength [eco_new_instances $before]]"
 close $report
 
+write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_setup.odb

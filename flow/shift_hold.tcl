@@ -1,5 +1,5 @@
 source $::env(STONECROP_ROOT)/flow/eco_session.tcl
-eco_load $::env(RESULTS_DIR)/5_1_setup.odb
+eco_load $::env(RESULTS_DIR)/5_1_grt_flow.odb
 
 # shift hold on global routes
 # In shift both clock muxes pass clk_scan, so the ring FIFO pointer synchronizers launch on the short ring tree and
@@ -42,7 +42,8 @@ close $report
 
 # global routes again
 # An incremental route after reading the database takes no extra iterations and left overflow, so the block is
-# routed again in full, as the global-route step does.
+# routed again in full, as the global-route step does. That route detoured nets which had been short before, by up
+# to 100 um (trial 14), so the line modes are repaired on it in the next session.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt -congestion_iterations 30 \
   -congestion_report_iter_step 5 -verbose
 write_guides $::env(RESULTS_DIR)/route.guide

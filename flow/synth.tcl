@@ -2,6 +2,15 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# register arrays
+# Unpacked arrays are read as memories. They are mapped to word registers ahead of synth, whose memory passes merge
+# the words of an array that one process writes whole into a single wide word (the release path's pick became
+# pick[0][0..15]) and so rename its registers against the RTL.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis, flat but for the prefix adders
 # Each prefix adder stays a module of its own through abc, so that it is mapped against its own depth. Flat, abc
 # spends the slack that its wire-less model sees on area and turns the adders into MAJ ripples, whose stages the

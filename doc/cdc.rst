@@ -125,15 +125,16 @@ both travel through synchronizers of the same depth. A ring reset reaches the
 core after two core cycles, well before the ring pointer is reset at the next
 ``clk_ring`` edge.
 
-The ring node answers BUSY while either FIFO half is in reset (``fifo_up``
-low) or the core is in reset as seen in the ring domain (``core_up`` low). It
-takes accesses again four ``clk_ring`` cycles after both are high, and drops
-every reply that comes out of the core-to-ring FIFO during those cycles. The
-register unit may hold a reply across a ring reset and push it as soon as its
-FIFO half leaves reset, and no recorded access owns that reply. An access is
-therefore answered BUSY for up to eight ``clk_ring`` cycles after the later
-reset ends at the pin: two or three cycles for the synchronizers, one more
-for a core reset to be seen on the ring side, and the four cycles of wait.
+The ring node answers BUSY while it is itself in reset, while its FIFO half
+is in reset (``fifo_up`` low) or while the core is in reset as seen in the
+ring domain (``core_up`` low), and it takes accesses again as soon as all
+three are high. The register unit drops a reply that it holds while its FIFO
+half is in reset, so no reply outlives a reset of either side and the node
+never receives a reply that no record owns. The interface specification
+allows BUSY answers for at most four ``clk_ring`` cycles after the later
+reset ends at the pin. In the resets run the pin rises just after a ring
+edge, and after either reset the accesses of the first two ring cycles are
+answered BUSY and the access of the third is taken.
 
 An access that the node has recorded when ``core_up`` falls is marked, and
 each marked access gets a RESET_ERROR reply at a free ring word in arrival
@@ -181,32 +182,129 @@ acknowledge never settles and the core clock does not start.
 Every flop of the mux carries ``clock_select`` in its name, so that it stays
 off the scan chains. They run on the raw line clocks, which shift does not use.
 
+FIFO test points
+================
+
+The ring FIFOs are tested against the test points of question 1 of *2021
+Espressif Campus Recruitment, Chip Positions, Early Round: Questions
+Explained (Revised)* (title translated from Chinese). Its points are
+numbered here as in the answer to the question, 1.1 to 1.8 for the basic
+function and 2.1 to 2.3 for the asynchronous handling. The question describes
+a FIFO with write and read strobes and full and empty flags. In
+``fts_async_fifo`` the strobes are the valid and ready handshakes,
+``write_ready`` is the inverse of full and ``read_valid`` the inverse of
+empty.
+
+Two benches cover the points. ``tb/fts_async_fifo_tb.sv`` tests one
+``fts_async_fifo`` of the reply width alone at three clock ratios (write and
+read periods of 0.941 and 5 ns, 5 and 1 ns, 1 and 0.941 ns) and is run by
+``make fifo-bench``. The block testbench ``tb/stonecrop_fts_tb.sv`` reaches
+both FIFOs through the ring port, in the runs of sign-off's bench check. Both
+see the FIFOs only at their ports, so the pointers and the storage are
+judged by the words and flags they produce.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 68
+
+   * - Point
+     - Test point
+     - Bench case
+   * - 1.1
+     - Write timing
+     - FIFO bench, write process in every task: a word enters at the write
+       edge where ``write_valid`` and ``write_ready`` meet, and a refused word
+       is held until taken. Block bench, ``ring_burst``, run ``+test=ring``:
+       every access enters the request FIFO.
+   * - 1.2
+     - Read timing
+     - FIFO bench, read process with ``fill_and_drain`` and ``traffic``: the
+       head word is shown with ``read_valid`` and leaves on ``read_ready``.
+   * - 1.3
+     - First in, first out
+     - FIFO bench, ``traffic``: each word read is compared with the oldest
+       word written, over 900 words at each ratio. Block bench,
+       ``ring_burst``, run ``+test=ring``: replies leave in the order of their
+       accesses, four outstanding.
+   * - 1.4
+     - Empty flag
+     - FIFO bench, ``fill_and_drain`` (``read_valid`` low after the drain),
+       ``crossing_delay`` (low until the pointer has crossed) and
+       ``reset_both``.
+   * - 1.5
+     - Full flag
+     - FIFO bench, ``fill_and_drain``: with nothing read, ``write_ready``
+       falls once the FIFO holds its words and stays low, and fewer than
+       four words fail the case. In the block the node's four
+       records bound the accesses in flight, so the request FIFO does not
+       fill from the ring port.
+   * - 1.6
+     - No overwrite when full, no read when empty
+     - FIFO bench, ``fill_and_drain``: a write held for 20 cycles at full
+       enters nothing, and the drain returns every word in order. The read
+       process fails on a word read from an empty FIFO.
+   * - 1.7
+     - Flags stay correct after full and empty
+     - Not tested inside the FIFO, because the bench does not read the
+       pointers. FIFO bench, ``ratio``: each fill and drain is followed by
+       random traffic and a second fill, which stall, repeat or lose words
+       on a wrong pointer.
+   * - 1.8
+     - Reset and the outputs after it
+     - FIFO bench, ``reset_both`` (each half released first in turn, empty
+       and not full after) and ``reset_in_traffic`` (no stale word after a
+       reset with words in flight). Block bench, ``test_resets``, run
+       ``+test=resets +dwell=2``: either reset clears both FIFOs, accesses
+       are answered BUSY until both halves are out of reset, held reads get
+       RESET_ERROR after a core reset and no reply after a ring reset.
+   * - 2.1
+     - Gray conversion
+     - FIFO bench, ``traffic``: the three-bit pointers wrap every eight
+       words, over 900 words at each ratio. A wrong conversion shows as a
+       lost, repeated or reordered word. The Gray code itself is not read,
+       and the crossings check does not judge it.
+   * - 2.2
+     - Synchronizers and their delay
+     - FIFO bench, ``crossing_delay``: a word written into an empty FIFO
+       reaches the read side after one to four read cycles. The crossings
+       check finds the two-stage pointer synchronizers (trial 14).
+   * - 2.3
+     - Fast write and slow read, and the reverse
+     - FIFO bench, ``ratio`` at the three period pairs above. Block bench,
+       ``test_ring``, run ``+test=ring``: the core at 0.941 and 1 ns against
+       the 5 ns ring, then at 8 ns, slower than the ring.
+
 Checklist record
 ================
 
 The crossings are recorded against the *CDC Self-Check List: 15 Items, How to
 Judge and Fix Each* (title translated from Chinese), by its item numbers.
-Verification of the items falls to three checks: the crossings check of
-sign-off on the final netlist, which finds each synchronizer's structure but
+Verification of the items falls to four checks. The crossings check of
+sign-off finds the structure of each synchronizer on the final netlist, and
 judges neither Gray coding, pulse width, data stability, reconvergence nor
-reset crossings; the testbench cases for each reset alone in mid-traffic and
-for an access in the first cycle after each reset; and the mode-switch
-simulation of the core clock, which must show no pulse shorter than 470.588 ps
-(half the ``clk_eth`` period at 1,062.5 MHz).
+reset crossings. The FIFO bench and the ring runs of the testbench cover the
+FIFOs (see FIFO test points). The resets run tests each reset alone in
+mid-traffic, with an access in every ring cycle of the reset and in each of
+the five ring cycles after it. The mode-switch simulation of the core clock
+must show no pulse shorter than 470.588 ps (half the ``clk_eth`` period at
+1,062.5 MHz).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 25 8 62
+   :widths: 5 20 7 38 30
 
    * - Item
      - Rule
      - Status
      - How
+     - Evidence
    * - 1
      - Two-stage synchronizer on every single-bit control crossing
      - Met
      - The reset levels, ``MODE``, grant and acknowledge each pass one
        two-stage synchronizer, and the logic behind uses only its last stage.
+     - ``rtl/fts_sync_bit.sv``, ``rtl/fts_sync_reset.sv``. Crossings check
+       on trial 14's final netlist, synchronizer and reset entries.
    * - 2
      - Pulses wide enough for the receiving clock
      - Met
@@ -214,11 +312,16 @@ simulation of the core clock, which must show no pulse shorter than 470.588 ps
        cycles, ``MODE`` is a register level, grant and acknowledge are
        four-phase levels, and the FIFO pointers hold each value until the next
        transfer.
+     - Run ``+test=resets +dwell=2`` holds each reset for 27 ``clk_ring``
+       cycles. ``make clock-mux-sim`` and ``make mode-switch-rtl`` for the mux
+       handshake, ``make fifo-bench`` for the pointers.
    * - 3
      - Levels synchronized as well
      - Met
      - Every level in the table above has its synchronizer. ``scan_mode`` is
        the only unsynchronized control and is static.
+     - Crossings check on trial 14's final netlist: no crossing without an
+       entry in ``eth`` or ``otn``. ``constraints/line.sdc``, test controls.
    * - 4
      - Synchronizer depth for the required MTBF
      - Open
@@ -226,18 +329,24 @@ simulation of the core clock, which must show no pulse shorter than 470.588 ps
        resolve at 941 ps. The kit gives no metastability constants, so no
        MTBF figure is claimed. ``fts_sync_bit`` and ``fts_sync_reset`` take a
        ``STAGES`` parameter if a third stage is needed.
+     - None. No MTBF can be computed without the kit's constants.
    * - 5
      - No combinational logic between source flop and synchronizer
      - Met
      - Every synchronizer input is a flop output or a pin. The reset levels
        pass the OR with ``scan_mode`` inside ``fts_sync_reset``, which is
        constant in functional modes.
+     - Crossings check on trial 14's final netlist, which takes a crossing
+       as a synchronizer only with one foreign signal into its first stage.
+       ``rtl/fts_sync_reset.sv``.
    * - 6
      - A synchronized signal leaves for a third domain only from a flop
      - Met
      - The grant and the acknowledge that cross between the line domains are
        flops. ``fifo_up`` and the FIFO resets combine signals of one domain
        and stay in it.
+     - ``rtl/fts_clock_mux.sv``, ``rtl/stonecrop_fts.sv``. Crossings check on
+       trial 14's final netlist, clock mux entry.
    * - 7
      - No reconvergence of separately synchronized copies
      - Met
@@ -245,17 +354,25 @@ simulation of the core clock, which must show no pulse shorter than 470.588 ps
        the last stage. ``MODE`` reaches the OTN side both directly and
        through the grant. The direct copy can only keep the branch closed, so
        a disagreement delays a switch and never opens two branches.
+     - ``rtl/stonecrop_fts.sv``, ``rtl/fts_clock_mux.sv``. The crossings
+       check does not judge reconvergence. ``make clock-mux-sim`` (20 phase
+       seeds) and ``make mode-switch-rtl`` show one branch open at a time.
    * - 8
      - Multi-bit values cross as Gray code, handshake or FIFO
      - Met
      - FIFO pointers cross in Gray code. FIFO words are never synchronized,
        they are read behind the pointer. No other bus crosses.
+     - ``rtl/fts_async_fifo.sv``. Crossings check on trial 14's final
+       netlist: 12 pointer synchronizer crossings, and 348 FIFO word
+       crossings qualified by them. ``make fifo-bench``.
    * - 9
      - Handshake data stable before the request
      - Met
      - A FIFO word is written in the same edge that advances the pointer and
        is first used two or more read edges later. The clock handshake
        carries no data.
+     - ``make fifo-bench``, ``crossing_delay`` and ``traffic`` (see FIFO test
+       points). The crossings check leaves data stability to the bench.
    * - 10
      - Data held longer than the worst crossing delay, with the path bounded
      - Met
@@ -263,11 +380,16 @@ simulation of the core clock, which must show no pulse shorter than 470.588 ps
        crossed back. The line-mode constraints bound every ring-to-core and
        core-to-ring path, pointers and words, to one core period with clock
        latency ignored, and the mux handshake paths likewise.
+     - ``constraints/line.sdc``, ``set_max_delay`` between ``clk_ring`` and
+       ``clk_core`` and between the line clocks. Exceptions check on trial
+       14: each of the 26 exceptions has its reason and matches a path.
    * - 11
      - Gray code only for values that step by one
      - Met
      - Each pointer advances by at most one per cycle. Its jump to zero in
        reset is seen only by a side that is already in reset (see Resets).
+     - ``make fifo-bench``, ``traffic`` and ``reset_in_traffic``. Run
+       ``+test=resets +dwell=2``, each reset with accesses held in the FIFOs.
    * - 12
      - One reset synchronizer per domain
      - Met
@@ -275,6 +397,9 @@ simulation of the core clock, which must show no pulse shorter than 470.588 ps
        mux. Assertion is synchronous by the project's rule, unlike the
        asynchronous assertion of the list, so resets need running clocks and
        the 16-cycle minimum width.
+     - ``rtl/stonecrop_fts.sv`` (``core_reset_sync``, ``ring_reset_sync``),
+       ``rtl/fts_clock_mux.sv``. Crossings check on trial 14's final netlist,
+       reset entry. Run ``+test=resets +dwell=2``.
    * - 13
      - Clock-gate enables from the gated clock's own domain, through an ICG
        cell
@@ -282,15 +407,26 @@ simulation of the core clock, which must show no pulse shorter than 470.588 ps
      - Each line branch enable is a flop on that branch's clock into an ICG
        cell, the scan branch enable is ``scan_mode``, and the three gated
        clocks are ORed only while at most one can be open.
+     - ``rtl/fts_clock_mux.sv``, ``rtl/fts_clock_gate.sv``. ``make
+       clock-mux-sim`` and ``make mode-switch-rtl``: no core clock pulse
+       shorter than 470.588 ps. The routed netlist has not been simulated to
+       the end with the present mux root.
    * - 14
      - Asynchronous clocks and crossing paths in the constraints
      - Met
      - The line-mode constraints set the maximum delays above, false hold
        paths between ring and core and between the line domains, and bounds
        on both reset pins.
+     - ``constraints/line.sdc`` (ring and core, line clock handshake,
+       resets). The constraint, constrained-endpoint and exceptions checks
+       passed on trial 14.
    * - 15
      - Structural CDC check clean
-     - Open
-     - The units lint clean in Verilator. The crossings check of sign-off
-       needs the final netlist and a listed scheme for every crossing in the
-       table above, and has not run.
+     - Met
+     - The crossings check of sign-off passed on trial 14's final netlist.
+       It found 371 crossings in ``eth`` and ``otn``, each taken by an entry
+       of ``signoff/stonecrop_fts.toml``, none without an entry, and no
+       register on a clock that the constraints do not define. Shift mode is
+       not searched, and the one entry of scheme other (a FIFO word on the
+       last flop of a chain) is taken on its reason alone.
+     - Sign-off run of trial 14, crossings check.

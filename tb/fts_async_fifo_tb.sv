@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
-// test points after "Asynchronous FIFO test points": basic function (write and read timing,
+// test points after question 1 of "2021 Espressif Campus Recruitment, Chip Positions, Early Round:
+// Questions Explained (Revised)": basic function (write and read timing,
 // order, empty, full, protection when full or empty, reset) and asynchronous handling
 // (gray pointers, synchronizer delay, both frequency ratios)
 module fts_async_fifo_tb;

@@ -124,6 +124,19 @@ module stonecrop_fts_tb;
   int        pause_left = 0;
   int        pauses_at_max = 0;
 
+  // reset cases
+  bit        refused_rows = 0;
+  bit        refused_starts = 0;
+  int        refused_row = 0;
+  bit        east_quiet = 0;
+  longint    east_quiet_from = 0;
+  longint    east_quiet_until = -1;
+  int        east_quiet_cycles = 0;
+  longint    enable_reply_cycle = -1;
+  longint    first_row_cycle = -1;
+  int        east_resumed = 0;
+  int        west_after_ring = 0;
+
   // The block is returned through an output argument, because Verilator 5.046 turns an if-else that
   // assigns one wide variable in both arms into a conditional expression and calls the function even
   // when its arm is not taken. As a return value it took a block from the moved client's stream in
@@ -149,6 +162,23 @@ module stonecrop_fts_tb;
     round_start = 0;
     block = '0;
     slot = '0;
+
+    // rows that the core must refuse: in and after a core reset, and while ENABLE is being set
+    if (!traffic && refused_rows) begin
+      refused_row = (refused_row + 1) % 10;
+      valid = 1;
+      round_start = refused_starts && refused_row == 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        octet_t bytes [8];
+        for (int i = 0; i < 8; i++) begin
+          bytes[i] = $urandom;
+        end
+        block[66 * lane +: 66] = make_block(0, bytes);
+        slot[6 * lane +: 6] = 4 * refused_row + lane;
+      end
+      return;
+    end
+
     if (pause_left > 0) begin
       pause_left--;
       return;
@@ -245,6 +275,20 @@ module stonecrop_fts_tb;
       if (cycle >= check_from && $isunknown({east_valid, east_block, east_client})) begin
         fail($sformatf("east pins unknown in cycle %0d", cycle));
       end
+
+      // from the second cycle of a core reset until the first row accepted after it leaves
+      if (east_quiet && cycle >= east_quiet_from && (east_quiet_until < 0 || cycle < east_quiet_until)) begin
+        east_quiet_cycles++;
+        if (east_valid !== 4'b0) begin
+          fail($sformatf("east_valid %b in cycle %0d, %0d cycles after the core reset and before any row taken after it can leave",
+                         east_valid, cycle, cycle - east_quiet_from + 2));
+        end
+      end else if (east_quiet && east_quiet_until >= 0 && cycle >= east_quiet_until) begin
+        east_quiet = 0;
+        if (east_valid == 4'b0) begin
+          fail($sformatf("first row taken after the core reset did not leave in cycle %0d", cycle));
+        end
+      end
       build_row(valid, round_start, block, slot);
       previous_stamp = stamp_value[55:0];
       stamp_value[55:0] = stamp_value[55:0] + (otn_clock ? OTN_UNITS : ETH_UNITS) + $urandom_range(255) - 128;
@@ -264,6 +308,10 @@ module stonecrop_fts_tb;
       west_slot = slot;
       west_stamp = stamp_value;
       model.west_cycle(cycle, valid, round_start, block, slot, stamp_value);
+      if (east_quiet && east_quiet_until < 0 && model.last_accept == cycle) begin
+        first_row_cycle = cycle;
+        east_quiet_until = cycle + latency(model.dwell);
+      end
       model.process_ready(cycle);
       if (cycle % 256 == 0) begin
         compare_until(cycle - 200);
@@ -375,7 +423,14 @@ module stonecrop_fts_tb;
     while (compared_until < last) begin
       compared_until++;
       if (compared_until >= check_from) begin
-        east_checked += model.compare(compared_until);
+        begin
+          int checked;
+          checked = model.compare(compared_until);
+          east_checked += checked;
+          if (east_quiet_until >= 0 && compared_until >= east_quiet_until) begin
+            east_resumed += checked;
+          end
+        end
 
         // rows leaving from the second cycle after a core reset were accepted after it
         if (frames_reset.size() > 0 && compared_until == frames_reset[0] + 2) begin
@@ -1437,9 +1492,37 @@ module stonecrop_fts_tb;
     finish_run(3000, 60);
   endtask
 
-  // each reset alone in mid-traffic, with an access in the first ring cycle after it ends
-  task automatic reset_release(bit core);
-    @(posedge clk_ring);
+  // an access in every ring cycle of a reset, each answered BUSY in its own word, and in every fifth
+  // cycle a word for another shim, which the node passes on also in reset
+  int reset_accesses = 0;
+  int reset_passed = 0;
+
+  task automatic ring_flood(int count);
+    reset_accesses = 0;
+    reset_passed = 0;
+    for (int i = 0; i < count; i++) begin
+      if (i % 5 == 4) begin
+        ring_pass($urandom_range(1), 1 + $urandom_range(14), $urandom_range(511), $urandom);
+        reset_passed++;
+      end else begin
+        void'(ring_submit($urandom_range(1), $urandom_range(511), $urandom, EXPECT_BUSY));
+        reset_accesses++;
+      end
+    end
+  endtask
+
+  // The pin rises just after the ring edge that takes the last word of the flood, and an access
+  // follows in each of the next five ring cycles. The first must be answered BUSY, since neither
+  // FIFO half can be out of reset in that cycle, and the fifth must be taken, four cycles after the
+  // reset ends. Once one access is taken, every later one is taken too.
+  task automatic release_sweep(string name, bit core, int addresses [5]);
+    int id [5];
+    int taken;
+    int busy_before;
+    busy_before = busy_seen;
+    while (ring_send.size() > 0) begin
+      @(posedge clk_ring);
+    end
     #0.05;
     if (core) begin
       rst_core_n = 1;
@@ -1447,15 +1530,47 @@ module stonecrop_fts_tb;
     end else begin
       rst_ring_n = 1;
     end
-    void'(ring_submit(OP_READ, ADDR_DWELL, 0, EXPECT_BUSY_OR_MODEL));
-    ring_gap(3);
-    void'(ring_submit(OP_READ, ADDR_DWELL, 0, EXPECT_MODEL));
+    for (int k = 0; k < 5; k++) begin
+      id[k] = ring_submit(OP_READ, addresses[k], 0, (k == 0) ? EXPECT_BUSY : ((k == 4) ? EXPECT_MODEL : EXPECT_BUSY_OR_MODEL));
+    end
+
+    // the core is not in reset, so the row of its first cycle after the ring reset is taken
+    if (!core) begin
+      @(core_tick);
+      if (west_valid && model.last_accept == cycle) begin
+        west_after_ring++;
+      end else begin
+        fail("no west row taken in the first core cycle after the ring reset");
+      end
+    end
     ring_wait_idle();
+
+    taken = 0;
+    for (int k = 0; k < 5; k++) begin
+      if (!ring_done.exists(id[k])) begin
+        continue;
+      end
+      if (ring_status[id[k]] != STATUS_BUSY && taken == 0) begin
+        taken = k + 1;
+      end else if (ring_status[id[k]] == STATUS_BUSY && taken > 0) begin
+        fail($sformatf("%s reset: access in ring cycle %0d after the release answered BUSY, one in cycle %0d was taken",
+                       name, k + 1, taken));
+      end
+    end
+    if (taken == 0) begin
+      fail($sformatf("%s reset: no access taken in the five ring cycles after the release", name));
+    end
+    if (busy_seen - busy_before != reset_accesses + taken - 1) begin
+      fail($sformatf("%s reset: %0d BUSY answers for %0d accesses in reset and %0d after it", name,
+                     busy_seen - busy_before, reset_accesses, taken - 1));
+    end
+    $display("resets: %s reset, %0d accesses in reset answered BUSY and %0d words passed; after the release ring cycles 1 to %0d answered BUSY, cycle %0d taken",
+             name, reset_accesses, reset_passed, taken - 1, taken);
   endtask
 
   task automatic test_resets();
     int assignment [40];
-    int busy_id;
+    int id;
     bit [31:0] value;
     for (int s = 0; s < 40; s++) begin
       assignment[s] = 1 + (s % 7);
@@ -1480,6 +1595,9 @@ module stonecrop_fts_tb;
     rst_core_n = 0;
     model.core_reset(cycle + 1);
     frames_reset.push_back(cycle + 1);
+    east_quiet = 1;
+    east_quiet_from = cycle + 3;
+    east_quiet_until = -1;
     for (int i = 0; i < ring_waiting.size(); i++) begin
       ring_waiting[i].status = STATUS_RESET_ERROR;
       ring_waiting[i].check_value = 0;
@@ -1487,47 +1605,84 @@ module stonecrop_fts_tb;
     if (ring_waiting.size() != 2) begin
       fail($sformatf("%0d accesses held at the core reset, expected 2", ring_waiting.size()));
     end
-    while (ring_send.size() > 0) begin
-      @(posedge clk_ring);
-    end
-    ring_gap(1);
-    busy_id = ring_submit(OP_READ, ADDR_DWELL, 0, EXPECT_BUSY);
-    while (!ring_done.exists(busy_id)) begin
-      @(posedge clk_ring);
-    end
-    repeat (4) @(posedge clk_ring);
+
+    // rows go on through the reset and after it, and none may be taken
+    traffic = 0;
+    drive_row = -1;
+    pause_left = 0;
+    refused_rows = 1;
+    refused_starts = 1;
     restart_streams();
     bench_select = 0;
     window_open = 0;
-    reset_release(1);
-    stop_traffic(0);
+
+    // the node sees the core reset within two ring cycles, so the words after those are accesses
+    while (ring_send.size() > 2) begin
+      void'(ring_send.pop_back());
+    end
+    ring_flood(25);
+    release_sweep("core", 1, '{ADDR_CALENDAR_A + 1, ADDR_DWELL, ADDR_CONTROL, ADDR_CALENDAR_B + 2, ADDR_DWELL});
     wait_cycles(150);
     reg_read(ADDR_SLOT_ERRORS, value);
     reg_read(ADDR_DROPPED_BLOCKS, value);
     reg_read(ADDR_CONTROL, value);
 
-    // traffic again after the core reset
+    // Rows without a round start while ENABLE is written cannot be taken, whenever the write lands,
+    // and row 0 follows in the core cycle after the reply is seen.
     configure(test_dwell, assignment);
-    start_traffic();
+    refused_starts = 0;
+    wait_cycles(10);
+    id = ring_submit(OP_WRITE, ADDR_CONTROL, {30'h0, model.mode, 1'b1}, EXPECT_MODEL);
+    while (!ring_done.exists(id)) begin
+      @(core_tick);
+    end
+    traffic = 1;
+    refused_rows = 0;
+    enable_reply_cycle = cycle;
     run_rounds(20);
+    if (first_row_cycle != enable_reply_cycle + 1) begin
+      fail($sformatf("first row after the core reset taken in cycle %0d, row 0 was driven in cycle %0d",
+                     first_row_cycle, enable_reply_cycle + 1));
+    end
 
-    // ring reset alone: the core keeps its registers and traffic
+    // ring reset alone in mid-traffic, with two reads held in the node by a full ring: the core keeps
+    // its registers and traffic, and neither read gets a reply
     reg_read(ADDR_DROPPED_BLOCKS, value);
     ring_wait_idle();
-    @(posedge clk_ring);
+    for (int i = 0; i < 4; i++) begin
+      ring_pass(OP_READ, 1 + i, 'h66, $urandom);
+    end
+    void'(ring_submit(OP_READ, ADDR_CORRECTION_ETH + 1, 0, EXPECT_MODEL));
+    ring_pass(OP_WRITE, 5, 'h13, $urandom);
+    void'(ring_submit(OP_READ, ADDR_CORRECTION_ETH + 2, 0, EXPECT_MODEL));
+    for (int i = 0; i < 30; i++) begin
+      ring_pass(OP_WRITE, 1 + (i % 15), i, $urandom);
+    end
+    repeat (14) @(posedge clk_ring);
     #0.05;
     rst_ring_n = 0;
-    node_outstanding = 0;
-    repeat (8) @(posedge clk_ring);
-    busy_id = ring_submit(OP_READ, ADDR_DWELL, 0, EXPECT_BUSY);
-    while (!ring_done.exists(busy_id)) begin
-      @(posedge clk_ring);
+    while (ring_send.size() > 2) begin
+      void'(ring_send.pop_back());
     end
-    repeat (10) @(posedge clk_ring);
-    reset_release(0);
+    if (ring_waiting.size() != 2) begin
+      fail($sformatf("%0d accesses held at the ring reset, expected 2", ring_waiting.size()));
+    end
+    while (ring_waiting.size() > 0) begin
+      ring_forget(ring_waiting[0].id);
+    end
+    ring_flood(25);
+    release_sweep("ring", 0, '{ADDR_CALENDAR_B + 1, ADDR_DWELL, ADDR_CONTROL, ADDR_CALENDAR_B + 5, ADDR_DWELL});
     run_rounds(10);
     disable_and_drain();
     check_counters(0, 0, 0);
+
+    $display("resets: west rows refused from the core reset to cycle %0d, where the ENABLE reply was seen; row 0 taken in cycle %0d, left in cycle %0d",
+             enable_reply_cycle, first_row_cycle, east_quiet_until);
+    $display("resets: east pins quiet for %0d cycles from the second cycle of the core reset; %0d east blocks after it, each %0d cycles after its row; %0d west rows taken in the first core cycle after the ring reset",
+             east_quiet_cycles, east_resumed, latency(test_dwell), west_after_ring);
+    if (east_quiet_cycles < 200 || east_resumed < 1000 || west_after_ring < 1) begin
+      fail("resets run did not reach its cases");
+    end
     finish_run(1500, 80);
   endtask
 

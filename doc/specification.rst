@@ -750,10 +750,12 @@ Sizes
 The first synthesis with the flow's settings gave 154,798 cells at
 ``CLIENTS`` = 32 and 135,158 at 20, so each context costs about 1,640 cells
 and the rest of the block about 102,000. ``CLIENTS`` is set to 20, the
-least accepted value and the nearest to the planned 50,000 instances, and the
-planned size is corrected to about 135,000 cells. That is 2.7 times the
-required 50,000 instances, and it stands as a listed miss against that
-figure. The specification's limits set the size at 100,000 cells, twice the
+least accepted value and the nearest to the planned 50,000 instances. The
+present RTL synthesizes to 142,359 cells with the flow's settings (the adders
+mapped apart, the row stamp copied for each consumer and the register arrays
+mapped word by word), so the planned size is corrected to about 142,000
+cells. That is 2.8 times the required 50,000 instances, and it stands as a
+listed miss against that figure. The specification's limits set the size at 100,000 cells, twice the
 required figure, and the sign-off check allows 1.5 times that. The limits are
 locked and are not this project's to change, so a pass of that check says
 nothing about the requirement.

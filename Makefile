@@ -384,3 +384,48 @@ $(VIEWS_DIR)/stonecrop_fts_%.lib: $(VIEWS_ODB) $(VIEWS_LIB_SPEF) flow/write_view
 	  VIEW_SPEF=$(if $(VIEWS_LIB_SPEF),$(VIEWS_DIR)/stonecrop_fts_$(lastword $(subst _, ,$*)).spef) \
 	  $(WRITE_VIEW) > $@.log 2>&1 || { rm -f $@; tail -5 $@.log; exit 1; }
 	test -s $@ || { rm -f $@; echo "views: $@ is empty"; exit 1; }
+
+# read-back of the views as the chip uses them: a small top around the abstract and each timing model, placed and
+# timed, against the routed block's own timing of the same ports read from the netlist and parasitics views
+READBACK_DIR ?= $(BUILD)/readback
+# Liberty arc against the block's own figure, in ps, with the top's edges at the pins and with sharp edges
+READBACK_TOLERANCE ?= 10
+READBACK_SHARP_TOLERANCE ?= 5
+READBACK_SESSIONS ?= $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+READBACK_PLACE = READBACK_VIEWS=$(VIEWS_DIR) READBACK_DIR=$(READBACK_DIR)
+READBACK_RUN = $(READBACK_PLACE) READBACK_TOLERANCE=$(READBACK_TOLERANCE) READBACK_SHARP_TOLERANCE=$(READBACK_SHARP_TOLERANCE) \
+  MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*))
+
+.PHONY: readback readback-views
+.SECONDARY: $(foreach session,$(READBACK_SESSIONS),$(READBACK_DIR)/top_$(session).txt $(READBACK_DIR)/block_$(session).txt)
+
+readback: $(foreach session,$(READBACK_SESSIONS),$(READBACK_DIR)/compare_$(session).txt)
+	cat $^ | tee $(READBACK_DIR)/readback.txt
+	! grep -q FAIL $(READBACK_DIR)/readback.txt
+
+# Every view must be there, and the read-back never writes one. The list of views with their dates changes only when
+# a view does, so that new views are read back again.
+readback-views:
+$(READBACK_DIR)/views.list: readback-views
+	mkdir -p $(READBACK_DIR)
+	for view in $(VIEWS); do test -s $$view || { echo "readback: $$view is missing or empty"; exit 1; }; done
+	ls -l --time-style=full-iso $(VIEWS) > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(READBACK_DIR)/readback_top.v: tests/readback_top.py $(READBACK_DIR)/views.list
+	python3 tests/readback_top.py $@
+
+$(READBACK_DIR)/readback_top.odb: $(READBACK_DIR)/readback_top.v tests/readback.tcl
+	READBACK_STEP=place $(READBACK_PLACE) openroad -threads 2 -no_init -exit tests/readback.tcl > $(READBACK_DIR)/place.log 2>&1 \
+	  || { rm -f $@; tail -5 $(READBACK_DIR)/place.log; exit 1; }
+
+$(READBACK_DIR)/top_%.txt: $(READBACK_DIR)/readback_top.odb tests/readback.tcl
+	READBACK_STEP=top $(READBACK_RUN) openroad -threads 2 -no_init -exit tests/readback.tcl > $(READBACK_DIR)/top_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(READBACK_DIR)/top_$*.log; exit 1; }
+
+$(READBACK_DIR)/block_%.txt: $(READBACK_DIR)/top_%.txt tests/readback.tcl
+	READBACK_STEP=block $(READBACK_RUN) sta -threads 2 -no_init -exit tests/readback.tcl > $(READBACK_DIR)/block_$*.log 2>&1 \
+	  || { rm -f $@; tail -5 $(READBACK_DIR)/block_$*.log; exit 1; }
+
+$(READBACK_DIR)/compare_%.txt: $(READBACK_DIR)/top_%.txt $(READBACK_DIR)/block_%.txt tests/readback.tcl
+	READBACK_STEP=compare $(READBACK_RUN) tclsh tests/readback.tcl || { rm -f $@; exit 1; }

@@ -125,6 +125,167 @@ root inverter, so they apply to the netlist and not to a model. Setting the
 Tcl variable ``clock_tree_built`` to 1 before they are read gives propagated
 clocks.
 
+Read-back
+---------
+
+``make readback`` uses the views as the chip will, from the views folder, and
+writes nothing into it. A small top is generated in the build, with the
+block placed from its abstract at (40, 40) um in a 320 by 240 um die, and
+``DFFHQNx1_ASAP7_75t_R`` registers a few microns off the pins that they drive
+or capture. Each register that drives a block input does so through a
+``BUFx4_ASAP7_75t_R``, and every clock pin of the block has a
+``BUFx8_ASAP7_75t_R`` of its own, the weakest drivers that the port timing
+above allows. The top is timed in OpenROAD with wires estimated from
+placement, one session for each mode and corner, each reading the kit's cells
+of its corner and the model of that mode and corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Data input
+     - Data output
+     - Ring input
+     - Ring output
+   * - ``eth``
+     - ``west_block[0]``
+     - ``east_block[0]``
+     - ``ring_in_data[0]``
+     - ``ring_out_data[0]``
+   * - ``otn``
+     - ``west_block[1]``
+     - ``east_block[1]``
+     - ``ring_in_data[0]``
+     - ``ring_out_data[0]``
+   * - ``shift``
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     -
+     -
+
+The Liberty arcs are read from the top's paths: the setup and hold time at
+each input pin, and the clock-to-output delay at each output pin at the load
+that the top hangs on it. They are compared with the block's own timing of the
+same pins, read in OpenSTA from the netlist and parasitics views with the
+mode's constraints, as the model was written, except that the core clock stays
+generated at the mux output. For an input, the block's figure is the data
+delay from the pin to the register plus the register's check, less the clock
+latency to that register, and for an output it is the latest arrival after the
+clock edge at the pin. Each is taken twice, once with sharp edges at the block's
+pins and once with the edges that the top's drivers give (19 to 22 ps at the
+data pins, about 40 ps at the core clock pins, at SS), both at the top's
+load. Note that the edge at ``clk_eth`` does not reach the block's figures
+for the core registers, which came out the same with 43 ps and with 111 ps
+there, while the edge at ``clk_ring`` does reach the ring registers.
+
+The read-back fails when a view is missing, when a report cannot be read, or
+when an arc differs from the block's own figure by more than 5 ps with sharp
+edges or by more than 10 ps with the top's edges. With sharp edges the
+setup and hold arcs agree to 0.1 ps. The clock-to-output arcs come out up to
+3.7 ps late, because the model scales them along the output cell's own load
+table and not along the extracted net. The 5 ps lie above this and below the
+25 ps that a driving cell adds to every arc when a model is written with one.
+A model with another corner's delays is off by more than 100 ps. The top's
+edges slow the block's first input stage, which a single-valued check cannot
+show, by up to 8.3 ps at SS, so 10 ps are allowed there.
+
+The views of trial 14's routed block pass in every mode and corner. The
+largest differences are given below in ps, with the top's edges and, in
+parentheses, with sharp edges. A positive figure means that the arc is larger
+than the block's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Data input setup
+     - Data input hold
+     - Data output
+     - Ring input setup
+     - Ring input hold
+     - Ring output
+   * - ``eth`` SS
+     - -8.0 (0.0)
+     - 8.0 (0.0)
+     - 3.3 (3.3)
+     - -0.4 (0.0)
+     - 0.4 (0.0)
+     - -3.3 (3.7)
+   * - ``otn`` SS
+     - -8.3 (0.0)
+     - 8.3 (0.0)
+     - 3.3 (3.3)
+     - -0.4 (0.0)
+     - 0.4 (0.0)
+     - -3.3 (3.7)
+   * - ``shift`` SS
+     - 2.9 (0.0)
+     - -2.7 (0.0)
+     - -5.8 (3.1)
+     -
+     -
+     -
+   * - ``eth`` TT
+     - -5.0 (0.0)
+     - 5.0 (0.0)
+     - 2.2 (2.2)
+     - -0.3 (0.0)
+     - 0.3 (0.0)
+     - -1.8 (2.4)
+   * - ``otn`` TT
+     - -5.1 (0.0)
+     - 5.1 (0.0)
+     - 2.2 (2.2)
+     - -0.3 (0.0)
+     - 0.3 (0.0)
+     - -1.8 (2.4)
+   * - ``shift`` TT
+     - 1.0 (0.0)
+     - -0.9 (0.0)
+     - -2.7 (2.0)
+     -
+     -
+     -
+   * - ``eth`` FF
+     - -3.3 (0.0)
+     - 3.3 (0.0)
+     - 1.6 (1.6)
+     - 0.1 (0.0)
+     - -0.1 (0.0)
+     - -1.1 (1.9)
+   * - ``otn`` FF
+     - -3.4 (0.0)
+     - 3.4 (0.0)
+     - 1.6 (1.6)
+     - 0.1 (0.0)
+     - -0.1 (0.0)
+     - -1.1 (1.9)
+   * - ``shift`` FF
+     - 0.4 (0.0)
+     - -0.5 (0.0)
+     - -1.5 (1.4)
+     -
+     -
+     -
+
+Each model was written in a session of its own and without port drivers, and
+the read-back shows both. The FF models give ``east_block[0]`` 301.7 ps
+against 504.1 ps at SS, each within 1.6 ps of the block's own figure at that
+corner, and no input arc carries a driver's delay.
+
+The read-back leaves the following to the chip:
+
+* The models hold only the latest clock-to-output delay, which the top also
+  uses for hold. The earliest arrival is up to 24.2 ps earlier at SS
+  (``east_block[0]``, 504.1 against 479.9 ps) and 13.1 ps at FF, so hold at the
+  chip's capturing registers must be checked with that much less, or on the
+  netlist and parasitics views.
+* With ``BUFx4`` edges at the west pins the setup arcs are up to 8.3 ps
+  optimistic at SS. A weaker driver makes this worse.
+* The top has no clock tree, so its registers clock about 300 ps ahead of the
+  block's and its hold at the west pins fails by up to 160 ps. The chip's tree
+  must balance against the block's insertion, as given in `Clocks`_.
+
 Outline and pins
 ================
 

@@ -175,3 +175,21 @@ record.
      - 0 after eight iterations
      - 142,100 (``CLIENTS`` = 20)
      - 20,998 synthesis
+   * - `trial-15 <trial-15.rst>`_ (15a)
+     - global routing, stopped (new clock script)
+     - +0.86 after the tree
+     - not read
+     - -216.9 on global routes, 2,933 endpoints
+     - 0 after 30 and 15 extra iterations
+     - not run
+     - 142,100 (trial 14 netlist)
+     - 20,998 synthesis
+   * - `trial-15 <trial-15.rst>`_ (15b)
+     - GDS; sign-off's slack and electrical groups alone
+     - -773.0 on trial 14's second global routes, -1.8 after repair; -65.8 / -6.8 signed off
+     - -3.66 / -0.01 ns signed off
+     - 796 hold buffers on global routes; -4.1 at FF signed off
+     - trial 14's
+     - 0 after eight iterations
+     - 142,100 (trial 14 netlist)
+     - 20,998 synthesis

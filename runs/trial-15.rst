@@ -133,3 +133,93 @@ printed only its seed line, so it had not finished the first of its three
 phases, and it was stopped to leave memory for detailed routing. The
 simulation of the whole netlist in this form is too slow to be read in a
 session; the mux's pulse widths on the routed netlist stay unjudged.
+
+Detailed routing and finish (trial 15b)
+---------------------------------------
+
+``make final`` on 12 threads routed the block in 3 h 8 min with a peak of
+43.9 GB resident (ORFS's log), and converged in eight iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 75724.
+   [INFO DRT-0199]   Number of violations = 20866.
+   [INFO DRT-0199]   Number of violations = 18753.
+   [INFO DRT-0199]   Number of violations = 976.
+   [INFO DRT-0199]   Number of violations = 55.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1380114 um.
+
+The first iterations took 42 and 58 minutes, against 26 and 35 in trial 14,
+with other jobs on the machine during the first. The finish took 14 minutes.
+doc/layout.png is this routed block.
+
+The own checks on the routed database (``flow/check_final.tcl``, no
+derates; ``flow/check_floorplan.tcl``):
+
+.. code-block:: text
+
+   slvt: 24826 of 143103 cells, 17.3%
+   eth: core clock insertion 453.2 ps, skew 176.7 ps over 19053 clock pins
+   otn: core clock insertion 455.0 ps, skew 175.3 ps over 19053 clock pins
+   floorplan check: clean
+
+The tree is trial 14's, so the clock misses as it did (462.5 and 186.6 ps).
+
+Sign-off's slack and electrical groups were run alone on this layout
+(``signoff run signoff/stonecrop_fts.toml --only slack,electrical -j 10``,
+19 minutes); the whole recorded run was not made, so runs/signoff.csv still
+holds trial 14's figures:
+
+.. code-block:: text
+
+   fail setup/eth/SS: -0.065779 ns (at least 0), release_path.contexts.la1_client[23]$_DFF_P_/QN
+        to release_path.contexts.la2_client_residence[202]$_DFF_P_/D; 297 of 39428 endpoints miss, by 3.66 ns in all
+   fail setup/otn/SS: -0.006779 ns (at least 0), ... 2 of 39428 endpoints miss, by 0.00814 ns in all
+   fail hold/eth/FF: -0.004113 ns (at least 0), release_path.contexts.residence[1009]$_DFFE_PP_/QN
+        to release_path.contexts.residence[1056]$_DFFE_PP_/SI; 1 of 39406 endpoints miss
+   fail slew/eth/SS: 51 pins over; worst _187805_/A3 0.3453 ns (at most 0.32)
+   fail slew/eth/FF: 66 pins over; worst _182853_/B 0.3587 ns (at most 0.32)
+   slack: 49 of 54 items passed; electrical: 10 of 20 items passed
+
+Setup at TT and FF and hold at SS and TT pass in every mode, and no pin is
+over the capacitance limit. The worst setup family is the one that read
+-239 ps on trial 14's first global routes (the context read's client match
+into the held residence); on global routes the setup session had left it at
+-1.8 ps, so detailed routing cost it about 64 ps. The slew misses are
+within 12% of the limit, on nets that the repair judged within four fifths
+of it on global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Trial 14
+     - Trial 15b
+   * - Setup eth / otn at SS (ps)
+     - -885.4 / -826.4
+     - -65.8 / -6.8
+   * - Endpoints missing setup, eth SS
+     - 950
+     - 297
+   * - Setup at TT / FF, eth (ps)
+     - -460.9 / -272.6
+     - met / met
+   * - Worst hold (ps)
+     - -49.9 (FF, 64 endpoints)
+     - -4.1 (FF, 1 endpoint)
+   * - Pins over the slew limit, SS / FF
+     - 359 / not read
+     - 51 / 66
+   * - Pins over the capacitance limit
+     - 5
+     - 0
+   * - Insertion / skew, eth, own check (ps)
+     - 462.5 / 186.6
+     - 453.2 / 176.7
+
+Not run on this layout: the rest of sign-off (LVS, DRC, routing rules,
+clocks, IR, power, the function checks and the RTL comparison), the scan
+shift simulation and the mode-switch simulation.

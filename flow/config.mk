@@ -74,6 +74,13 @@ export POST_GLOBAL_ROUTE_TCL = $(STONECROP_ROOT)/flow/post_global_route.tcl
 # setup repair on the global routes works on the worst 10% of the failing endpoints, in at most 10 passes
 export GRT_TNS_END_PERCENT = 10
 export GRT_SETUP_PASSES = 10
+# Trial 15b left the line modes at -1.8 ps on global routes and signed off at -65.8 ps: detailed routing cost the
+# client match into the residence about 64 ps. The last session repairs setup to 40 ps above zero on global routes,
+# and the routed ECO closes the rest.
+export GRT_SETUP_MARGIN = 40
+# Its slew misses (51 pins at SS) were up to 12% over the limit on nets that global routes put within four fifths
+# of it, so the session buffers slew to within 65% of the limit.
+export GRT_SLEW_MARGIN = 35
 export MIN_CLK_ROUTING_LAYER = M5
 
 # routing

@@ -18,11 +18,11 @@ set report [open $::env(REPORTS_DIR)/5_1_setup.rpt w]
 puts $report [eco_figures "line modes before"]
 set before [eco_snapshot]
 
-# slew and capacitance with the shift session's margins, on the new routes
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+# slew and capacitance with a margin, on the new routes
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10 -verbose
 puts $report [eco_figures "line modes after slew"]
 
-repair_timing -setup -setup_margin 0 -repair_tns $::env(GRT_TNS_END_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_TNS_END_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -verbose
 puts $report [eco_figures "line modes after setup"]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_legalize $before

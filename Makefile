@@ -133,9 +133,10 @@ $(SETUP_GRT): $(SHIFT_HOLD) flow/setup_grt.tcl flow/stonecrop_fts.sdc
 route: grt $(SETUP_GRT)
 	TMPDIR=/tmp $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) $(ORFS_AT) NUM_CORES=$(ROUTE_THREADS) route
 
-# routed ECO: port buffers, shift hold, slew, capacitance, setup and hold on the extracted routed block, then an
-# incremental route. Its result replaces 5_route.odb, which the finish stage reads. Its repair sessions ran on
-# trial 11's route, but its detailed route has never finished (runs/trial-12.rst), so make final does not run it yet.
+# routed ECO with new cells: port buffers, shift hold, slew, capacitance, setup and hold on the extracted routed
+# block, then an incremental route. Its result replaces 5_route.odb, which the finish stage reads. Its repair
+# sessions ran on trial 11's route, but its detailed route has never finished (runs/trial-12.rst), so make final
+# runs the threshold-swap ECO below instead.
 ECO_THREADS ?= 6
 # the routed and filled database of the route step
 ECO_INPUT := 5_3_fillcell.odb
@@ -161,18 +162,24 @@ $(FLOW_RESULTS)/5_6_eco_route.odb: $(FLOW_RESULTS)/$(ECO_INPUT) $(ECO_SCRIPTS) $
 	TMPDIR=/tmp $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) /usr/bin/time -v -o $(FLOW_LOGS)/5_6_eco_route.time \
 	  $(ORFS_AT) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 	$(MAKE) eco-figures
-	grep -E 'Elapsed|Maximum resident' $(FLOW_LOGS)/5_6_eco_route.time >> $(FLOW_REPORTS)/5_eco.rpt
+	grep -E 'Elapsed|Maximum resident' $(FLOW_LOGS)/5_6_eco_route.time >> $(ECO_SUMMARY)
 	test -s $@
 
-# figures before and after the ECO, each mode at each corner in a session of its own, three at a time
+# figures before and after an ECO, each mode at each corner in a session of its own, three at a time
 ECO_FIGURES := $(FLOW_WORK)/eco_figures
+ECO_BEFORE_ODB ?= $(FLOW_RESULTS)/$(ECO_INPUT)
+ECO_BEFORE_SPEF ?= $(FLOW_RESULTS)/5_4_eco_before.spef
+ECO_AFTER_ODB ?= $(FLOW_RESULTS)/5_6_eco_route.odb
+ECO_AFTER_SPEF ?= $(FLOW_RESULTS)/5_6_eco_route.spef
+ECO_REPORTS ?= $(FLOW_REPORTS)/5_4_eco_shift.rpt $(FLOW_REPORTS)/5_5_eco_repair.rpt $(FLOW_REPORTS)/5_6_eco_route.rpt
+ECO_SUMMARY ?= $(FLOW_REPORTS)/5_eco.rpt
 .PHONY: eco-figures
 eco-figures:
 	mkdir -p $(ECO_FIGURES)
 	rm -f $(ECO_FIGURES)/*.txt
 	for stage in before after; do \
-	  if [ $$stage = before ]; then odb=$(FLOW_RESULTS)/$(ECO_INPUT); spef=$(FLOW_RESULTS)/5_4_eco_before.spef; \
-	  else odb=$(FLOW_RESULTS)/5_6_eco_route.odb; spef=$(FLOW_RESULTS)/5_6_eco_route.spef; fi; \
+	  if [ $$stage = before ]; then odb=$(ECO_BEFORE_ODB); spef=$(ECO_BEFORE_SPEF); \
+	  else odb=$(ECO_AFTER_ODB); spef=$(ECO_AFTER_SPEF); fi; \
 	  for corner in slow fast; do \
 	    for mode in eth otn shift; do \
 	      ECO_STAGE=$$stage ECO_MODE=$$mode ECO_CORNER=$$corner ECO_ODB=$$odb ECO_SPEF=$$spef \
@@ -184,11 +191,41 @@ eco-figures:
 	  done; \
 	done
 	test $$(ls $(ECO_FIGURES)/*.txt | wc -l) = 12
-	cat $(FLOW_REPORTS)/5_4_eco_shift.rpt $(FLOW_REPORTS)/5_5_eco_repair.rpt $(FLOW_REPORTS)/5_6_eco_route.rpt \
-	  $(ECO_FIGURES)/before_*.txt $(ECO_FIGURES)/after_*.txt > $(FLOW_REPORTS)/5_eco.rpt
-	cat $(FLOW_REPORTS)/5_eco.rpt
+	cat $(ECO_REPORTS) $(ECO_FIGURES)/before_*.txt $(ECO_FIGURES)/after_*.txt > $(ECO_SUMMARY)
+	cat $(ECO_SUMMARY)
 
-final: route
+# routed ECO by threshold swaps, part of make final
+# Sign-off's parasitics are the OpenRCX extraction with the kit's rules that the stage makes itself (trial 15b's
+# final extraction and sign-off's were equal line for line). A threshold swap keeps every footprint and wire, so the
+# detailed route is kept whole. The stage's database takes the place of 5_route.odb, which the finish stage reads.
+ECO_VT := $(FLOW_RESULTS)/5_4_eco_vt.odb
+ECO_VT_RUN := TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(ECO_THREADS) ECO_INPUT=5_3_fillcell.odb run
+ECO_VT_SCRIPTS := flow/eco_session.tcl flow/eco_extract.tcl flow/eco_hold_list.tcl flow/eco_vt.tcl flow/eco_report.tcl
+
+$(FLOW_RESULTS)/5_3_fillcell.odb: | route
+
+$(ECO_VT): $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_VT_SCRIPTS) $(ECO_CONSTRAINTS)
+	rm -f $(FLOW_RESULTS)/5_4_eco_hold_*.cells $(FLOW_RESULTS)/5_4_eco_hold_*.flops $(FLOW_RESULTS)/5_4_eco_vt_*.slack
+	$(ECO_VT_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	pids=""; for mode in eth otn shift; do \
+	  $(ECO_VT_RUN) ECO_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/eco_hold_list.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_$$mode \
+	    > $(FLOW_WORK)/eco_hold_$$mode.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	$(ECO_VT_RUN) ECO_MODE=eth ECO_VT_IN=5_3_fillcell.odb ECO_VT_OUT=5_4_eco_vt_eth.odb ECO_HOLD_APPLY=0 \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_eth
+	$(ECO_VT_RUN) ECO_MODE=otn ECO_VT_IN=5_4_eco_vt_eth.odb ECO_VT_OUT=5_4_eco_vt_otn.odb ECO_HOLD_APPLY=0 \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_otn
+	$(ECO_VT_RUN) ECO_MODE=shift ECO_VT_IN=5_4_eco_vt_otn.odb ECO_VT_OUT=5_4_eco_vt.odb ECO_HOLD_APPLY=1 \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt_shift
+	$(MAKE) eco-figures ECO_BEFORE_ODB=$(FLOW_RESULTS)/5_3_fillcell.odb ECO_AFTER_ODB=$@ \
+	  ECO_BEFORE_SPEF=$(FLOW_RESULTS)/5_4_eco_before.spef ECO_AFTER_SPEF=$(FLOW_RESULTS)/5_4_eco_before.spef \
+	  ECO_REPORTS="$(addprefix $(FLOW_REPORTS)/5_4_eco_,hold_eth.rpt hold_otn.rpt hold_shift.rpt vt_eth.rpt vt_otn.rpt vt_shift.rpt)" \
+	  ECO_SUMMARY=$(FLOW_REPORTS)/5_4_eco.rpt
+	test -s $@
+
+final: route $(ECO_VT)
+	cmp -s $(ECO_VT) $(FLOW_RESULTS)/5_route.odb || cp -p $(ECO_VT) $(FLOW_RESULTS)/5_route.odb
 	TMPDIR=/tmp $(ORFS) finish
 
 # sign-off of the routed block, then the project's own checks of what the command does not measure

@@ -105,3 +105,11 @@ export ECO_TNS_END_PERCENT = 5
 export ECO_SETUP_ITERATIONS = 100
 # SLVT share that the threshold swaps may fill, under the specification's 32%
 export ECO_SLVT_LIMIT_PCT = 30
+# The threshold-swap ECO times the block as sign-off does (its extraction, one mode at one corner), and keeps a few
+# picoseconds for what it does not model alike. A cell on a hold path is slowed only where every pin of it has the
+# guard's setup slack at SS in every mode. A flop moves to SLVT only where its pins keep 10 ps of hold at FF: at FF
+# the SLVT SDFHx1 launches up to 4 ps earlier than the LVT one and asks up to 3.4 ps more hold.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_SETUP_GUARD = 30
+export ECO_FLOP_HOLD_GUARD = 10

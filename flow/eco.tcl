@@ -19,44 +19,8 @@ eco_legalize $before
 # move to SLVT, worst paths first, as long as the share of SLVT cells stays under the stage's limit. Flops and the
 # clock tree keep their flavour. The swaps come before the incremental global routing starts, since it would take
 # every net of a swapped cell as changed and remove its detailed wire (22,804 nets in a first run).
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $master]} continue
-  incr cells
-  if {[string match *_SL $master]} {
-    incr slvt
-  }
-}
-set room [expr {int($cells * $::env(ECO_SLVT_LIMIT_PCT) / 100.0) - $slvt}]
-
-# Each pass takes the worst path to every failing endpoint as it stands after the previous one.
-set swapped 0
-for {set pass 1} {$pass <= 5 && $room > 0} {incr pass} {
-  set count 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
-                  -sort_by_slack] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[$pin is_top_level_port]} continue
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> function]} continue
-      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [string match clk* [$inst getName]]} continue
-      set faster [[ord::get_db] findMaster ${function}_ASAP7_75t_SL]
-      if {$faster eq "NULL" || $room <= 0} continue
-      $inst swapMaster $faster
-      incr count
-      incr room -1
-    }
-  }
-  incr swapped $count
-  puts $report "threshold swaps, pass $pass: $count cells to SLVT"
-  puts $report [eco_figures "after threshold swap pass $pass"]
-  if {$count == 0} break
-}
-
+set room [eco_slvt_room $::env(ECO_SLVT_LIMIT_PCT)]
+eco_swap_setup $report 0 room
 global_route -start_incremental
 est::set_parasitics_src detailed_routing
 

@@ -159,3 +159,69 @@ proc eco_new_instances {before} {
   }
   return $names
 }
+
+# cells that the threshold swaps may take to SLVT before its share of the cells passes limit_pct
+proc eco_slvt_room {limit_pct} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {int($cells * $limit_pct / 100.0) - $slvt}]
+}
+
+# Flops, latches, clock gates and the clock tree keep their flavour in the setup swaps.
+proc eco_swappable {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [string match clk* [$inst getName]]} {
+    return 0
+  }
+  return [regexp {_ASAP7_75t_(L|R|SL)$} $master]
+}
+
+# the same cell in another flavour: SL, L or R
+proc eco_flavour {inst flavour} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master -> function]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${function}_ASAP7_75t_$flavour]
+}
+
+# threshold swaps
+# A routed block gains most from threshold swaps, which keep every footprint and wire. Cells on the paths that miss
+# the margin move to SLVT, worst paths first, while room (a variable of the caller, counted down) lasts. Flops move
+# only if named in flops (a dict). Each pass takes the worst path to every such endpoint as it stands after the
+# previous one. Returns the cells swapped.
+proc eco_swap_setup {report margin room_name {flops {}}} {
+  upvar $room_name room
+  set swapped {}
+  for {set pass 1} {$pass <= 5 && $room > 0} {incr pass} {
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $margin -sort_by_slack] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {!([eco_swappable $inst] || [dict exists $flops [$inst getName]])} continue
+        if {[string match *_SL [[$inst getMaster] getName]]} continue
+        set faster [eco_flavour $inst SL]
+        if {$faster eq "NULL" || $room <= 0} continue
+        $inst swapMaster $faster
+        lappend swapped [$inst getName]
+        incr count
+        incr room -1
+      }
+    }
+    puts $report "threshold swaps, pass $pass: $count cells to SLVT"
+    puts $report [eco_figures "after threshold swap pass $pass"]
+    if {$count == 0} break
+  }
+  return $swapped
+}

@@ -306,10 +306,14 @@ SWITCH := $(BUILD)/mode_switch
 SWITCH_ODB ?= $(FLOW_RESULTS)/6_final.odb
 SWITCH_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 SWITCH_CLOCK_NETWORK ?= propagated
-SWITCH_NETLIST ?= $(basename $(SWITCH_SDF_SS)).v
+SWITCH_NETLIST ?= $(SWITCH)/6_final_SS.v
 SWITCH_SDF_SS ?= $(SWITCH)/6_final_SS.sdf
 SWITCH_SDF_FF ?= $(SWITCH)/6_final_FF.sdf
 SWITCH_ROUNDS ?= 3
+SWITCH_TIMEOUT ?= 1500
+SWITCH_CORNERS ?= SS FF
+SWITCH_PLUSARGS ?=
+SWITCH_RUN := $(SWITCH)/netlist
 
 .PHONY: mode-switch mode-switch-rtl mode-switch-netlist
 
@@ -326,35 +330,58 @@ mode-switch-rtl:
 	  grep -v '^- ' $(SWITCH)/rtl/run_$$seed.log | tail -1 | grep -qx "MODE-SWITCH PASS"; \
 	done
 
-# netlist and SDF of one corner (the last word of the name) from the routed database, with plain instance names, the
-# core clock mux output and the clock arrival for the testbench
+# netlist, SDF, clock arrival and clock mux path of one corner (the last word of the name) from the routed database,
+# with plain instance names
 $(SWITCH)/%.sdf: $(SWITCH_ODB)
 	mkdir -p $(SWITCH)
 	ODB=$(SWITCH_ODB) SPEF=$(wildcard $(SWITCH_SPEF)) CORNER=$(lastword $(subst _, ,$*)) \
-	  CLOCK_NETWORK=$(SWITCH_CLOCK_NETWORK) SDF_OUT=$(basename $@).full.sdf NETLIST_OUT=$(basename $@).v \
+	  CLOCK_NETWORK=$(SWITCH_CLOCK_NETWORK) SDF_OUT=$@ NETLIST_OUT=$(basename $@).v \
 	  ARGS_OUT=$(basename $@).args CORE_CLOCK_DEFINE=$(basename $@).vh \
 	  openroad -threads 2 -no_init -exit tests/write_sdf.tcl > $(basename $@).log 2>&1
-	python3 tests/icarus_sdf.py $(basename $@).full.sdf $@
 
-# both corners write the same netlist, so the SS one is simulated; the two corners run side by side
-mode-switch-netlist: $(SWITCH_SDF_SS) $(SWITCH_SDF_FF)
-	mkdir -p $(SWITCH)/netlist
-	python3 tests/cell_models.py $(SWITCH)/netlist/cells.v
-	iverilog -g2012 -gspecify -DSDF_ANNOTATE -o $(SWITCH)/netlist/mode_switch.vvp -s mode_switch_tb \
-	  $(basename $(SWITCH_SDF_SS)).vh tests/mode_switch_tb.sv $(SWITCH_NETLIST) $(SWITCH)/netlist/cells.v $(MODELS) \
-	  > $(SWITCH)/netlist/build.log 2>&1
-	rm -f $(SWITCH)/netlist/run_*.status
-	for corner in SS FF; do \
-	  sdf=$$([ $$corner = SS ] && echo $(SWITCH_SDF_SS) || echo $(SWITCH_SDF_FF)); \
-	  { vvp -n $(SWITCH)/netlist/mode_switch.vvp +sdf=$$sdf $$(cat $${sdf%.sdf}.args) +rounds=$(SWITCH_ROUNDS) \
-	    > $(SWITCH)/netlist/run_$$corner.log 2>&1; echo $$? > $(SWITCH)/netlist/run_$$corner.status; } & \
+# Each corner's session holds about 3 GB, so the two run one after the other.
+$(SWITCH_SDF_FF): | $(SWITCH_SDF_SS)
+
+# Icarus looks up every SDF instance by scanning its whole scope, which took about an hour for the flat netlist, so
+# the cells are split into groups that are annotated one by one. The macro models get their read path for the SDF.
+$(SWITCH_RUN)/groups.v: $(SWITCH_SDF_SS) tests/netlist_groups.py tests/cell_models.py
+	mkdir -p $(SWITCH_RUN)
+	python3 tests/cell_models.py $(SWITCH_RUN)/cells.v $(MODELS)
+	python3 tests/netlist_groups.py $(SWITCH_NETLIST) $(SWITCH_RUN)/cells.v $@ $(SWITCH_RUN)/groups.map \
+	  $(basename $(SWITCH_SDF_SS)).vh $(SWITCH_RUN)/groups.vh
+
+$(SWITCH_RUN)/sdf_%: $(SWITCH)/6_final_%.sdf $(SWITCH_RUN)/groups.v tests/icarus_sdf.py
+	rm -rf $@
+	python3 tests/icarus_sdf.py $< $@ $(SWITCH_RUN)/groups.map
+
+# The corners run side by side, each on one thread in about 1 GB. A run that misses an SDF file or entry, times out
+# or crashes fails, and the pulses around each switch are kept for the run record.
+mode-switch-netlist: $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_RUN)/sdf_$(corner))
+	iverilog -g2012 -gspecify -DSDF_ANNOTATE -o $(SWITCH_RUN)/mode_switch.vvp -s mode_switch_tb \
+	  $(SWITCH_RUN)/groups.vh tests/mode_switch_tb.sv $(SWITCH_RUN)/groups.v $(SWITCH_RUN)/cells.v \
+	  > $(SWITCH_RUN)/build.log 2>&1
+	rm -f $(SWITCH_RUN)/run_*.status
+	for corner in $(SWITCH_CORNERS); do \
+	  if /usr/bin/time -f "%e s wall, %M KB peak" -o $(SWITCH_RUN)/run_$$corner.time timeout -s KILL $(SWITCH_TIMEOUT) \
+	      vvp -n $(SWITCH_RUN)/mode_switch.vvp +sdf=$(SWITCH_RUN)/sdf_$$corner $$(cat $(SWITCH)/6_final_$$corner.args) \
+	      +rounds=$(SWITCH_ROUNDS) +vcd=$(SWITCH_RUN)/switch_$$corner.vcd $(SWITCH_PLUSARGS) > $(SWITCH_RUN)/run_$$corner.log 2>&1; \
+	  then echo 0 > $(SWITCH_RUN)/run_$$corner.status; else echo $$? > $(SWITCH_RUN)/run_$$corner.status; fi & \
 	done; \
 	wait
-	for corner in SS FF; do \
-	  test "$$(cat $(SWITCH)/netlist/run_$$corner.status)" = 0 || { tail -5 $(SWITCH)/netlist/run_$$corner.log; exit 1; }; \
-	  if grep -aq "SDF ERROR" $(SWITCH)/netlist/run_$$corner.log; then echo "SDF not annotated"; exit 1; fi; \
-	  grep -v 'finish called' $(SWITCH)/netlist/run_$$corner.log | tail -1 | grep -qx "MODE-SWITCH PASS"; \
-	done
+	failed=0; \
+	for corner in $(SWITCH_CORNERS); do \
+	  log=$(SWITCH_RUN)/run_$$corner.log; \
+	  grep -a '^pulse ' $$log > $(SWITCH_RUN)/pulses_$$corner.txt || true; \
+	  verdict=""; \
+	  grep -av 'finish called' $$log | tail -1 | grep -qx "MODE-SWITCH PASS" || verdict="$$verdict no pass line,"; \
+	  grep -aq "SDF ERROR\|SDF WARNING" $$log && verdict="$$verdict SDF not annotated,"; \
+	  [ "$$(cat $(SWITCH_RUN)/run_$$corner.status)" = 0 ] || verdict="$$verdict exit status $$(cat $(SWITCH_RUN)/run_$$corner.status),"; \
+	  echo "$$corner:$${verdict:- pass,} $$(tail -1 $(SWITCH_RUN)/run_$$corner.time)"; \
+	  grep -a 'phase\|rows sent\|shortest\|to core clock\|pulses under' $$log | sed 's/^/  /' || true; \
+	  grep -a '^ERROR\|^SDF' $$log | grep -v 'pulse of' | head -5 | sed 's/^/  /' || true; \
+	  [ -z "$$verdict" ] || failed=1; \
+	done; \
+	exit $$failed
 
 # every block's latency across calendar swaps at D = 1 and D = 10, read from the sign-off run's bench logs
 .PHONY: latency

@@ -33,6 +33,7 @@ module mode_switch_tb;
   integer  dwell_first = 1;
   integer  dwell_second = 4;
   integer  latency_error = 0;
+  integer  error_lines = 20;
   realtime clock_latency = 0.0;
   realtime eth_phase;
   realtime otn_phase;
@@ -55,6 +56,7 @@ module mode_switch_tb;
     void'($value$plusargs("dwell_first=%d", dwell_first));
     void'($value$plusargs("dwell_second=%d", dwell_second));
     void'($value$plusargs("latency_error=%d", latency_error));
+    void'($value$plusargs("error_lines=%d", error_lines));
     void'($value$plusargs("clock_latency=%f", clock_latency));
     random_state = 32'h9E37_79B9 ^ 32'(seed);
     repeat (8) void'(random32());
@@ -136,17 +138,41 @@ module mode_switch_tb;
 `ifdef SDF_ANNOTATE
   string sdf_file;
 
+  // the grouped netlist is annotated one group at a time, each from its own file in the +sdf folder
   initial begin
-    if ($value$plusargs("sdf=%s", sdf_file))
-      $sdf_annotate(sdf_file, dut);
-    else
+    if (!$value$plusargs("sdf=%s", sdf_file))
       $fatal(1, "a netlist run needs +sdf=FILE");
+`ifdef SDF_GROUPS
+    `SDF_GROUPS(sdf_file)
+`else
+    $sdf_annotate(sdf_file, dut);
+`endif
+    $display("SDF annotated from %s", sdf_file);
+    $fflush();
   end
 `endif
 
+  // a pulse under the floor repeats every cycle, so those are printed apart from the other errors and only the first
+  // few of them
+  integer short_pulses = 0;
+  integer other_errors = 0;
+
   task automatic fail(input string text);
     errors = errors + 1;
-    if (errors <= 20) $display("ERROR %0t: %s", $realtime, text);
+    other_errors = other_errors + 1;
+    if (other_errors <= error_lines) $display("ERROR %0t: %s", $realtime, text);
+  endtask
+
+  // the verdicts at the end are printed whatever came before
+  task automatic fail_final(input string text);
+    errors = errors + 1;
+    $display("ERROR %0t: %s", $realtime, text);
+  endtask
+
+  task automatic fail_pulse(input string text);
+    errors = errors + 1;
+    short_pulses = short_pulses + 1;
+    if (short_pulses <= 10) $display("ERROR %0t: %s", $realtime, text);
   endtask
 
   // core clock at the mux output
@@ -164,6 +190,47 @@ module mode_switch_tb;
   realtime longest_stop = 0.0;
   integer  stops = 0;
 
+  // shortest pulses by segment: steady ethernet, the switch to otn, steady otn, the switch back, steady ethernet
+  localparam int SEGMENTS = 5;
+  string   segment_name [SEGMENTS] = '{"steady eth", "switch to otn", "steady otn", "switch to eth", "steady eth again"};
+  integer  segment = 0;
+  string   level_name [2] = '{"high", "low"};
+  realtime segment_high [SEGMENTS] = '{1.0e9, 1.0e9, 1.0e9, 1.0e9, 1.0e9};
+  realtime segment_low [SEGMENTS] = '{1.0e9, 1.0e9, 1.0e9, 1.0e9, 1.0e9};
+
+  // delay from each line clock pin to the mux output, read in steady running
+  realtime eth_rise_at = 0.0;
+  realtime eth_fall_at = 0.0;
+  realtime otn_rise_at = 0.0;
+  realtime otn_fall_at = 0.0;
+  realtime eth_rise_delay = -1.0;
+  realtime eth_fall_delay = -1.0;
+  realtime otn_rise_delay = -1.0;
+  realtime otn_fall_delay = -1.0;
+
+`ifdef SDF_ANNOTATE
+  // waveform of the clocks around each switch, with +vcd=FILE
+  string vcd_file;
+
+  initial begin
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      $dumpfile(vcd_file);
+      $dumpvars(0, core_clock, clk_eth, clk_otn);
+      $dumpoff;
+      forever begin
+        @(segment);
+        if (segment % 2 == 1) $dumpon;
+        else $dumpoff;
+      end
+    end
+  end
+`endif
+
+  always @(posedge clk_eth) eth_rise_at = $realtime;
+  always @(negedge clk_eth) eth_fall_at = $realtime;
+  always @(posedge clk_otn) otn_rise_at = $realtime;
+  always @(negedge clk_otn) otn_fall_at = $realtime;
+
   always @(core_clock) begin
     if (pulse_checking) begin
       if (core_clock !== 1'b0 && core_clock !== 1'b1) begin
@@ -173,10 +240,22 @@ module mode_switch_tb;
           width = $realtime - last_edge;
           if (core_clock === 1'b0 && width < shortest_high) shortest_high = width;
           if (core_clock === 1'b1 && width < shortest_low) shortest_low = width;
+          if (core_clock === 1'b0 && width < segment_high[segment]) segment_high[segment] = width;
+          if (core_clock === 1'b1 && width < segment_low[segment]) segment_low[segment] = width;
           if (width < MIN_PULSE - 0.001) begin
-            if (core_clock === 1'b0) fail($sformatf("core clock high pulse of %0.3f ps", width));
-            else fail($sformatf("core clock low pulse of %0.3f ps", width));
+            if (core_clock === 1'b0) fail_pulse($sformatf("core clock high pulse of %0.3f ps", width));
+            else fail_pulse($sformatf("core clock low pulse of %0.3f ps", width));
           end
+          // the waveform around each switch, one line for each pulse
+          if (segment % 2 == 1)
+            $display("pulse %s: %s from %0.3f ns to %0.3f ns, %0.3f ps", segment_name[segment],
+                     level_name[core_clock], last_edge / 1000.0, $realtime / 1000.0, width);
+        end
+        if (segment % 2 == 0) begin
+          if (segment == 2 && core_clock === 1'b1) otn_rise_delay = $realtime - otn_rise_at;
+          if (segment == 2 && core_clock === 1'b0) otn_fall_delay = $realtime - otn_fall_at;
+          if (segment != 2 && core_clock === 1'b1) eth_rise_delay = $realtime - eth_rise_at;
+          if (segment != 2 && core_clock === 1'b0) eth_fall_delay = $realtime - eth_fall_at;
         end
         last_edge = $realtime;
         core_edges = core_edges + 1;
@@ -502,9 +581,11 @@ module mode_switch_tb;
   task automatic switch_mode(input integer mode);
     logic [31:0] value;
     wait_drained();
+    segment = segment + 1;
     ring_write(ADDR_CONTROL, {30'd0, 1'(mode), 1'b0}, STATUS_OK);
     line_otn = 1'(mode);
     expect_source(mode ? "clk_otn" : "clk_eth", mode ? OTN_PERIOD : ETH_PERIOD);
+    segment = segment + 1;
     ring_read(ADDR_CONTROL, {30'd0, 1'(mode), 1'b0});
   endtask
 
@@ -578,9 +659,20 @@ module mode_switch_tb;
     $display("ring replies checked %0d, core clock edges %0d, stops %0d, longest %0.1f ns",
              ring_checked, core_edges, stops, longest_stop / 1000.0);
     $display("shortest high pulse %0.3f ps, shortest low pulse %0.3f ps", shortest_high, shortest_low);
-    if (stops < 2) fail($sformatf("%0d core clock stops seen, expected one for each switch", stops));
+    for (int index = 0; index < SEGMENTS; index++)
+      $display("%s: shortest high %0.3f ps, shortest low %0.3f ps", segment_name[index], segment_high[index],
+               segment_low[index]);
+    $display("clk_eth to core clock: rise %0.3f ps, fall %0.3f ps; clk_otn to core clock: rise %0.3f ps, fall %0.3f ps",
+             eth_rise_delay, eth_fall_delay, otn_rise_delay, otn_fall_delay);
+    if (short_pulses > 0) $display("%0d pulses under %0.3f ps", short_pulses, MIN_PULSE);
+`ifdef SDF_ANNOTATE
+    // a netlist without its delays has the mux output switch with the pins
+    if (eth_rise_delay < 1.0 || eth_fall_delay < 1.0 || otn_rise_delay < 1.0 || otn_fall_delay < 1.0)
+      fail_final("the core clock follows a line clock pin without delay, so the SDF delays are missing");
+`endif
+    if (stops < 2) fail_final($sformatf("%0d core clock stops seen, expected one for each switch", stops));
     if (phase_blocks[0] == 0 || phase_blocks[1] == 0 || phase_blocks[2] == 0 || rows_checked != rows_sent)
-      fail("a phase checked no blocks, or a row sent was never seen");
+      fail_final("a phase checked no blocks, or a row sent was never seen");
     if (errors == 0) begin
       $display("MODE-SWITCH PASS");
       $finish;

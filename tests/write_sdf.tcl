@@ -88,6 +88,73 @@ if {[info exists ::env(ARGS_OUT)]} {
 
 report_clock_latency -clock clk_core
 report_wns
+
+# clock mux path from each line clock pin, stage by stage
+# Delays are those of the graph, without derates, for the edge that follows a rising and a falling pin. The pulse
+# widths at the mux output differ from half the period by the difference of the two totals.
+foreach port {clk_eth clk_otn} branch {eth_branch otn_branch} {
+  set gate [get_cells -filter "ref_name =~ ICGx*" *core_clock_mux*${branch}*]
+  set pins [list [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]]
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+    if {[llength $driver] == 0} break
+    set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    if {[llength $input] != 1} {
+      error "clock mux path: [get_full_name $driver] has [llength $input] inputs"
+    }
+    set pins [concat [list $input $driver] $pins]
+  }
+  set pins [linsert $pins 0 [sta::find_pin $port]]
+  set pin [get_pins -of_objects $gate -filter "direction == output"]
+  while {[get_full_name $pin] ne $mux_name} {
+    lappend pins $pin
+    set load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    lappend pins $load
+    set pin [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]
+  }
+  lappend pins $mux_pin
+
+  puts "clock mux path from $port at $corner (ps)"
+  puts [format "  %-64s %-6s %17s %17s %8s" stage sense "rise min:max" "fall min:max" "fall-rise"]
+  array set total {rise,min 0 rise,max 0 fall,min 0 fall,max 0}
+  set rising rise
+  set falling fall
+  for {set index 1} {$index < [llength $pins]} {incr index} {
+    set from [lindex $pins [expr {$index - 1}]]
+    set to [lindex $pins $index]
+    # A clock gate has more than one arc from its clock pin, some of them for one transition only, so the extremes
+    # over the arcs that have the transition are taken.
+    set edges [get_timing_edges -from $from -to $to]
+    set senses [lsort -unique [lmap edge $edges {get_property $edge sense}]]
+    if {[llength $senses] != 1} {
+      error "clock mux path: [llength $edges] timing edges of senses $senses from [get_full_name $from]"
+    }
+    set sense [lindex $senses 0]
+    if {$sense eq "negative_unate"} {
+      lassign [list $falling $rising] rising falling
+    }
+    foreach side {min max} {
+      foreach transition {rise fall} output [list $rising $falling] {
+        set values {}
+        foreach edge $edges {
+          set value [get_property $edge delay_${side}_$output]
+          if {$value > 0} {
+            lappend values $value
+          }
+        }
+        set delay($transition,$side) [tcl::mathfunc::$side {*}$values]
+        set total($transition,$side) [expr {$total($transition,$side) + $delay($transition,$side)}]
+      }
+    }
+    set difference [expr {($delay(fall,min) + $delay(fall,max) - $delay(rise,min) - $delay(rise,max)) / 2}]
+    puts [format "  %-64s %-6s %8.2f:%-8.2f %8.2f:%-8.2f %8.2f" "[get_full_name $from] -> [get_full_name $to]" \
+      [string map {positive_unate pos negative_unate neg} $sense] $delay(rise,min) $delay(rise,max) \
+      $delay(fall,min) $delay(fall,max) $difference]
+  }
+  set difference [expr {($total(fall,min) + $total(fall,max) - $total(rise,min) - $total(rise,max)) / 2}]
+  puts [format "  %-64s %-6s %8.2f:%-8.2f %8.2f:%-8.2f %8.2f" total "" $total(rise,min) $total(rise,max) \
+    $total(fall,min) $total(fall,max) $difference]
+}
 report_worst_slack -min
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -fields {fanout cap slew} -digits 1

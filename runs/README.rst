@@ -193,3 +193,12 @@ record.
      - 0 after eight iterations
      - 142,100 (trial 14 netlist)
      - 20,998 synthesis
+   * - `trial-16 <trial-16.rst>`_ (16a)
+     - threshold-swap ECO on trial 15b's route, GDS; sign-off's slack and electrical groups alone
+     - +5.0 / +22.5 after the ECO (-65.8 / -6.8 before); met in sign-off at SS, TT and FF
+     - 0 / 0
+     - +0.9 at FF signed off (-4.1 before); 18 cells slowed
+     - trial 14's
+     - trial 15b's route kept whole
+     - 142,100 (trial 14 netlist)
+     - 20,998 synthesis

@@ -1,0 +1,137 @@
+=========================================================
+Trial 16: threshold-swap ECO and the new synthesis routed
+=========================================================
+
+Trial 15b signed off at -65.8 ps in ``eth`` with one hold miss and 51 slew
+pins, and the routed ECO with new cells had never finished its detailed
+route. This trial adds a routed ECO made only of threshold swaps, which
+keeps every wire, tries it on trial 15b's route (16a), and routes the
+present synthesis through the whole flow with it (16b).
+
+Changes
+-------
+
+* ``make final`` runs a threshold-swap ECO on the routed and filled
+  database (``flow/eco_extract.tcl``, ``flow/eco_hold_list.tcl``,
+  ``flow/eco_vt.tcl``). It extracts the block as sign-off does, lists the
+  hold misses of each mode at FF, then swaps at SS in one session a mode:
+  cells on paths short of 5 ps to SLVT (flops only where their pins keep
+  10 ps of hold at FF), slew drivers to SLVT, and the cells on hold paths
+  one flavour slower where every mode leaves them 30 ps of setup. Its
+  database replaces ``5_route.odb`` before the finish stage.
+* The setup session on global routes repairs setup to a 40 ps margin and
+  slew to 65% of the limit (trial 15b's detailed route cost the worst
+  family about 64 ps and grew slew on nets judged at four fifths).
+* ``make mode-switch-netlist`` annotates the routed netlist in groups of
+  400 cells and finishes in 11 minutes (below).
+
+One mode's constraints cannot replace another's in an OpenSTA session (the
+reference-pin input delays stop the second ``read_sdc``), and with both
+corners loaded the generated core clock mixes their latencies, so each
+session holds one mode at one corner. The parasitics are read before and
+after the constraints; read only after them, shift hold at
+``residue[440]`` read -5.2 ps where sign-off reads +0.6 ps.
+
+Trial 16a: the ECO on trial 15b's route
+---------------------------------------
+
+The stage ran on a copy of trial 15b's ``5_3_fillcell.odb`` (36 minutes,
+six threads, most of it the twelve figure sessions). Its figures before
+the swaps equal trial 15b's sign-off exactly:
+
+.. code-block:: text
+
+   before eth   slow setup    -65.8 ps   297 endpoints, hold     27.1 ps     0 endpoints, slew   51
+   before otn   slow setup     -6.8 ps     2 endpoints, hold     27.1 ps     0 endpoints, slew   51
+   before eth   fast setup    262.2 ps     0 endpoints, hold     -4.1 ps     1 endpoints, slew   66
+   after  eth   slow setup      5.0 ps     0 endpoints, hold     19.8 ps     0 endpoints, slew   45
+   after  otn   slow setup     22.5 ps     0 endpoints, hold     19.8 ps     0 endpoints, slew   45
+   after  eth   fast setup    261.5 ps     0 endpoints, hold      4.4 ps     0 endpoints, slew   65
+   after  shift fast setup    682.2 ps     0 endpoints, hold      0.9 ps     0 endpoints, slew   65
+
+In ``eth`` the first run, with flops kept out, stopped at -15.2 ps on 23
+endpoints whose paths were SLVT already apart from their flops. Flops were
+then let in where their pins keep 10 ps of hold at FF (19,158 of 19,365):
+at FF the SLVT ``SDFHx1`` launches up to 4 ps earlier and asks up to
+3.4 ps more hold than the LVT one. 1,377 cells moved to SLVT for setup,
+one slew driver, and 18 cells (the launching flop and two wire buffers of
+the failing scan link, and the ring output flops and their port buffers)
+one flavour slower for hold. SLVT rose by about 1,400 cells, about one
+point of the share.
+
+The finish stage then wrote the GDS, and sign-off's slack and electrical
+groups ran on it (``signoff run signoff/stonecrop_fts.toml --only
+slack,electrical -j 6``, 19 minutes):
+
+.. code-block:: text
+
+   FAIL  slack        54 of 59 items passed
+         fail pending/setup/eth/*: nothing fails under the pending row stonecrop_fts:slack:setup/eth/*: remove the row
+         (the same for setup/otn and hold in each mode)
+   OPEN  electrical   10 of 19 items passed
+         fail slew/eth/SS: 45 pins over; worst _187805_/A3 0.3426 ns (at most 0.32)
+         fail slew/eth/FF: 65 pins over; worst _182829_/B 0.3566 ns (at most 0.32)
+   figures: period_ns=0.941 setup_slack_ns=0.00504 hold_slack_ns=0.000936
+
+Setup and hold pass at SS, TT and FF in every mode; the slack group fails
+only on the pending rows that no longer have a miss. The slew misses stay:
+45 of them sit on two nets, a ``BUFx24`` and a ``BUFx10`` that are SLVT
+already and drive about 30 and 25 loads, so a swap cannot help and the
+nets need splitting, which only a route can give. Trial 16b's setup session
+buffers slew to 65% of the limit for that reason.
+
+Trial 16a is a test of the stage, not a layout of the flow: trial 15b
+carries the older synthesis.
+
+Mode switch on trial 15b's routed netlist
+-----------------------------------------
+
+Icarus looks up each SDF instance by scanning its whole enclosing scope. On
+the flat netlist one annotation would have taken about 55 minutes (2.98 of
+27.0 MB read after 365 s), and trial 14's netlist also held 225,470 fill,
+decap and tap cells, so its 2 h 7 min run was still annotating. The
+netlist is now split into 358 modules of 400 cells, each with its own SDF
+file, and annotation takes 8 s. ``make mode-switch`` (RTL, then SS and FF
+side by side) took 11 min 12 s with a peak of 3.07 GB. Three faults of the
+old setup were found on the way: the clock gates' ``CLK`` to ``GCLK`` arc
+took its fall delay for both edges, wire delays took the larger of rise and
+fall instead of each arc's own sense (this alone moved the SS low pulse
+from 467.684 to 468.811 ps), and the macro model had no read delay, which
+dropped OTN traffic at D = 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shortest pulse, high / low (ps)
+     - SS
+     - FF
+   * - Steady Ethernet
+     - 472.365 / 468.811
+     - 470.305 / 470.871
+   * - Steady OTN
+     - 502.108 / 497.892
+     - 499.320 / 500.680
+   * - Around each switch
+     - as in the steady modes; the clock stops low for 4.355 ns and
+       12.964 ns
+     - as in the steady modes; 4.416 ns and 11.967 ns
+
+Each switch passes cleanly: the old clock's last pulse is whole, the clock
+stops low, and the new clock's first pulse is whole. Traffic resumes at
+10D + 14 cycles (290 of 290 rows, latencies of 24 and 54 cycles), and the
+error counters read zero. The run fails the floor, 470.588 ps, by 1.777 ps
+at SS (low pulse) and 0.283 ps at FF (high pulse). OpenSTA at SS gives the
+fall-minus-rise of each stage from the ``clk_eth`` pin to the mux output:
+port wire -1.18 ps, ``BUFx12`` repeater +2.46 ps, ``ICGx4`` +2.04 ps,
+``NOR3x2`` +0.33 ps, ``INVx8`` -2.00 ps, in all +1.70 ps, which predicts a
+low pulse of 468.89 ps. At FF the sum is -0.29 ps. Since the floor is the
+source's own half period, any residue of either sign fails one pulse; the
+two corners' residues have opposite signs, so no choice of cells on this
+path meets the floor at both.
+
+Checks seen to fail on bad input: a latency changed by one cycle (2 of 290
+rows, FAIL), a missing group SDF file ("SDF not annotated"), a time-out
+(killed, FAIL), and a run without delays ("follows a line clock pin
+without delay"). Only seed 1 with three rounds was run on the netlist; the
+SDF carries the larger delay over each arc's conditions, and the bench
+drives the clock pins with sharp edges.

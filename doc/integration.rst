@@ -578,13 +578,15 @@ Known limits
   the eight macros.
 * The residence adds the fixed interval to the east pin at the nominal
   period of the mode, which is off by about 2.3 ps at 100 ppm.
-* On trial 9's routed netlist, whose one-iteration route still had shorts,
-  the mode-switch simulation showed a low phase of 425.1 ps at SS at the mux
-  output, under the floor of 470.588 ps, half the ``clk_eth`` period (run
-  record *Trial 9: core clock mux at the root, first routing*, section
-  *Finish and the first whole sign-off run*). The OR root then in place fell
-  later than it rose. The present NOR and inverter root has not been
-  simulated on a routed netlist.
+* The mode-switch simulation on trial 15b's routed netlist with SDF switches
+  cleanly both ways and resumes traffic at 10D + 14 cycles, but its
+  shortest pulses in steady Ethernet are 468.811 ps low at SS and 470.305 ps
+  high at FF, under the floor of 470.588 ps, half the ``clk_eth`` period
+  (run record *Trial 16*, section *Mode switch on trial 15b's routed
+  netlist*). The repeater and the clock gate on the ``clk_eth`` path fall
+  slower than they rise at SS and the balance turns over at FF. The floor
+  equals the source's own half period, so the chip's clock source must
+  allow for a distortion of up to 2 ps at the mux output.
 * At D = 1 a calendar swap that moves a client seven or more rows later can
   catch a frame in flight. If the block that holds the high bytes of its
   correctionField has already left, the frame leaves unmodified with its

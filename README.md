@@ -186,9 +186,10 @@ database. CI runs it on a clean checkout.
 
 Beyond CI, `make cts`, `make grt`, `make route` and `make final` take the
 flow on to the clock tree, global and detailed routing and the GDS (`make
-route` first runs the repair sessions on the global routes), `make
-eco` runs the routed ECO (its repair sessions work; its route has not yet
-finished, so `make final` leaves it out),
+route` first runs the repair sessions on the global routes, and `make
+final` the threshold-swap ECO on the routed block before the finish stage),
+`make eco` runs the routed ECO with new cells (its repair sessions work; its
+route has not yet finished, so `make final` leaves it out),
 `make tree-checks` times the tree step's database and holds it to the clock
 targets, and `make signoff` runs the whole `signoff run` and then the
 project's own checks: clock insertion, skew and SLVT share

@@ -165,7 +165,7 @@ $(FLOW_RESULTS)/5_6_eco_route.odb: $(FLOW_RESULTS)/$(ECO_INPUT) $(ECO_SCRIPTS) $
 	grep -E 'Elapsed|Maximum resident' $(FLOW_LOGS)/5_6_eco_route.time >> $(ECO_SUMMARY)
 	test -s $@
 
-# figures before and after an ECO, each mode at each corner in a session of its own, three at a time
+# figures before and after an ECO, each mode at each corner in a session of its own, six at a time (about 5 GB each)
 ECO_FIGURES := $(FLOW_WORK)/eco_figures
 ECO_BEFORE_ODB ?= $(FLOW_RESULTS)/$(ECO_INPUT)
 ECO_BEFORE_SPEF ?= $(FLOW_RESULTS)/5_4_eco_before.spef
@@ -187,8 +187,8 @@ eco-figures:
 	        $(ORFS_AT) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
 	        RUN_LOG_NAME_STEM=5_eco_$${stage}_$${mode}_$$corner > /dev/null & \
 	    done; \
-	    wait; \
 	  done; \
+	  wait; \
 	done
 	test $$(ls $(ECO_FIGURES)/*.txt | wc -l) = 12
 	cat $(ECO_REPORTS) $(ECO_FIGURES)/before_*.txt $(ECO_FIGURES)/after_*.txt > $(ECO_SUMMARY)

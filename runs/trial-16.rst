@@ -135,3 +135,57 @@ rows, FAIL), a missing group SDF file ("SDF not annotated"), a time-out
 without delay"). Only seed 1 with three rounds was run on the netlist; the
 SDF carries the larger delay over each arc's conditions, and the bench
 drives the clock pins with sharp edges.
+
+Trial 16b: the present synthesis through the whole flow
+-------------------------------------------------------
+
+``make final`` ran from an empty build folder on the synthesis that maps
+register arrays word by word (142,359 cells), with ``FLOW_THREADS`` = 8 and
+``ROUTE_THREADS`` = 12; the ECO and the finish stage were then run by
+``make final`` again with the ECO in it (the same commands, started by hand
+after the route because the stage was written while the route ran).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Synthesis, floorplan, placement
+     - 5 min, 2 min, 13 min
+     - placed setup at SS: eth -47.41 ps (TNS -471.3 ps), otn met; the same
+       figures as the placement of this synthesis on 3 threads
+   * - Tree step
+     - 12 min 32 s
+     - 2,311 hold buffers; setup +1.02 ps, hold +10.01 ps
+   * - Global route
+     - 17 min 57 s
+     - no overflow
+   * - Shift session
+     - 13 min
+     - shift hold -51.4 ps (6 endpoints, the ring FIFO synchronizers) to
+       +10.0 ps with 361 buffers
+   * - Setup session
+     - 43 min
+     - line modes -111.8 ps (177 endpoints) and 124 slew pins; after slew
+       repair at 65% of the limit (678 buffers) -42.9 ps; after setup repair
+       to the 40 ps margin +28.3 ps; after hold repair and the incremental
+       route +20.1 ps, hold +2.4 ps, no slew pin; 1,345 cells added
+   * - Detailed route
+     - 2 h 48 min, 43.4 GB peak
+     - 70,581, 19,222, 17,130, 817, 54, 5, 5 and 0 violations
+   * - Threshold-swap ECO
+     - about 30 min
+     - eth -29.1 ps (23 endpoints) to +5.4 ps with 316 cells to SLVT;
+       otn +25.4 ps; hold at FF +5.8, +5.8 and +5.8 ps in eth, otn and
+       shift (shift +4.0 ps before, one port buffer slowed); no slew pin at
+       SS or FF
+   * - Finish
+     - about 15 min
+     - GDS
+
+Detailed routing took about 49 ps from the worst line-mode paths against
+the global routes (+20.1 ps on global routes, -29.1 ps extracted), close to
+trial 15b's 64 ps; the 40 ps margin on global routes and the ECO together
+cover it. The slew buffering at 65% of the limit left no pin over it after
+detailed routing, where trial 15b had 51.

@@ -189,3 +189,39 @@ the global routes (+20.1 ps on global routes, -29.1 ps extracted), close to
 trial 15b's 64 ps; the 40 ps margin on global routes and the ECO together
 cover it. The slew buffering at 65% of the limit left no pin over it after
 detailed routing, where trial 15b had 51.
+
+Own checks on trial 16b
+-----------------------
+
+``make final-checks``:
+
+.. code-block:: text
+
+   slvt: 25170 of 141116 cells, 17.8%
+   eth: core clock insertion 380.4 ps, skew 117.5 ps over 19052 clock pins
+   otn: core clock insertion 376.6 ps, skew 116.3 ps over 19052 clock pins
+   outline 238.75 x 159.90 um, 61.7% utilized, 8 macros, 4 soft blockages
+   floorplan check: clean
+
+The tree is trial 14's script on a new placement; insertion and skew are
+73 ps and 59 ps better than trial 15b's and still miss 350 ps and 80 ps.
+``make scan-sim`` shifts through all 16 chains of the routed netlist with
+no mismatch (SCAN PASS).
+
+``make mode-switch`` (seed 1, three rounds) gives, at SS and FF:
+
+.. code-block:: text
+
+   SS: steady eth: shortest high 472.501 ps, shortest low 468.675 ps
+       steady otn: shortest high 501.420 ps, shortest low 498.580 ps
+       clk_eth to core clock: rise 98.924 ps, fall 100.837 ps
+       rows sent 290, rows checked 290, blocks checked 290 (100, 90, 100 by phase)
+   FF: steady eth: shortest high 470.490 ps, shortest low 470.686 ps
+       steady otn: shortest high 498.755 ps, shortest low 501.245 ps
+       clk_eth to core clock: rise 62.229 ps, fall 62.131 ps
+
+Both switches are clean and the shortest pulses around them are the steady
+ones, but the run fails the 470.588 ps floor at both corners, by 1.913 ps
+at SS (low) and 0.098 ps at FF (high). The pulses around each switch, as
+the run wrote them, are in trial-16-switch-SS.txt and trial-16-switch-FF.txt
+beside this record.

@@ -202,3 +202,12 @@ record.
      - trial 15b's route kept whole
      - 142,100 (trial 14 netlist)
      - 20,998 synthesis
+   * - `trial-16 <trial-16.rst>`_ (16b)
+     - GDS; whole sign-off run recorded: SIGNOFF OPEN (clock slew only)
+     - -47.4 / met placed; +20.1 on global routes; +5.35 / +25.4 signed off
+     - 0 / 0 signed off
+     - +5.82 at FF signed off
+     - 0
+     - 0 after eight iterations; sign-off DRC deck passes
+     - 142,351 (present synthesis)
+     - 20,615 routed

@@ -225,3 +225,43 @@ ones, but the run fails the 470.588 ps floor at both corners, by 1.913 ps
 at SS (low) and 0.098 ps at FF (high). The pulses around each switch, as
 the run wrote them, are in trial-16-switch-SS.txt and trial-16-switch-FF.txt
 beside this record.
+
+Sign-off of trial 16b
+---------------------
+
+``signoff run signoff/stonecrop_fts.toml -j 6 --record`` ran on the GDS in
+1 h 3 min (13.6 GB peak):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  clocks       18 of 21 items passed
+         fail slew/eth/TT: 95.573 ps (at most 60), release_path.contexts.residence[969]$_DFFE_PP_/CLK; 349 of 19364 pins over
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   SIGNOFF OPEN stonecrop_fts (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Worst setup slack is +5.35 ps (``eth``, SS) and worst hold slack +5.82 ps
+(FF); IR drop is 2.61%, coverage 99.8% of lines and 99.7% of branches,
+mutants 29 of 30. The figures are in runs/signoff.csv. The lock comparison
+has nothing to compare in a build folder without the locked limits beside
+it; from the repository's own checkout ``signoff run --only lock`` passes.
+``make latency`` on this run's bench logs gives LATENCY PASS.
+
+``make views`` wrote every view. ``make readback`` passes the 60 line-mode
+comparisons (within 3.2 ps) but stops in ``shift``: the shift models have no
+arc for ``scan_in[0]`` to ``[3]`` and ``[15]`` or ``scan_out[0]`` to
+``[2]``, ``[14]`` and ``[15]``, where trial 14's had every arc. This is not
+yet explained.
+
+A probe of the clock script on trial 16b's placement split only the wide
+leaves below the context clock gates (278 leaves, 297 buffers) and upsized
+their drivers: on global routes 5 clock pins stayed over 60 ps at TT, against
+320 without it, but hold on global routes fell to -74.7 ps on 339 endpoints
+before repair (-27.2 ps without), because the copies moved the long wire onto
+the net above them. It is not in the flow.

@@ -243,7 +243,7 @@ Sign-off of trial 16b
    PASS  mutants      2 of 2 items passed
    OPEN  clocks       18 of 21 items passed
          fail slew/eth/TT: 95.573 ps (at most 60), release_path.contexts.residence[969]$_DFFE_PP_/CLK; 349 of 19364 pins over
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked limits beside the trial's build folder, so nothing was compared)
    SIGNOFF OPEN stonecrop_fts (not signed off): 26 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Worst setup slack is +5.35 ps (``eth``, SS) and worst hold slack +5.82 ps

@@ -119,7 +119,7 @@ GRT_FLOW := $(FLOW_RESULTS)/5_1_grt_flow.odb
 SHIFT_HOLD := $(FLOW_RESULTS)/5_1_shift_hold.odb
 SETUP_GRT := $(FLOW_RESULTS)/5_1_setup.odb
 
-$(SHIFT_HOLD): $(FLOW_RESULTS)/5_1_grt.odb flow/shift_hold.tcl flow/eco_session.tcl constraints/shift.sdc
+$(SHIFT_HOLD): $(FLOW_RESULTS)/5_1_grt.odb flow/shift_hold.tcl flow/eco_session.tcl flow/gate_liberty.tcl constraints/shift.sdc
 	cmp -s $(FLOW_RESULTS)/5_1_grt.odb $(SETUP_GRT) || cp -p $(FLOW_RESULTS)/5_1_grt.odb $(GRT_FLOW)
 	TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
 	  RUN_LOG_NAME_STEM=5_1_shift_hold
@@ -200,7 +200,7 @@ eco-figures:
 # detailed route is kept whole. The stage's database takes the place of 5_route.odb, which the finish stage reads.
 ECO_VT := $(FLOW_RESULTS)/5_4_eco_vt.odb
 ECO_VT_RUN := TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(ECO_THREADS) ECO_INPUT=5_3_fillcell.odb run
-ECO_VT_SCRIPTS := flow/eco_session.tcl flow/eco_extract.tcl flow/eco_hold_list.tcl flow/eco_vt.tcl flow/eco_report.tcl
+ECO_VT_SCRIPTS := flow/eco_session.tcl flow/gate_liberty.tcl flow/eco_extract.tcl flow/eco_hold_list.tcl flow/eco_vt.tcl flow/eco_report.tcl
 
 $(FLOW_RESULTS)/5_3_fillcell.odb: | route
 
@@ -442,7 +442,7 @@ $(VIEWS_SPEF) &: $(VIEWS_ODB) flow/write_views.tcl
 	for file in $(VIEWS_SPEF); do test -s $$file || { rm -f $(VIEWS_SPEF); echo "views: $$file is empty"; exit 1; }; done
 
 # one session for each mode and corner: with several corners loaded, the fast model gets slow delays
-$(VIEWS_DIR)/stonecrop_fts_%.lib: $(VIEWS_ODB) $(VIEWS_LIB_SPEF) flow/write_views.tcl $(wildcard constraints/*.sdc)
+$(VIEWS_DIR)/stonecrop_fts_%.lib: $(VIEWS_ODB) $(VIEWS_LIB_SPEF) flow/write_views.tcl flow/gate_liberty.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(VIEWS_DIR)
 	VIEW=lib MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) VIEW_OUT=$@ \
 	  VIEW_SPEF=$(if $(VIEWS_LIB_SPEF),$(VIEWS_DIR)/stonecrop_fts_$(lastword $(subst _, ,$*)).spef) \
@@ -483,11 +483,11 @@ $(READBACK_DIR)/readback_top.odb: $(READBACK_DIR)/readback_top.v tests/readback.
 	READBACK_STEP=place $(READBACK_PLACE) openroad -threads 2 -no_init -exit tests/readback.tcl > $(READBACK_DIR)/place.log 2>&1 \
 	  || { rm -f $@; tail -5 $(READBACK_DIR)/place.log; exit 1; }
 
-$(READBACK_DIR)/top_%.txt: $(READBACK_DIR)/readback_top.odb tests/readback.tcl
+$(READBACK_DIR)/top_%.txt: $(READBACK_DIR)/readback_top.odb tests/readback.tcl flow/gate_liberty.tcl
 	READBACK_STEP=top $(READBACK_RUN) openroad -threads 2 -no_init -exit tests/readback.tcl > $(READBACK_DIR)/top_$*.log 2>&1 \
 	  || { rm -f $@; tail -5 $(READBACK_DIR)/top_$*.log; exit 1; }
 
-$(READBACK_DIR)/block_%.txt: $(READBACK_DIR)/top_%.txt tests/readback.tcl
+$(READBACK_DIR)/block_%.txt: $(READBACK_DIR)/top_%.txt tests/readback.tcl flow/gate_liberty.tcl
 	READBACK_STEP=block $(READBACK_RUN) sta -threads 2 -no_init -exit tests/readback.tcl > $(READBACK_DIR)/block_$*.log 2>&1 \
 	  || { rm -f $@; tail -5 $(READBACK_DIR)/block_$*.log; exit 1; }
 

@@ -76,9 +76,15 @@ drivers, since ``write_timing_model`` would count a driving cell into every
 arc. The generated core clock is removed, so the line clock of the mode
 reaches the core registers through its open branch of the clock mux and every
 arc is related to a clock pin and includes the block's own clock tree. The
-branches that the mode closes are stopped by clock sense. The step fails if
-the model lacks a setup or hold arc on a data input, or a clock-to-output arc
-on a data output, of the following.
+branches that the mode closes are stopped by clock sense. The kit's
+sequential libraries are read without the condition on ENA and SE under which
+their clock gates pass GCLK, as sign-off reads them, since OpenSTA does not
+meet it while ``shift`` holds SE at 1 and would leave every register behind a
+gate untimed. The step fails if the model lacks a setup or hold arc on any
+bit of a data input, or a clock-to-output arc on any bit of a data output, of
+the following. Input bits that drive nothing in the block are listed in the
+step's log instead: ``west_stamp[63:56]``, since the block stores
+``west_stamp[55:0]``.
 
 .. list-table::
    :header-rows: 1
@@ -187,9 +193,10 @@ table and not along the extracted net. The 5 ps lie above this and below the
 25 ps that a driving cell adds to every arc when a model is written with one.
 A model with another corner's delays is off by more than 100 ps. The top's
 edges slow the block's first input stage, which a single-valued check cannot
-show, by up to 8.3 ps at SS, so 10 ps are allowed there.
+show, by up to 8.3 ps at SS (trial 14; 7.9 ps on trial 16b), so 10 ps are allowed there.
 
-The views of trial 14's routed block pass in every mode and corner. The
+The views of trial 16b's routed block, written by the present scripts, pass in
+every mode and corner. The
 largest differences are given below in ps, with the top's edges and, in
 parentheses, with sharp edges. A positive figure means that the arc is larger
 than the block's own.
@@ -205,79 +212,79 @@ than the block's own.
      - Ring input hold
      - Ring output
    * - ``eth`` SS
-     - -8.0 (0.0)
-     - 8.0 (0.0)
+     - -7.1 (0.0)
+     - 7.1 (0.0)
      - 3.3 (3.3)
-     - -0.4 (0.0)
-     - 0.4 (0.0)
-     - -3.3 (3.7)
+     - 0.3 (0.0)
+     - -0.3 (0.0)
+     - -3.1 (3.7)
    * - ``otn`` SS
-     - -8.3 (0.0)
-     - 8.3 (0.0)
-     - 3.3 (3.3)
-     - -0.4 (0.0)
-     - 0.4 (0.0)
-     - -3.3 (3.7)
+     - -7.9 (0.0)
+     - 7.9 (0.0)
+     - 3.4 (3.4)
+     - 0.3 (0.0)
+     - -0.3 (0.0)
+     - -3.1 (3.7)
    * - ``shift`` SS
-     - 2.9 (0.0)
-     - -2.7 (0.0)
-     - -5.8 (3.1)
+     - 0.8 (0.0)
+     - -0.8 (0.0)
+     - -4.5 (2.7)
      -
      -
      -
    * - ``eth`` TT
-     - -5.0 (0.0)
-     - 5.0 (0.0)
+     - -4.4 (0.0)
+     - 4.4 (0.0)
      - 2.2 (2.2)
-     - -0.3 (0.0)
-     - 0.3 (0.0)
-     - -1.8 (2.4)
+     - 0.2 (0.0)
+     - -0.2 (0.0)
+     - -1.7 (2.4)
    * - ``otn`` TT
-     - -5.1 (0.0)
-     - 5.1 (0.0)
+     - -4.9 (0.0)
+     - 4.8 (0.0)
      - 2.2 (2.2)
-     - -0.3 (0.0)
-     - 0.3 (0.0)
-     - -1.8 (2.4)
+     - 0.2 (0.0)
+     - -0.2 (0.0)
+     - -1.7 (2.4)
    * - ``shift`` TT
-     - 1.0 (0.0)
-     - -0.9 (0.0)
-     - -2.7 (2.0)
+     - 0.2 (0.0)
+     - -0.2 (0.0)
+     - -2.5 (1.8)
      -
      -
      -
    * - ``eth`` FF
-     - -3.3 (0.0)
-     - 3.3 (0.0)
+     - -2.9 (0.0)
+     - 2.9 (0.0)
      - 1.6 (1.6)
-     - 0.1 (0.0)
-     - -0.1 (0.0)
-     - -1.1 (1.9)
+     - 0.3 (0.0)
+     - -0.3 (0.0)
+     - -1.0 (1.9)
    * - ``otn`` FF
-     - -3.4 (0.0)
-     - 3.4 (0.0)
-     - 1.6 (1.6)
-     - 0.1 (0.0)
-     - -0.1 (0.0)
-     - -1.1 (1.9)
+     - -3.2 (0.0)
+     - 3.2 (0.0)
+     - 1.7 (1.7)
+     - 0.3 (0.0)
+     - -0.3 (0.0)
+     - -1.0 (1.9)
    * - ``shift`` FF
-     - 0.4 (0.0)
-     - -0.5 (0.0)
-     - -1.5 (1.4)
+     - -0.1 (0.0)
+     - 0.1 (0.0)
+     - -1.3 (1.3)
      -
      -
      -
 
 Each model was written in a session of its own and without port drivers, and
-the read-back shows both. The FF models give ``east_block[0]`` 301.7 ps
-against 504.1 ps at SS, each within 1.6 ps of the block's own figure at that
+the read-back shows both. The FF models give ``east_block[0]`` 282.9 ps
+against 465.2 ps at SS, each within 3.3 ps of the block's own figure at that
 corner, and no input arc carries a driver's delay.
 
 The read-back leaves the following to the chip:
 
 * The models hold only the latest clock-to-output delay, which the top also
-  uses for hold. The earliest arrival is up to 24.2 ps earlier at SS
-  (``east_block[0]``, 504.1 against 479.9 ps) and 13.1 ps at FF, so hold at the
+  uses for hold. The earliest arrival is up to 21.6 ps earlier at SS
+  (``east_block[0]``, 461.9 against 440.3 ps) and 12.0 ps at FF, so hold at the
   chip's capturing registers must be checked with that much less, or on the
   netlist and parasitics views.
 * With ``BUFx4`` edges at the west pins the setup arcs are up to 8.3 ps

@@ -1,31 +1,13 @@
 # shared steps of the routed ECO sessions
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# The kit's clock gates pass GCLK only under a condition on ENA and SE, which OpenSTA does not meet while SE is held
-# at 1 (shift), so every register behind a gate went untimed there. The sessions read a run-time copy of the
-# sequential libraries without that condition, as sign-off does.
+source $::env(STONECROP_ROOT)/flow/gate_liberty.tcl
+
+# libraries of one corner, with the clock gates' condition taken out of the sequential ones
 proc eco_libraries {corner} {
-  set folder $::env(OBJECTS_DIR)/eco_liberty
-  file mkdir $folder
-  set libraries {}
-  foreach library $::env([string toupper $corner]_LIB_FILES) {
-    if {![string match *_SEQ_* [file tail $library]]} {
-      lappend libraries $library
-      continue
-    }
-    set copy $folder/[file tail $library]
-    if {![file exists $copy]} {
-      set file [open $library]
-      set text [read $file]
-      close $file
-      set file [open $copy.[pid] w]
-      puts -nonewline $file [string map [list {when : "(ENA) + (!ENA * SE)";} ""] $text]
-      close $file
-      file rename -force $copy.[pid] $copy
-    }
-    lappend libraries $copy
-  }
-  return $libraries
+  return [lmap library $::env([string toupper $corner]_LIB_FILES) {
+    gate_condition_free $library $::env(OBJECTS_DIR)/eco_liberty
+  }]
 }
 
 # libraries of both corners and the routed database

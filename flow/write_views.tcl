@@ -7,7 +7,8 @@ if {![file exists $::env(VIEW_ODB)]} {
   error "views: no database $::env(VIEW_ODB)"
 }
 
-# timing views read the kit's cells of their own corner first
+# timing views read the kit's cells of their own corner first, the sequential ones without the clock gates' condition
+source [file dirname [file normalize [info script]]]/gate_liberty.tcl
 if {$view eq "lib"} {
   set corner $::env(CORNER)
   set mode $::env(MODE)
@@ -17,7 +18,8 @@ if {$view eq "lib"} {
   set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
     foreach flavour {LVT RVT SLVT} {
-      read_liberty [glob $library_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_${release}.lib*]
+      read_liberty [gate_condition_free [glob $library_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_${release}.lib*] \
+        [file dirname $output]/kit_liberty]
     }
   }
   # the register file has a typical view only, which stands for every corner
@@ -105,18 +107,25 @@ if {$view eq "lib"} {
     error "views: the constraints still set $drivers driving cells"
   }
 
-  # ports that the model must time, by the clock at their pin
+  # ports that the model must time, by the clock at their pin, each bit of a bus on its own
   if {$mode eq "shift"} {
     set timed_ports {scan_in* clk_scan input scan_out* clk_scan output}
   } else {
     set line_clock [expr {$mode eq "eth" ? "clk_eth" : "clk_otn"}]
     set timed_ports [list west_* $line_clock input east_* $line_clock output ring_in_* clk_ring input ring_out_* clk_ring output]
   }
+  # An input bit that drives nothing in the block has no arc, and is listed instead.
   set wanted {}
+  set unloaded {}
   foreach {pattern clock direction} $timed_ports {
     foreach port [get_ports $pattern] {
-      set name [regsub {\[\d+\]$} [get_full_name $port] ""]
+      set name [get_full_name $port]
       if {$direction eq "input"} {
+        set net [[$block findBTerm $name] getNet]
+        if {$net eq "NULL" || [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]] == 0} {
+          lappend unloaded $name
+          continue
+        }
         dict set wanted "$name $clock setup_rising" 1
         dict set wanted "$name $clock hold_rising" 1
       } else {
@@ -155,7 +164,7 @@ if {$view eq "lib"} {
   set clock ""
   set arcs {}
   foreach line [split [read $file] "\n"] {
-    regexp {^\s*pin\("([^"\[]+)} $line -> pin
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
     if {[regexp {^\s*timing\(\)} $line]} {
       set clock ""
     }
@@ -172,6 +181,7 @@ if {$view eq "lib"} {
     }
   }
   puts "views: [dict size $arcs] kinds of arc on the model's pins, [dict size $wanted] checked"
+  puts "views: [llength $unloaded] input bits drive nothing in the block: [join $unloaded {, }]"
   if {[llength $missing] > 0} {
     error "views: the model lacks [llength $missing] arcs: [join [lrange $missing 0 9] {, }]"
   }

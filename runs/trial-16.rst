@@ -256,8 +256,45 @@ it; from the repository's own checkout ``signoff run --only lock`` passes.
 ``make views`` wrote every view. ``make readback`` passes the 60 line-mode
 comparisons (within 3.2 ps) but stops in ``shift``: the shift models have no
 arc for ``scan_in[0]`` to ``[3]`` and ``[15]`` or ``scan_out[0]`` to
-``[2]``, ``[14]`` and ``[15]``, where trial 14's had every arc. This is not
-yet explained.
+``[2]``, ``[14]`` and ``[15]``, where trial 14's had every arc.
+
+Views and read-back
+~~~~~~~~~~~~~~~~~~~
+
+Cause: the first or last register of those five chains stands behind a
+context clock gate (for example ``scan_in[0]`` reaches
+``release_path.contexts.residence[228]``, a register with an enable), and the
+kit's clock gates pass GCLK only under a condition on ENA and SE, which
+OpenSTA does not meet while the shift constraints hold SE at 1. The view
+script read the kit's libraries as they are, so no path from those ports was
+timed in ``shift``; trial 14's chains started and ended at registers without
+a gate. The routed ECO sessions and sign-off read the sequential libraries
+without that condition. The view script did not see the gap because it
+checked one bit of each bus.
+
+Fix: ``flow/gate_liberty.tcl`` makes the condition-free copy of each
+sequential library (and stops if a sequential library has no such
+condition); the ECO sessions, the view script and the read-back's own block
+timing all read through it. The view script now checks every bit of every
+timed port, and lists the input bits that drive nothing in the block instead
+of asking arcs of them. Its first run with the per-bit check failed, as it
+should, on ``west_stamp[63:56]`` in ``eth``, which the block does not use
+(the specification stores ``west_stamp[55:0]``); those eight bits are now
+listed in the line-mode view logs.
+
+Rerun on trial 16b's routed database with the present scripts
+(``make views`` then ``make readback``, in a scratch checkout): every view
+written; the shift models carry all 48 arcs of their 32 scan ports; the read-back
+passes its 90 comparisons in ``eth``, ``otn`` and ``shift`` at SS, TT and
+FF, within 7.9 ps of the block's own timing with the top's edges at the
+pins and within 3.7 ps with sharp edges (``shift`` alone: 4.5 ps and 2.7 ps).
+
+.. code-block:: text
+
+   shift SS scan_in[0]   setup           rise   -120.2   -120.7    0.5   -120.2   -0.0 ok
+   shift SS scan_in[0]   hold            rise    156.2    156.6   -0.4    156.2    0.0 ok
+   shift SS scan_out[0]  clock_to_output rise    564.5    568.8   -4.3    561.8    2.7 ok   536.3
+   readback: shift_SS, 0 arcs outside the tolerance
 
 A probe of the clock script on trial 16b's placement split only the wide
 leaves below the context clock gates (278 leaves, 297 buffers) and upsized

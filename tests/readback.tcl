@@ -20,11 +20,14 @@ proc need {file} {
   return $file
 }
 
+# the kit's cells of one corner, the sequential ones without the clock gates' condition, as the views were written
+source [file dirname [file dirname [file normalize [info script]]]]/flow/gate_liberty.tcl
 proc read_corner_libraries {corner} {
   set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
     foreach flavour {LVT RVT SLVT} {
-      read_liberty [glob $library_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_${release}.lib*]
+      read_liberty [gate_condition_free [glob $library_dir/asap7sc7p5t_${family}_${flavour}_${corner}_nldm_${release}.lib*] \
+        $::work/kit_liberty]
     }
   }
 }

@@ -103,11 +103,6 @@ Open items (each also stands in signoff/pending with its figure):
   to -74.7 ps before repair, so that change is not in the flow either. The
   tree builder clusters sinks only on nets of more than 200 of them, so its
   cluster settings do not reach the gated subtrees.
-* Read-back of the shift timing models. On trial 16b's views the models of
-  `shift` carry no arc for `scan_in[0]` to `[3]` and `[15]` or for
-  `scan_out[0]` to `[2]`, `[14]` and `[15]`, so `make readback` stops at
-  `scan_in[0]`. The line modes' 60 comparisons pass within 3.2 ps. The
-  cause is not yet found; trial 14's views had every arc.
 * Mode switch on the routed netlist. The floor equals the source's own half
   period, so any duty-cycle distortion between the `clk_eth` pin and the mux
   output fails one pulse. At SS the repeater and the clock gate fall slower
@@ -197,7 +192,13 @@ sign-off configuration, and `make model` runs the Murphi models.
 `make views` writes the hand-off views of the routed block (GDS, abstract
 LEF, netlists, SPEF, a timing model for each mode and corner, and the
 constraints), as the integration notes (doc/integration.rst) describe, and
-`make doc/layout.png` draws the routed block.
+`make doc/layout.png` draws the routed block. `make readback` reads the
+views back as chip integration would (tests/readback.tcl): a small top
+around the abstract and each timing model, placed and timed, against the
+routed block's own timing of the same ports. On trial 16b's layout, with the
+present scripts, its 90 comparisons in the three modes at SS, TT and FF
+agree within 7.9 ps with the top's edges at the pins and within 3.7 ps with
+sharp edges (runs/trial-16.rst, "Views and read-back").
 
 The design is flat, so there is no hierarchy to time flat.
 

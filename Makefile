@@ -11,7 +11,21 @@ BUILD := build
 .PHONY: check lock lint bench mutants fifo-bench clock-mux-sim model
 
 # the CI gate: sign-off of the sources, the ring FIFO bench, the flow through placement and its checks
-check: lock lint bench mutants fifo-bench clock-mux-sim four-state check-floorplan early
+# The checks of the sources and those of the flow share no file, so the two halves run side by side; the flow's log
+# follows when both have ended, and either half failing fails the gate.
+.PHONY: check-sources check-flow
+check:
+	mkdir -p $(BUILD)
+	$(MAKE) check-flow > $(BUILD)/check-flow.log 2>&1 & flow=$$!; \
+	sources=0; $(MAKE) check-sources || sources=$$?; \
+	flow_status=0; wait $$flow || flow_status=$$?; \
+	cat $(BUILD)/check-flow.log; \
+	echo "check: sources exit $$sources, flow exit $$flow_status"; \
+	test $$sources -eq 0 && test $$flow_status -eq 0
+
+check-sources: lock lint bench mutants fifo-bench clock-mux-sim
+
+check-flow: four-state check-floorplan early
 
 lock:
 	signoff validate signoff/stonecrop_fts.limits.toml
@@ -124,7 +138,7 @@ $(SHIFT_HOLD): $(FLOW_RESULTS)/5_1_grt.odb flow/shift_hold.tcl flow/eco_session.
 	TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
 	  RUN_LOG_NAME_STEM=5_1_shift_hold
 
-$(SETUP_GRT): $(SHIFT_HOLD) flow/setup_grt.tcl flow/stonecrop_fts.sdc
+$(SETUP_GRT): $(SHIFT_HOLD) flow/setup_grt.tcl flow/setup_grt_reroute.tcl flow/stonecrop_fts.sdc
 	TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/setup_grt.tcl \
 	  RUN_LOG_NAME_STEM=5_1_setup
 	cp -p $@ $(FLOW_RESULTS)/5_1_grt.odb

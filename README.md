@@ -172,7 +172,11 @@ ring FIFO bench and the core clock mux simulation, takes the flow through
 placement with its stop checks, runs the four-state simulation of the
 synthesized netlist, holds the placed design to the floorplan and scan
 targets (flow/check_floorplan.tcl) and runs `signoff --early` on the placed
-database. CI runs it on a clean checkout.
+database. The checks of the sources and those of the flow run side by side,
+and the gate fails if either half fails (seen with the flow's half made to
+fail alone). On this machine, from a clean copy with an empty HOME and a
+repair session of the flow running beside it, `.ci/run` took 23 min 26 s,
+most of it synthesis and placement. CI runs it on a clean checkout.
 
 Beyond CI, `make cts`, `make grt`, `make route` and `make final` take the
 flow on to the clock tree, global and detailed routing and the GDS (`make

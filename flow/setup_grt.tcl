@@ -26,7 +26,23 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(G
 puts $report [eco_figures "line modes after setup"]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_legalize $before
-global_route -end_incremental -allow_congestion
+# The incremental router of this build can stop in its 3D maze stage with GRT-0183 (heap underflow) on a net that
+# the hold repair made, and its state is then unusable in the same session (GRT-0172 on the next route, trial 17).
+# The repaired database is then written, and a session of its own routes it globally afresh and finishes the stage
+# (flow/setup_grt_reroute.tcl).
+if {[catch {global_route -end_incremental -allow_congestion} message]} {
+  if {![string match *GRT-0183* $message]} {
+    error $message
+  }
+  puts $report "incremental global route stopped: $message"
+  puts $report "cells added: [llength [eco_new_instances $before]]"
+  close $report
+  write_db $::env(RESULTS_DIR)/5_1_setup_repaired.odb
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec $openroad -threads $::env(NUM_CORES) -no_init -exit $::env(STONECROP_ROOT)/flow/setup_grt_reroute.tcl \
+    >@ stdout 2>@ stderr
+  exit
+}
 estimate_parasitics -global_routing
 puts $report [eco_figures "line modes after"]
 puts $report "cells added: [llength [eco_new_instances $before]]"

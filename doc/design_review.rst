@@ -11,19 +11,19 @@ made correct ends in an error block. Cases P1 to P9 come from a review of the
 floorplan that puts the banks west of the release pipeline, made in the same
 way from the requirements and the specification alone.
 
-The bench cases named for R1 to S6 are part of the testbench, and the
-recorded sign-off run of trial 14, the first routed layout of the west
-floorplan, listed no failure of it or of the gate-level runs. The scan shift
+The bench cases named for R1 to S6 are part of the testbench. The recorded
+sign-off run of trial 16b, the last routed layout of the west floorplan,
+listed no failure of them or of the gate-level runs. The scan shift
 simulation (R6) passed on that routed netlist, and the floorplan check was
 clean on its placed and routed layouts (R11, S5, P1 to P9). Static IR drop
-(R10 and S5) passed there at 2.61% on VDD and 2.38% on VSS.
+(R10 and S5) passed there at 2.61% on VDD and 2.38% on VSS, and setup at SS
+(R9) passed with +5.35 ps after the routed threshold-swap ECO.
 
-Two checks still fail on trial 14's routed layout. Core clock insertion (R8)
-is 462.5 ps and skew 186.6 ps against 350 and 80 ps, set by gated leaves
-whose registers are spread widely. Setup at SS (R9) misses by 885 ps in
-``eth`` and 826 ps in ``otn``, on nets that a second global route detoured
-after the line modes had been repaired on the first; the run record gives
-the cause and the fix.
+One case still fails on trial 16b's routed layout. Core clock insertion (R8)
+is 380.4 ps and skew 117.5 ps against 350 and 80 ps, and 349 clock pins are
+over the 60 ps clock slew limit at TT, on the widely spread leaves below the
+context registers' clock gates. The clock script now splits those leaves;
+trial 17's run record gives its figures.
 
 .. list-table::
    :header-rows: 1

@@ -211,3 +211,12 @@ record.
      - 0 after eight iterations; sign-off DRC deck passes
      - 142,351 (present synthesis)
      - 20,615 routed
+   * - `trial-17 <trial-17.rst>`_
+     - global routes repaired (setup session); not routed in detail
+     - trial 16b's placement; -63.8 after the global route's hook; +24.4 on global routes after the session
+     - 0 / 0 on global routes
+     - +10.0 on global routes
+     - 0
+     - not run
+     - 142,351 (trial 16b netlist)
+     - trial 16b's

@@ -26,7 +26,7 @@ modes, the flow to GDS with its routed ECO, the hand-off view scripts and the
 integration notes (doc/integration.rst) are in place. The block is **not
 signed off**.
 
-Trial 16b (runs/trial-16.rst) is the last layout, built by `make final` from
+Trial 16b (runs/trial-16.rst) is the last signed-off layout, built by `make final` from
 an empty build folder on the present synthesis and signed off whole with
 `signoff run --record`. It gave **SIGNOFF OPEN**: every group passes or has nothing to judge except the clocks group, whose clock slew items at TT fail under their pending row (349 of 19,364 clock pins over 60 ps, up to 95.6 ps). The lock comparison was not applicable in the trial's build folder, which has no copy of the locked limits beside it; run from this checkout, `signoff run --only lock` passes.
 
@@ -46,6 +46,11 @@ changes closed timing after trial 15b:
   swaps.
 * Synthesis maps register arrays word by word, so the routed netlist keeps
   the RTL's register names and the RTL comparison passes.
+
+Trial 17 (runs/trial-17.rst) rebuilds trial 16b's placement with the
+present clock script, which splits the wide clock leaves; it has reached
+global routing and its setup session, not yet detailed routing, so the
+figures below stay trial 16b's unless the table names trial 17.
 
 The flow repairs shift hold and slew with a margin, then setup of the line
 modes, on the global routes before detailed routing (`flow/shift_hold.tcl`,
@@ -69,7 +74,7 @@ Figures below come from the runs named, whose records are in runs/; trial
 | Setup at SS, TT and FF, three modes, signed off | met | met; `eth` -29.1 ps on 23 endpoints before the threshold-swap ECO, +5.4 ps after it (the flow's timing); sign-off's worst setup slack +5.35 ps (`eth`, SS), `otn` +25.4 ps | trial 16b |
 | Hold at SS, TT and FF, three modes | met | met; sign-off's worst hold slack +5.82 ps (FF, every mode) | trial 16b |
 | Slew and capacitance | Liberty and sign-off limits | no pin over either limit (trial 15b: 51 slew pins) | trial 16b |
-| Clock slew | 60 ps at TT | miss: 349 of 19,364 clock pins over the limit, up to 95.6 ps at the context residence registers (trial 15b: 350 pins, up to 335.7 ps) | trial 16b |
+| Clock slew | 60 ps at TT | miss: 349 of 19,364 clock pins over the limit, up to 95.6 ps at the context residence registers (trial 15b: 350 pins, up to 335.7 ps); with the leaf split, no clock pin over 60 ps on global routes (worst 36.0 ps, own probe, not signed off) | trial 16b; trial 17 |
 | Global routing | no overflow | no overflow | trial 16b |
 | Detailed routing | clean | 0 violations after eight iterations (2 h 48 min, 43.4 GB on 12 threads); sign-off's LVS and DRC deck pass | trial 16b |
 | West input delay | 424 ps eth, 550 ps otn | in the constraints; judged by the sign-off timing above | trial 16b |
@@ -90,19 +95,23 @@ Figures below come from the runs named, whose records are in runs/; trial
 Open items (each also stands in signoff/pending with its figure):
 
 * Clock tree. Routed insertion 380.4 ps and skew 117.5 ps against 350 and
-  80 ps, and clock pins over the 60 ps clock slew limit at TT. At SS on
-  trial 15b every clock pin over 60 ps lay on one of 62 leaves below the
-  clock gates of the context registers, each a `BUFx12` driving 11 to 20
-  registers over a half perimeter of 48 to 115 um. Trial 15a's script split
-  such leaves and read 354.2 ps and 104.1 ps at the tree step, but the full
-  global route's congestion iterations detoured its clock nets and left hold
-  at -216.9 ps, so it is not in the flow. A probe on trial 16b's placement
-  split only the wide leaves and upsized their drivers: 5 clock pins stayed
-  over 60 ps at TT on global routes (320 without the split), but the copies
-  moved the long wire onto the net above them and hold on global routes fell
-  to -74.7 ps before repair, so that change is not in the flow either. The
-  tree builder clusters sinks only on nets of more than 200 of them, so its
-  cluster settings do not reach the gated subtrees.
+  80 ps, and 349 clock pins over the 60 ps clock slew limit at TT (trial
+  16b). Those pins lie on 46 leaves below the clock gates of the context
+  registers, each an SLVT `BUFx12` driving 13 to 19 registers over a half
+  perimeter of 45 to 73 um, so the slew is the leaf's wire; the tree
+  builder clusters sinks only on nets of more than 200 of them. The clock
+  script now splits such leaves into copies at their registers and sets the
+  register file clock buffers level with their pins. On trial 16b's
+  placement (trial 17) no clock pin is over 60 ps at TT on global routes
+  (worst 36.0 ps; 41 leaves over and up to 81.2 ps before), but insertion
+  and skew at the tree step rose from 356.1 and 83.9 ps to 364.7 and
+  88.0 ps. Trial 17 has not been routed in detail yet, so the clock slew
+  items stay open on trial 16b's figures (runs/trial-17.rst).
+* Global-route tool fault. This build's incremental global router can stop
+  with GRT-0183 (heap underflow in its 3D maze stage) on a net that a
+  repair made, as in trial 17's setup session. The session then writes the
+  repaired block and continues in a session of its own that routes it
+  afresh and repairs again (`flow/setup_grt_reroute.tcl`).
 * Mode switch on the routed netlist. The floor equals the source's own half
   period, so any duty-cycle distortion between the `clk_eth` pin and the mux
   output fails one pulse. At SS the repeater and the clock gate fall slower

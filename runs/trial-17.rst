@@ -142,6 +142,17 @@ Clock slew on the routes that detailed routing follows (the same probe on
 
    probe eth TT grt: 19477 clock pins, 0 over 60 ps on 0 nets, worst 35.0 ps at lane_gen[0].bank.metadata_ram.write_data[10]$_SDFF_PN0_/CLK
 
+A detailed route was then started from that database to see its first
+iteration, and stopped at the start of the second:
+
+.. code-block:: text
+
+   trial 17:  0th iteration 73,309 violations, 40 min 48 s, peak 42.4 GB (12 threads)
+   trial 16b: 0th iteration 70,581 violations, 35 min 34 s, peak 40.8 GB
+
+No swap was in use at the two samples taken during the iteration (47 GB
+machine). The split leaves do not change the router's load much.
+
 Not done in this trial yet: detailed routing, the threshold-swap ECO, the
 GDS, the sign-off run and the own checks. A detailed route of about 2 h
 48 min, the ECO and the sign-off run do not fit in what was left of the

@@ -7,6 +7,8 @@ CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODELS := $(CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
   $(CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 BUILD := build
+# seeds and run lengths of the own simulation runs
+include tests/cases/seeds.mk
 
 # Sources get their recorded dates back while their content is unchanged, so that a checkout redoes no step.
 SOURCE_PATHS := rtl tb flow constraints signoff tests model design.json Makefile
@@ -65,7 +67,7 @@ clock-mux-sim:
 	mkdir -p $(BUILD)/tests
 	iverilog -g2012 -o $(BUILD)/tests/clock_mux.vvp -s fts_clock_mux_tb tests/fts_clock_mux_tb.sv rtl/fts_clock_mux.sv \
 	  rtl/fts_clock_gate.sv rtl/fts_sync_bit.sv rtl/fts_sync_reset.sv $(KIT_MODELS) 2> /dev/null
-	for seed in $$(seq 1 20); do \
+	for seed in $(CLOCK_MUX_SEEDS); do \
 	  vvp -n $(BUILD)/tests/clock_mux.vvp +seed=$$seed > $(BUILD)/tests/clock_mux_$$seed.log; \
 	  grep -qx "PASS seed $$seed" $(BUILD)/tests/clock_mux_$$seed.log || { tail -3 $(BUILD)/tests/clock_mux_$$seed.log; exit 1; }; \
 	done
@@ -317,7 +319,7 @@ scan-sim: $(GATE_SIM)/cells.v
 	iverilog -g2012 -o $(GATE_SIM)/scan.vvp -s scan_shift_tb tests/scan_shift_tb.sv $(SCAN_NETLIST) \
 	  rtl/models/fakeregfile_128x64.sv $(GATE_SIM)/cells.v 2> $(GATE_SIM)/scan_iverilog.log \
 	  || { grep -v 'ifnone with an edge' $(GATE_SIM)/scan_iverilog.log; exit 1; }
-	vvp -n $(GATE_SIM)/scan.vvp +chains=$(GATE_SIM)/chains.txt +seed=1 | tee $(GATE_SIM)/scan.log
+	vvp -n $(GATE_SIM)/scan.vvp +chains=$(GATE_SIM)/chains.txt +seed=$(SCAN_SEED) | tee $(GATE_SIM)/scan.log
 	tail -1 $(GATE_SIM)/scan.log | grep -qx "SCAN PASS"
 
 # four-state run from power-up through the least reset width: no control output unknown afterwards
@@ -342,7 +344,6 @@ SWITCH_CLOCK_NETWORK ?= propagated
 SWITCH_NETLIST ?= $(SWITCH)/6_final_SS.v
 SWITCH_SDF_SS ?= $(SWITCH)/6_final_SS.sdf
 SWITCH_SDF_FF ?= $(SWITCH)/6_final_FF.sdf
-SWITCH_ROUNDS ?= 3
 SWITCH_TIMEOUT ?= 1500
 SWITCH_CORNERS ?= SS FF
 SWITCH_PLUSARGS ?=
@@ -357,7 +358,7 @@ mode-switch-rtl:
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --timescale 1ps/1fs --top-module mode_switch_tb \
 	  -Mdir $(SWITCH)/rtl tests/mode_switch_tb.sv $(RTL) $(MODELS) $(KIT_MODELS) \
 	  > $(SWITCH)/rtl/build.log 2>&1
-	for seed in $$(seq 1 10); do \
+	for seed in $(SWITCH_RTL_SEEDS); do \
 	  $(SWITCH)/rtl/Vmode_switch_tb +seed=$$seed > $(SWITCH)/rtl/run_$$seed.log 2>&1 \
 	    || { tail -5 $(SWITCH)/rtl/run_$$seed.log; exit 1; }; \
 	  grep -v '^- ' $(SWITCH)/rtl/run_$$seed.log | tail -1 | grep -qx "MODE-SWITCH PASS"; \

@@ -71,6 +71,18 @@ clock-mux-sim:
 	  vvp -n $(BUILD)/tests/clock_mux.vvp +seed=$$seed > $(BUILD)/tests/clock_mux_$$seed.log; \
 	  grep -qx "PASS seed $$seed" $(BUILD)/tests/clock_mux_$$seed.log || { tail -3 $(BUILD)/tests/clock_mux_$$seed.log; exit 1; }; \
 	done
+	$(MAKE) clock-mux-sim-bad
+
+# The same bench must fail a mux without the handshake between its clock domains (tests/cases), on its first seed.
+.PHONY: clock-mux-sim-bad
+clock-mux-sim-bad:
+	mkdir -p $(BUILD)/tests
+	iverilog -g2012 -o $(BUILD)/tests/clock_mux_bad.vvp -s fts_clock_mux_tb tests/fts_clock_mux_tb.sv \
+	  tests/cases/fts_clock_mux_no_handshake.sv rtl/fts_clock_gate.sv rtl/fts_sync_bit.sv rtl/fts_sync_reset.sv \
+	  $(KIT_MODELS) 2> /dev/null
+	seed=$(firstword $(CLOCK_MUX_SEEDS)); vvp -n $(BUILD)/tests/clock_mux_bad.vvp +seed=$$seed > $(BUILD)/tests/clock_mux_bad.log; \
+	  grep -q "^FAIL seed $$seed" $(BUILD)/tests/clock_mux_bad.log || { echo "clock-mux-sim-bad: the bench passed a bad mux"; exit 1; }
+	echo "clock-mux-sim-bad: the bench fails the mux without handshake, as it must"
 
 model:
 	$(MAKE) -C model model

@@ -1,3 +1,6 @@
+// A bad input for the core clock mux bench (make clock-mux-sim-bad): the mux of rtl/fts_clock_mux.sv without the
+// handshake between its clock domains, so that one gate can open before the other has closed. The bench must fail it.
+
 module fts_clock_mux (
   input  logic clk_eth,
   input  logic clk_otn,

@@ -403,14 +403,22 @@ must show no pulse shorter than 470.588 ps (half the ``clk_eth`` period at
    * - 13
      - Clock-gate enables from the gated clock's own domain, through an ICG
        cell
-     - Met
+     - Partly met
      - Each line branch enable is a flop on that branch's clock into an ICG
        cell, the scan branch enable is ``scan_mode``, and the three gated
-       clocks are ORed only while at most one can be open.
+       clocks are ORed only while at most one can be open. Every switch is
+       clean on the RTL and on the routed netlist. On the routed netlist the
+       steady Ethernet pulses fall short of the pulse floor above, because
+       the ``clk_eth`` path to the mux output distorts the source's duty
+       cycle by up to 2 ps.
      - ``rtl/fts_clock_mux.sv``, ``rtl/fts_clock_gate.sv``. ``make
        clock-mux-sim`` and ``make mode-switch-rtl``: no core clock pulse
-       shorter than 470.588 ps. The routed netlist has not been simulated to
-       the end with the present mux root.
+       under the floor. ``make mode-switch`` on trial 16b's routed netlist
+       with SDF at SS and FF: both switches clean and traffic back at
+       10D + 14 cycles (290 of 290 rows), but steady Ethernet runs low for
+       468.675 ps at SS and high for 470.490 ps at FF (run record *Trial 16:
+       threshold-swap ECO and the new synthesis routed*, section *Own checks
+       on trial 16b*, with the pulses of both corners beside it).
    * - 14
      - Asynchronous clocks and crossing paths in the constraints
      - Met
@@ -419,7 +427,8 @@ must show no pulse shorter than 470.588 ps (half the ``clk_eth`` period at
        on both reset pins.
      - ``constraints/line.sdc`` (ring and core, line clock handshake,
        resets). The constraint, constrained-endpoint and exceptions checks
-       passed on trial 14.
+       passed on trial 14, and again in the sign-off run of trial 16b (see
+       item 15).
    * - 15
      - Structural CDC check clean
      - Met
@@ -429,4 +438,7 @@ must show no pulse shorter than 470.588 ps (half the ``clk_eth`` period at
        register on a clock that the constraints do not define. Shift mode is
        not searched, and the one entry of scheme other (a FIFO word on the
        last flop of a chain) is taken on its reason alone.
-     - Sign-off run of trial 14, crossings check.
+     - Sign-off run of trial 14, crossings check. The check passed again in
+       the sign-off run of trial 16b, whose only open group is clocks (run
+       record *Trial 16: threshold-swap ECO and the new synthesis routed*,
+       section *Sign-off of trial 16b*).

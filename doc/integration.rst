@@ -193,7 +193,8 @@ table and not along the extracted net. The 5 ps lie above this and below the
 25 ps that a driving cell adds to every arc when a model is written with one.
 A model with another corner's delays is off by more than 100 ps. The top's
 edges slow the block's first input stage, which a single-valued check cannot
-show, by up to 8.3 ps at SS (trial 14; 7.9 ps on trial 16b), so 10 ps are allowed there.
+show, by up to 7.9 ps at SS on trial 16b (8.3 ps on trial 14), so 10 ps are
+allowed there.
 
 The views of trial 16b's routed block, written by the present scripts, pass in
 every mode and corner. The
@@ -287,8 +288,8 @@ The read-back leaves the following to the chip:
   (``east_block[0]``, 461.9 against 440.3 ps) and 12.0 ps at FF, so hold at the
   chip's capturing registers must be checked with that much less, or on the
   netlist and parasitics views.
-* With ``BUFx4`` edges at the west pins the setup arcs are up to 8.3 ps
-  optimistic at SS. A weaker driver makes this worse.
+* With ``BUFx4`` edges at the west pins the setup arcs at SS are optimistic
+  by the differences in the table above. A weaker driver makes this worse.
 * The top has no clock tree, so its registers clock about 300 ps ahead of the
   block's and its hold at the west pins fails by up to 160 ps. The chip's tree
   must balance against the block's insertion, as given in `Clocks`_.
@@ -416,12 +417,10 @@ inverter's output. The mux stands at the core's centre, where the roots of
 the tree are placed, and the line clocks reach it on their port nets
 through an x12 SLVT repeater for every 80 um of the path.
 
-The core tree was last measured on the routed and extracted layout of
-trial 11, at SS and without derates (run record *Trial 11: a thinner
-south-east corner, to GDS*, section *Own checks on the routed block*). That
-layout still had an OR gate at the root of the mux, the banks in the middle
-of the width and the register file clock buffers between the north banks.
-The present mux and tree have not been routed yet.
+The core tree below was measured on the routed and extracted layout of
+trial 16b, at SS and without derates (run record *Trial 16: threshold-swap
+ECO and the new synthesis routed*, section *Own checks on trial 16b*). It
+misses both targets.
 
 .. list-table::
    :header-rows: 1
@@ -432,12 +431,20 @@ The present mux and tree have not been routed yet.
      - From ``clk_otn``
    * - Core clock insertion from the pin
      - 350 ps
-     - 373.1 ps
-     - 372.6 ps
+     - 380.4 ps
+     - 376.6 ps
    * - Core clock skew
      - 80 ps
-     - 70.9 ps
-     - 70.5 ps
+     - 117.5 ps
+     - 116.3 ps
+
+At sign-off, 349 of the layout's 19,364 clock pins are over the clock slew
+limit of 60 ps at TT, the worst at 95.6 ps on a context residence register
+(same run record, section *Sign-off of trial 16b*). These pins hang on 46
+leaves below the context clock gates, where one SLVT ``BUFx12`` drives 13 to
+19 registers over a half perimeter of 45 to 73 um, and the slew comes from
+the leaf's wire (run record *Trial 17: wide clock leaves split, register
+file buffers*, section *Cause*).
 
 The chip's clock tree should allow for this latency inside the block. The west
 and east budgets are counted from the mean arrival of the core clock at the
@@ -548,9 +555,11 @@ The specification gives the chains equal length, core flops first and ring
 flops last. Every scan flop is an SDFH cell, which has only an inverted
 output, so a chain inverts at every stage. The polarity at ``scan_out[k]``
 depends on the parity of the chain's length, and the test program must take
-the length, order and polarity of every chain from the final netlist. The
-chains of the placed netlist of trial 8 hold 19,126 flops, 1,195 or 1,196 to a
-chain.
+the length, order and polarity of every chain from the final netlist. On the
+routed netlist of trial 16b the chains hold 19,340 scan flops, 1,208 or 1,209
+to a chain, and shift passes through all 16 of them (``make scan-sim``, run
+record *Trial 16: threshold-swap ECO and the new synthesis
+routed*, section *Own checks on trial 16b*).
 
 Power
 =====
@@ -562,38 +571,39 @@ crossings above. The chip grid's drop up to the M7 straps adds to it and
 must fit in the chip's share of the supply budget.
 
 Static IR drop and power are measured by the sign-off run, with the supply
-sources at the crossings. Trial 11's routed layout, with M7 pairs every 20 um
-and the banks in the middle of the width, dropped 5.53% on VDD and 5.19% on
-VSS and drew 119.9 mW (run record *Trial 11: a thinner south-east corner, to
-GDS*, section *Finish and sign-off*). The present grid has not been through
-a sign-off run. On trial 11's layout and power it is estimated at 2.20% on
-VDD and 2.08% on VSS (specification, section *Supply*).
+sources at the crossings. On the routed layout of trial 16b both rails pass,
+with a static IR drop of 2.61%, and the block draws 120.7 mW (run record
+*Trial 16: threshold-swap ECO and the new synthesis routed*, section
+*Sign-off of trial 16b*). The register file has only a typical view, so the
+macros' share of both figures is an estimate.
 
 Known limits
 ============
 
-* The block is not signed off. The last layout taken to sign-off (trial 11)
-  had the banks in the middle of the width, the 20 um supply straps and the
-  OR root of the clock mux. It missed setup in both line modes, hold in
-  ``shift``, the slew limit, the clock insertion budget and the IR drop
-  limit. The present floorplan, grid and clock mux have not been routed. The
-  block's size is about 2.7 times the planned 50,000 instances. The README's
-  *State* section lists each miss with its figure.
+* The block is not signed off. The last layout of the present flow taken to
+  sign-off, trial 16b, gave SIGNOFF OPEN with only the clock slew items open (run record
+  *Trial 16: threshold-swap ECO and the new synthesis routed*, section
+  *Sign-off of trial 16b*). The same layout misses the core clock insertion
+  and skew targets (see `Clocks`_) and the pulse floor of the mode-switch
+  simulation (below), and at D = 1 a frame can lose its correction (last
+  item). The block synthesizes to 142,359 cells against the planned 50,000
+  instances.
 * The SRAM has only a typical Liberty view, which every corner reads, so
   timing through it is an estimate at SS, TT and FF, in the models too.
 * The kit has no layout for the register file, so the GDS carries none for
   the eight macros.
 * The residence adds the fixed interval to the east pin at the nominal
   period of the mode, which is off by about 2.3 ps at 100 ppm.
-* The mode-switch simulation on trial 15b's routed netlist with SDF switches
+* The mode-switch simulation on trial 16b's routed netlist with SDF switches
   cleanly both ways and resumes traffic at 10D + 14 cycles, but its
-  shortest pulses in steady Ethernet are 468.811 ps low at SS and 470.305 ps
+  shortest pulses in steady Ethernet are 468.675 ps low at SS and 470.490 ps
   high at FF, under the floor of 470.588 ps, half the ``clk_eth`` period
-  (run record *Trial 16*, section *Mode switch on trial 15b's routed
-  netlist*). The repeater and the clock gate on the ``clk_eth`` path fall
-  slower than they rise at SS and the balance turns over at FF. The floor
-  equals the source's own half period, so the chip's clock source must
-  allow for a distortion of up to 2 ps at the mux output.
+  (run record *Trial 16: threshold-swap ECO and the new synthesis routed*,
+  section *Own checks on trial 16b*). The repeater and the clock gate on
+  the ``clk_eth`` path fall slower than they rise at SS and the balance
+  turns over at FF. The floor equals the source's own half period, so the
+  chip's clock source must allow for a distortion of up to 2 ps at the mux
+  output.
 * At D = 1 a calendar swap that moves a client seven or more rows later can
   catch a frame in flight. If the block that holds the high bytes of its
   correctionField has already left, the frame leaves unmodified with its
@@ -601,5 +611,6 @@ Known limits
   the first of them has already left unpatched, the terminate block leaves
   as an error block (sync header 2, block type 0x1E and all eight control
   codes 0x1E), so the receiving MAC discards the frame. No frame leaves with
-  a wrong FCS that is not marked in this way. ``LATE_PATCHES`` counts both
-  cases (design review, case R14).
+  a wrong FCS that is not marked in this way. A client with one slot meets
+  the same when ``west_valid`` pauses for more than six cycles between its
+  rounds. ``LATE_PATCHES`` counts both cases (design review, case R14).

@@ -266,9 +266,11 @@ leaves with a correct FCS or explicitly marked as errored:
   discards it. T is replaced in the first cycle of the line, where its FCS
   bytes would otherwise be placed.
 
-``LATE_PATCHES`` counts both. They occur only at D = 1 across a calendar swap
-that moves the client seven or more rows later. A lost correction stands as a
-listed miss until a shorter pipeline at D = 1 removes it.
+``LATE_PATCHES`` counts both. They occur only at D = 1, across a calendar
+swap that moves the client seven or more rows later, or for a client with one
+slot when ``west_valid`` pauses for more than six cycles between its rounds.
+A lost correction stands as a listed miss until a shorter pipeline at D = 1
+removes it.
 
 Client context
 ==============

@@ -231,6 +231,29 @@ eco-figures:
 	cat $(ECO_REPORTS) $(ECO_FIGURES)/before_*.txt $(ECO_FIGURES)/after_*.txt > $(ECO_SUMMARY)
 	cat $(ECO_SUMMARY)
 
+# routed ECO of the clock leaves, not part of make final
+# The leaves whose registers see a clock edge slower than ECO_CLOCK_SLEW_PS at TT get their buffer moved to the middle
+# of their registers, or split in two where they spread wide (flow/eco_clock.tcl). The touched nets are then routed
+# in a session that reads the edited block from its DEF and holds every other wire (flow/eco_clock_route.tcl). On
+# trial 16b's route that route had not converged after two iterations (runs/trial-18.rst), so the threshold-swap ECO
+# below still reads the route step's database.
+ECO_CLOCK := $(FLOW_RESULTS)/5_3_eco_clock.odb
+ECO_CLOCK_SCRIPTS := flow/eco_session.tcl flow/gate_liberty.tcl flow/eco_held.tcl flow/eco_clock.tcl \
+  flow/eco_clock_route.tcl flow/pre_global_route.tcl
+ECO_CLOCK_THREADS ?= 4
+
+.PHONY: eco-clock
+eco-clock: $(ECO_CLOCK)
+
+$(ECO_CLOCK): $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_CLOCK_SCRIPTS) constraints/eth.sdc constraints/line.sdc | route
+	rm -f $(FLOW_RESULTS)/5_3_eco_clock_edit.def $@
+	TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl \
+	  RUN_LOG_NAME_STEM=5_3_eco_clock
+	TMPDIR=/tmp $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) /usr/bin/time -v -o $(FLOW_LOGS)/5_3_eco_clock_route.time \
+	  $(ORFS_AT) NUM_CORES=$(ECO_CLOCK_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock_route.tcl \
+	  RUN_LOG_NAME_STEM=5_3_eco_clock_route
+	test -s $@
+
 # routed ECO by threshold swaps, part of make final
 # Sign-off's parasitics are the OpenRCX extraction with the kit's rules that the stage makes itself (trial 15b's
 # final extraction and sign-off's were equal line for line). A threshold swap keeps every footprint and wire, so the

@@ -27,6 +27,8 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the typical corner, at which the clock slew limit holds
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 # The outline was frozen with the RTL: 54% starting utilization of the frozen RTL's synthesis at 1.5:1 gave
@@ -115,3 +117,7 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_SETUP_GUARD = 30
 export ECO_FLOP_HOLD_GUARD = 10
+# The clock leaf ECO mends the leaves with a register clock pin over ECO_CLOCK_SLEW_PS at TT, 8 ps inside sign-off's
+# limit of 60 ps, and splits a leaf whose registers spread over more than ECO_CLOCK_SPLIT_UM (half perimeter).
+export ECO_CLOCK_SLEW_PS = 52
+export ECO_CLOCK_SPLIT_UM = 30

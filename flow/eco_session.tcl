@@ -87,6 +87,25 @@ proc eco_touched_nets {before} {
   set nets {}
   dict for {name entry} $after {
     if {[dict exists $before $name] && [eco_footprint [dict get $before $name]] eq [eco_footprint $entry]} continue
+    # the same cell in the same place touches only the nets of the pins that changed net
+    if {[dict exists $before $name] && [lrange [eco_footprint [dict get $before $name]] 0 2] eq \
+          [lrange [eco_footprint $entry] 0 2]} {
+      set old_pins [lindex [dict get $before $name] 3]
+      set new_pins [lindex $entry 3]
+      foreach {pin net} $new_pins {
+        if {[dict exists $old_pins $pin] && [dict get $old_pins $pin] eq $net} continue
+        dict set nets $net 1
+        if {[dict exists $old_pins $pin]} {
+          dict set nets [dict get $old_pins $pin] 1
+        }
+      }
+      foreach {pin net} $old_pins {
+        if {![dict exists $new_pins $pin]} {
+          dict set nets $net 1
+        }
+      }
+      continue
+    }
     foreach {pin net} [lindex $entry 3] {
       dict set nets $net 1
     }
@@ -105,12 +124,13 @@ proc eco_touched_nets {before} {
   return [dict keys $nets]
 }
 
-# Cells that kept their master are locked, so that the legalizer moves only new and resized cells.
-proc eco_legalize {before} {
+# Cells that kept their master are locked, so that the legalizer moves only new and resized cells and those named
+# in free.
+proc eco_legalize {before {free {}}} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} continue
+    if {![dict exists $before $name] || $name in $free} continue
     if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED

@@ -220,3 +220,12 @@ record.
      - 15 markers after iteration 8 (4 shorts); sign-off DRC deck passes
      - 142,351 (trial 16b netlist)
      - 20,802 routed
+   * - `trial-18 <trial-18.rst>`_
+     - routed ECO of the clock leaves on trial 16b's route: edits made, detailed route of the 275 touched nets stopped in its third iteration
+     - trial 16b's
+     - trial 16b's
+     - not measured
+     - 0 (touched nets)
+     - 2,808 after iteration 0, 1,277 after iteration 1
+     - 142,351 (trial 16b netlist)
+     - not measured

@@ -229,3 +229,12 @@ record.
      - 2,808 after iteration 0, 1,277 after iteration 1
      - 142,351 (trial 16b netlist)
      - not measured
+   * - `release-1.0 <release-1.0.rst>`_
+     - GDS from an empty build folder; whole sign-off run recorded: SIGNOFF OPEN (clock slew only); ``--release`` FAIL on the same items
+     - trial 16b's; +5.35 / +25.4 signed off
+     - 0 / 0 signed off
+     - +5.82 at FF signed off
+     - 0
+     - 0 after eight iterations; sign-off DRC deck passes
+     - 142,351
+     - 20,615 routed

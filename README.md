@@ -8,96 +8,83 @@ client, exactly 10D + 14 cycles later. IEEE 1588 event messages get their
 residence time added to the correctionField and their FCS patched on the way.
 The block is flat, one level `stonecrop_fts`, in ASAP7 at 1,062.5 MHz (SS,
 0.63 V, 100 C), with eight `fakeregfile_128x64` macros, for the modes `eth`,
-`otn` and `shift`.
+`otn` and `shift`. It is **not signed off**: the sign-off run gives SIGNOFF
+OPEN with the clock slew items open, and the own checks miss the core clock
+insertion and skew and the mode switch's pulse floor (see *Open items*).
 
 ![routed block](doc/layout.png)
 
-The picture is the routed block of trial 16b (runs/trial-16.rst), made by the
-commands of `make doc/layout.png`: registers coloured by unit (blue the
-look-ahead line, orange the client contexts, purple the PTP lanes, green the
-release path, yellow the write side, red the registers), other cells grey,
-the eight macros black. West is left. doc/layout_placed.png is the same
-layout after placement.
+The routed block of release 1.0 (`make doc/layout.png`). Registers are
+coloured by unit: blue the look-ahead line, orange the client contexts,
+purple the PTP lanes, green the release path, yellow the write side, red the
+registers. Other cells are grey and the eight macros black. West is left.
 
-## State
+## Release 1.0
 
-The RTL, the testbench with its reference model, the constraints of the three
-modes, the flow to GDS with its routed ECO, the hand-off view scripts and the
-integration notes (doc/integration.rst) are in place. The block is **not
-signed off**.
+Release 1.0 is commit 9eebbeb (tag `v1.0`). It holds the RTL, the
+testbench with its reference model, the constraints of the three modes, the
+flow from synthesis to GDS with its routed threshold-swap ECO, the sign-off
+configuration, the hand-off views and their read-back, and the integration
+notes (doc/integration.rst). From a clone with an empty build folder on this
+machine (15 cores, 47 GB), `make final` took 3 h 36 min 45 s (43.1 GB peak,
+run at 6094c8b, whose flow inputs 9eebbeb keeps) and
+`make signoff` then took 54 min 30 s (13.8 GB peak) for the whole
+sign-off run with its record, the own checks of the layout, the views, their
+read-back and the picture (runs/release-1.0.rst). The layout is the same
+as trial 16b's: every figure of the route, the ECO and the sign-off run
+repeated (runs/trial-16.rst). Later commits add the clock leaf ECO and
+change a script that the routed ECO stages share, so a build of a later
+commit redoes those stages.
 
-Trial 16b (runs/trial-16.rst) is the last signed-off layout, built by `make final` from
-an empty build folder on the present synthesis and signed off whole with
-`signoff run --record`. It gave **SIGNOFF OPEN**: every group passes or has nothing to judge except the clocks group, whose clock slew items at TT fail under their pending row (349 of 19,364 clock pins over 60 ps, up to 95.6 ps). The lock comparison was not applicable in the trial's build folder, which has no copy of the locked limits beside it; run from this checkout, `signoff run --only lock` passes.
+* `signoff run --record`: SIGNOFF OPEN (27 groups pass; open: clocks). Every group passes or has nothing
+  to judge except the clocks group, whose clock slew items at TT fail under
+  their pending row.
+* `signoff run --release`: SIGNOFF FAIL (28 groups pass; failed: clocks).
+  The release bars allow nothing open, so the clock slew items that stand
+  in signoff/pending fail it. Its record group finds the figures equal to
+  runs/signoff.csv.
+* Own checks on the layout: scan shift through all 16 chains, the latency check, the floorplan check, the views and all 90 read-back comparisons pass; the clock tree check fails on insertion and skew, and the mode switch on the routed netlist fails on the pulse floor, as listed below.
 
-Setup and hold pass in `eth`, `otn` and `shift` at SS, TT and FF, no pin is
-over the slew or capacitance limit, and the RTL comparison, LVS, the DRC deck,
-IR drop, crossings, the bench, the gate-level runs and coverage pass. Three
-changes closed timing after trial 15b:
+The listed misses are the clock tree (insertion, skew and clock slew), the
+mode switch's pulse floor, the size, placed setup against its aim, a routed
+ECO that adds cells, and lost corrections at D = 1. Each is under *Open
+items* with its figure and in signoff/pending.
 
-* The setup session on global routes repairs setup to a 40 ps margin and slew
-  to 65% of its limit, for what detailed routing takes (about 49 ps on the
-  worst paths in trial 16b, 64 ps in trial 15b).
-* `make final` runs a routed ECO of threshold swaps before the finish stage
-  (`flow/eco_vt.tcl`). It times each mode at one corner on its own extraction,
-  which equals sign-off's, moves the cells and flops of the failing paths to
-  SLVT and slows the cells of hold paths by one flavour. Every wire stays. In
-  trial 16b it took `eth` from -29.1 ps on 23 endpoints to +5.4 ps with 316
-  swaps.
-* Synthesis maps register arrays word by word, so the routed netlist keeps
-  the RTL's register names and the RTL comparison passes.
+## Targets
 
-Trial 17 (runs/trial-17.rst) rebuilt trial 16b's placement with a clock
-script that split the wide clock leaves below the context gates and moved
-the register file clock buffers level with their pins. Its whole sign-off
-run closed clock slew (no clock pin over 60 ps at TT) but gave SIGNOFF FAIL:
-15 routing markers with four shorts in one crowded spot of clock buffers,
-VDD drop 3.24% at the moved buffer, and port skew of 71 ps on one register.
-Core clock insertion and skew rose to 468.0 and 202.5 ps. The clock script
-is therefore back at trial 16b's, and the figures below are trial 16b's
-unless the table names trial 17.
+Figures are from release 1.0 (commit 9eebbeb) unless the run names
+another. Trial records are in runs/.
 
-The flow repairs shift hold and slew with a margin, then setup of the line
-modes, on the global routes before detailed routing (`flow/shift_hold.tcl`,
-`flow/setup_grt.tcl`, run by `make route`). A routed ECO with new cells
-(`make eco`) exists, but its incremental route has not finished within the
-memory of this machine (runs/trial-12.rst), so `make final` does not run it.
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Setup at SS, TT and FF, three modes | met, 30 ps uncertainty | met; worst slack +5.35 ps (`eth`, SS), `otn` +25.4 ps | release 1.0 | 9eebbeb |
+| Hold at SS, TT and FF, three modes | met, 8 ps uncertainty | met; worst slack +5.82 ps (FF) | release 1.0 | 9eebbeb |
+| West input delay | 424 ps `eth`, 550 ps `otn` | in the constraints, met in the setup and hold above | release 1.0 | 9eebbeb |
+| East output delay | 376 ps `eth`, 400 ps `otn` | as above | release 1.0 | 9eebbeb |
+| Ring ports | half the ring period | as above | release 1.0 | 9eebbeb |
+| Slew and capacitance | Liberty and sign-off limits | no pin over either limit | release 1.0 | 9eebbeb |
+| Clock slew | 60 ps at TT (sign-off) | **miss**: 349 of 19,364 clock pins over the limit, up to 95.6 ps | release 1.0 | 9eebbeb |
+| Core clock insertion | 350 ps from either pin | **miss**: 380.4 ps from `clk_eth`, 376.6 ps from `clk_otn` (`make final-checks`, no derates) | release 1.0 | 9eebbeb |
+| Core clock skew | 80 ps | **miss**: 117.5 ps in `eth`, 116.3 ps in `otn` | release 1.0 | 9eebbeb |
+| Latency | D rounds plus at most 14 cycles, same in both modes | 10D + 14 cycles for every block at D = 1 and D = 10 across swaps, in the bench and the gate-level runs (`make latency`); the same after a switch to OTN and back (290 of 290 rows) | release 1.0 | 9eebbeb |
+| Scheduler pick | one cycle | a crossbar with registered selects in LA1 (specification, *Release order and pick*), met in the setup above | release 1.0 | 9eebbeb |
+| Throughput, 40 slots assigned | 100% | 100% (`bench_throughput_pct`), at `CLIENTS` = 20 only | release 1.0 | 9eebbeb |
+| Instances | about 50,000 plus eight SRAMs | **miss**: 142,351 cells after synthesis at `CLIENTS` = 20, and eight `fakeregfile_128x64` | release 1.0 | 9eebbeb |
+| Outline | 1.5:1, long side west to east, 54% starting utilization | 238.750 x 159.895 um (1.49:1), frozen; 61.7% utilized when routed | release 1.0 | 9eebbeb |
+| Pin sides | data west and east, clocks west, ring north, test south | floorplan check passes on the routed block | release 1.0 | 9eebbeb |
+| Routing layers | signals on M1 to M7 | no signal above M7; global routing without overflow, detailed routing clean after eight iterations, LVS and the DRC deck pass | release 1.0 | 9eebbeb |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 2.61%, sources at the chip's 50 um crossings (typical-only SRAM power, so an estimate for the macros); 120.7 mW | release 1.0 | 9eebbeb |
+| SLVT share | at most 32% of cells | 17.8% (25,170 of 141,116 cells) | release 1.0 | 9eebbeb |
+| Scan | full scan, 16 chains | shift passes through all 16 chains on the routed netlist (`make scan-sim`) | release 1.0 | 9eebbeb |
+| Mode switch | no pulse under 470.588 ps, resume at the programmed latency | **miss**: both switches clean and traffic resumes at 10D + 14, but steady Ethernet runs low for 468.675 ps at SS and high for 470.490 ps at FF; the RTL passes over ten seeds | release 1.0 | 9eebbeb |
+| Resets | each reset alone in mid-traffic, access in the first cycle after | bench run `resets` passes on the RTL and the routed netlist (gate-level runs) | release 1.0 | 9eebbeb |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | release 1.0 | 9eebbeb |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 | release 1.0 | 9eebbeb |
+| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | CI | 9eebbeb |
 
-The outline is frozen at 238.750 x 159.895 um (die_area_um2 = 38,174.9, the
-specification's limit), set by the flow rather than derived from the
-synthesized area. The RTL synthesizes to 142,359 cells and 21,002 um2.
-Figures below come from the runs named, whose records are in runs/; trial
-16b's whole sign-off run is recorded in runs/signoff.csv.
+## Open items
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Instances | about 50,000 | 142,359 cells after synthesis at `CLIENTS` = 20 (miss; the `size` check passes, since the limits allow 1.5 times 100,000) | trial 16b |
-| Setup at SS, placed, `eth` (941 ps) | met; about -20 ps at placement | WNS -47.4 ps, TNS -471.3 ps (trial 14, older synthesis: -25.1 ps) | trial 16b |
-| Setup at SS, placed, `otn` (1,000 ps) | met; about -20 ps at placement | met | trial 16b |
-| Setup at SS after the tree (placement parasitics) | met | +1.0 ps after the tree's setup repair, hold at its 10 ps margin with 2,311 buffers | trial 16b |
-| Setup on global routes, SS | met | -111.8 ps (177 endpoints) on the shift session's routes, +20.1 ps after slew and setup repair to a 40 ps margin | trial 16b |
-| Setup at SS, TT and FF, three modes, signed off | met | met; `eth` -29.1 ps on 23 endpoints before the threshold-swap ECO, +5.4 ps after it (the flow's timing); sign-off's worst setup slack +5.35 ps (`eth`, SS), `otn` +25.4 ps | trial 16b |
-| Hold at SS, TT and FF, three modes | met | met; sign-off's worst hold slack +5.82 ps (FF, every mode) | trial 16b |
-| Slew and capacitance | Liberty and sign-off limits | no pin over either limit (trial 15b: 51 slew pins) | trial 16b |
-| Clock slew | 60 ps at TT | miss: 349 of 19,364 clock pins over the limit, up to 95.6 ps at the context residence registers (trial 15b: 350 pins, up to 335.7 ps); trial 17's leaf split passed it at sign-off, but failed routing, LVS, IR drop and port skew, and is not in the flow | trial 16b; trial 17 |
-| Global routing | no overflow | no overflow | trial 16b |
-| Detailed routing | clean | 0 violations after eight iterations (2 h 48 min, 43.4 GB on 12 threads); sign-off's LVS and DRC deck pass (trial 17: 15 markers left at the limit of iteration 8 after 3 h 15 min, 42.3 GB; the limit is now iteration 20) | trial 16b; trial 17 |
-| West input delay | 424 ps eth, 550 ps otn | in the constraints; judged by the sign-off timing above | trial 16b |
-| East output delay | 376 ps eth, 400 ps otn | as above | trial 16b |
-| Core clock insertion | 350 ps from either pin | 380.4 ps from `clk_eth`, 376.6 ps from `clk_otn` on the routed, extracted layout (`make final-checks`, no derates; trial 15b: 453.2 ps) | trial 16b |
-| Core clock skew | 80 ps | 117.5 ps in `eth`, 116.3 ps in `otn` (trial 15b: 176.7 ps) | trial 16b |
-| Latency | 10D + 14 cycles, every block | every block at D = 1 and D = 10 across swaps, in the bench and in the gate-level runs of the sign-off run (`make latency`: LATENCY PASS) | trial 16b |
-| Throughput, all 40 slots assigned | 100% | 100% (`bench_throughput_pct`) | bench, workload run |
-| Outline | 1.5:1, 54% starting utilization | 238.750 x 159.895 um (1.49:1), frozen; 61.7% utilized when routed | trial 16b |
-| Static IR drop | 3% per rail | 2.61% with the sources at the chip's 50 um crossings (typical-only SRAM power, so an estimate for the macros) | trial 16b |
-| SLVT share | at most 32% of cells | 17.8% of 141,116 cells, routed | trial 16b |
-| Coverage | 90% of lines and branches | 99.8% of lines and 99.7% of branches | trial 16b |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 | trial 16b |
-| Scan | 16 chains, every flop but the mux selects | shift passes through all 16 chains on the routed netlist (`make scan-sim`) | trial 16b |
-| Mode switch | no pulse under half the Ethernet period, resume at the programmed latency | miss: switches are clean and traffic resumes at 10D + 14 (290 of 290 rows), but steady Ethernet runs low for 468.675 ps at SS and high for 470.490 ps at FF against 470.588 ps (`make mode-switch`, SDF); the RTL passes over ten seeds | trial 16b |
-| Four-state reset | no control output unknown after reset | passes on the synthesized netlist | CI |
-
-Open items (each also stands in signoff/pending with its figure):
+Each also stands in signoff/pending with its figure.
 
 * Clock tree. Routed insertion 380.4 ps and skew 117.5 ps against 350 and
   80 ps, and 349 clock pins over the 60 ps clock slew limit at TT (trial
@@ -112,9 +99,14 @@ Open items (each also stands in signoff/pending with its figure):
   sign-off but left the gate roots driving copies up to 136 um apart
   (280 ps slew at their inputs, insertion 468.0 ps, skew 202.5 ps, port
   skew 71 ps on one register) and crowded ten level-two buffers into a
-  spot that detailed routing did not finish. The next attempt needs a
-  level of buffers between each gate's root and its far copies, judged on
-  routed clock nets (runs/trial-17.rst).
+  spot that detailed routing did not finish (runs/trial-17.rst). A fourth
+  attempt mends the slow leaves on the routed block instead (`make
+  eco-clock`, trial 18): it moves each slow leaf's buffer to its registers
+  or splits the leaf in two, 111 leaves and 102 copies on trial 16b's
+  route, but the route of the 275 touched nets with every other wire held
+  still had 1,277 violations after two iterations (about 20 minutes each
+  on 4 threads) and was stopped, so its effect on slew, insertion and
+  timing is not yet measured (runs/trial-18.rst).
 * Global-route tool fault. This build's incremental global router can stop
   with GRT-0183 (heap underflow in its 3D maze stage) on a net that a
   repair made, as in trial 17's setup session. The session then writes the
@@ -135,7 +127,9 @@ Open items (each also stands in signoff/pending with its figure):
 * Routed ECO with new cells. Slew buffers and delay cells on a routed block
   need an incremental detailed route, and the one of `make eco` works over
   the whole block in batches: 38.1 GB and 37,361 violations after its first
-  iteration (trial 12). The threshold-swap ECO in `make final` needs none.
+  iteration (trial 12). The route of `make eco-clock` reads the block from
+  its DEF and holds every other wire (trial 18, under *Clock tree*); it
+  converges slowly. The threshold-swap ECO in `make final` needs none.
 * At D = 1 the look-ahead reaches 16 cycles. A frame in flight across a
   calendar swap that moves its client seven or more rows later loses its
   correction (it leaves unmodified) or ends with an error block, counted in
@@ -168,10 +162,11 @@ picture, jemalloc (Debian package `libjemalloc2`), which the route step
 preloads when it is installed, and, for `make model` only, the Debian package
 `rumur`.
 
-Detailed routing of the whole block is the largest step in memory: 45.5 GB
-resident at its peak on 12 threads under jemalloc (trial 14, 2 h 3 min; 43.9
-GB and 3 h 8 min in trial 15b, with other jobs beside it; 43.4 GB and 2 h 48
-min in trial 16b; 42.3 GB and 3 h 15 min in trial 17), on a
+Detailed routing of the whole block is the largest step in memory: 42.1 GB
+at its peak on 12 threads under jemalloc in release 1.0 (2 h 1 min; trial 14
+45.5 GB and 2 h 3 min; 43.9 GB and 3 h 8 min in trial 15b, with other jobs
+beside it; 43.4 GB and 2 h 48 min in trial 16b; 42.3 GB and 3 h 15 min in
+trial 17), on a
 machine of 47 GB, with a swap file of 32 GB that was made by hand and that the
 repository does not create. The route therefore needs a 48 GB machine at 12
 threads. Each thread adds about 2.3 GB to a base of about 16 GB (32 GB on 7
@@ -185,7 +180,7 @@ the cost of time. The routed ECO's incremental route (`make eco`) peaked at
 
 validates the sign-off configuration, lints the RTL, runs `signoff` on the
 lock, the design, the testbench and its coverage, and the mutants, runs the
-ring FIFO bench and the core clock mux simulation, takes the flow through
+ring FIFO bench and the core clock mux simulation (which must also fail a mux without handshake, tests/cases), takes the flow through
 placement with its stop checks, runs the four-state simulation of the
 synthesized netlist, holds the placed design to the floorplan and scan
 targets (flow/check_floorplan.tcl) and runs `signoff --early` on the placed
@@ -200,7 +195,8 @@ on to the clock tree, global and detailed routing and the GDS (`make route`
 first runs the repair sessions on the global routes, and `make final` the
 threshold-swap ECO on the routed block before the finish stage), `make eco`
 runs the routed ECO with new cells (its repair sessions work; its route has
-not yet finished, so `make final` leaves it out), `make tree-checks` times the
+not yet finished, so `make final` leaves it out), `make eco-clock` runs the
+ECO of the slow clock leaves (not in `make final`, runs/trial-18.rst), `make tree-checks` times the
 tree step's database and holds it to the clock targets, and `make signoff`
 runs the whole `signoff run --record` (which writes its figures to
 runs/signoff.csv) and, beside it, the project's own checks of the layout, each
@@ -219,8 +215,8 @@ constraints), as the integration notes (doc/integration.rst) describe, and
 `make doc/layout.png` draws the routed block. `make readback` reads the
 views back as chip integration would (tests/readback.tcl): a small top
 around the abstract and each timing model, placed and timed, against the
-routed block's own timing of the same ports. On trial 16b's layout, with the
-present scripts, its 90 comparisons in the three modes at SS, TT and FF
+routed block's own timing of the same ports. All 90 comparisons pass on
+release 1.0's layout. On trial 16b's layout, the same, its 90 comparisons in the three modes at SS, TT and FF
 agree within 7.9 ps with the top's edges at the pins and within 3.7 ps with
 sharp edges (runs/trial-16.rst, "Views and read-back").
 

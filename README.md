@@ -17,7 +17,7 @@ insertion and skew and the mode switch's pulse floor (see *Open items*).
 The routed block of release 1.0 (`make doc/layout.png`). Registers are
 coloured by unit: blue the look-ahead line, orange the client contexts,
 purple the PTP lanes, green the release path, yellow the write side, red the
-registers. Other cells are grey and the eight macros black. West is left.
+register unit. Other cells are grey and the eight macros black. West is left.
 
 ## Release 1.0
 

@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 50,000 instances; this is a ceiling of twice that
-cells = 100000
+# planned size: about 50,000 instances
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

@@ -3,7 +3,7 @@ module fts_client_ctx #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         bypass,
+  input  logic         short_stay,
   input  logic [4:0]   la1_index,
   input  logic [3:0]   la1_valid,
   input  logic [23:0]  la1_client,
@@ -346,9 +346,9 @@ module fts_client_ctx #(
     assign la1_previous_live[lane] = live_in;
   end
 
-  // A slot in the line is reachable from la4 for 20 rows, or 16 at D = 1. A context that points
+  // A slot in the line is reachable from la4 for 26 rows, or 16 at D = 1. A context that points
   // to the row leaving the reach when a fetch now arrives in la4 loses its live bit.
-  assign kill_index = bypass ? ((la1_index >= 5'd16) ? la1_index - 5'd16 : la1_index + 5'd4) : la1_index;
+  assign kill_index = short_stay ? ((la1_index >= 5'd16) ? la1_index - 5'd16 : la1_index + 5'd10) : la1_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,7 +1,7 @@
 module fts_lookahead_line (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         next_bypass,
+  input  logic         next_short_stay,
   input  logic [4:0]   next_write_index,
   input  logic [4:0]   entry_index,
   input  logic [3:0]   entry_valid,
@@ -16,7 +16,7 @@ module fts_lookahead_line (
   output logic [23:0]  exit_client
 );
 
-  localparam int ROWS = 20;
+  localparam int ROWS = 26;
 
   // packed storage, so that no memory is inferred around the row selects
   logic [ROWS-1:0][3:0]       slot_valid;
@@ -77,22 +77,22 @@ module fts_lookahead_line (
   end
 
   // exit row
-  // At D = 1 a row stays 16 cycles, so it leaves four rows ahead of the la4 row. Otherwise it stays
-  // 20 cycles and leaves from the row that la4 overwrites one cycle later. The row is decoded a cycle
-  // ahead from the values that the la4 index and the bypass flag take next, so the wide exit select
+  // At D = 1 a row stays 16 cycles, so it leaves ten rows ahead of the la4 row. Otherwise it stays
+  // 26 cycles and leaves from the row that la4 overwrites one cycle later. The row is decoded a cycle
+  // ahead from the values that the la4 index and the stay flag take next, so the wide exit select
   // starts at a register.
   logic [4:0] next_exit_index;
 
   always_comb begin
     next_exit_index = next_write_index;
-    if (next_bypass) begin
-      next_exit_index = (next_write_index >= 5'd16) ? next_write_index - 5'd16 : next_write_index + 5'd4;
+    if (next_short_stay) begin
+      next_exit_index = (next_write_index >= 5'd16) ? next_write_index - 5'd16 : next_write_index + 5'd10;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      exit_index <= 5'd4;
+      exit_index <= 5'd10;
     end else begin
       exit_index <= next_exit_index;
     end
@@ -101,7 +101,7 @@ module fts_lookahead_line (
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
       if (!rst_n) begin
-        exit_row[row] <= (row == 4);
+        exit_row[row] <= (row == 10);
       end else begin
         exit_row[row] <= (next_exit_index == 5'(row));
       end

@@ -22,7 +22,10 @@ module fts_release #(
 );
 
   // dwell and mode settings, changed only while drained
+  // At D = 2 the bank would hold a row for only three cycles, so the row is taken from W2 as at D = 1 and the line
+  // keeps it for 26 cycles.
   logic        bypass;
+  logic        short_stay;
   logic [55:0] stamp_offset;
   logic [6:0]  dwell_rows;
 
@@ -31,25 +34,28 @@ module fts_release #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bypass <= 1'b1;
+      short_stay <= 1'b1;
       bank_read_enable <= 1'b0;
       bank_read_address <= '0;
       stamp_offset <= '0;
     end else begin
-      bypass <= (dwell <= 4'd1);
-      bank_read_enable <= (dwell > 4'd1);
-      // registered one cycle early, so the address is the write address minus 10D - 15
-      bank_read_address <= bank_write_address + 7'd16 - dwell_rows;
+      bypass <= (dwell <= 4'd2);
+      short_stay <= (dwell <= 4'd1);
+      bank_read_enable <= (dwell > 4'd2);
+      // registered one cycle early, so the address is the write address minus 10D - 21
+      bank_read_address <= bank_write_address + 7'd22 - dwell_rows;
+      // 20 or 30 cycles at 2^16 / 1.0625 or 2^16 units a cycle, rounded once
       case ({mode, dwell <= 4'd1})
-        2'b01: stamp_offset <= 56'd1233640;
-        2'b00: stamp_offset <= 56'd1480368;
+        2'b01: stamp_offset <= 56'd1233619;
+        2'b00: stamp_offset <= 56'd1850428;
         2'b11: stamp_offset <= 56'd1310720;
-        default: stamp_offset <= 56'd1572864;
+        default: stamp_offset <= 56'd1966080;
       endcase
     end
   end
 
   // r0
-  // The macro holds its last read data while the read is disabled, so after a change from D = 1
+  // The macro holds its last read data while the read is disabled, so after a change from D = 1 or 2
   // the first cycle of read data is stale and is not taken.
   logic        read_returned;
   logic        r0_valid [4];
@@ -218,7 +224,7 @@ module fts_release #(
         pick_valid[position] <= 1'b0;
       end
     end else begin
-      line_index <= (line_index == 5'd19) ? 5'd0 : line_index + 5'd1;
+      line_index <= (line_index == 5'd25) ? 5'd0 : line_index + 5'd1;
       for (int position = 0; position < 4; position++) begin
         pick[position] <= r0_pick[position];
         pick_valid[position] <= r0_pick_valid[position];
@@ -372,7 +378,7 @@ module fts_release #(
   ) contexts (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .bypass               (bypass),
+    .short_stay           (short_stay),
     .la1_index            (line_index),
     .la1_valid            (la1_valid),
     .la1_client           (la1_client),
@@ -594,7 +600,7 @@ module fts_release #(
   fts_lookahead_line line (
     .clk              (clk),
     .rst_n            (rst_n),
-    .next_bypass      (dwell <= 4'd1),
+    .next_short_stay  (dwell <= 4'd1),
     .next_write_index (la3_index),
     .entry_index      (entry_index),
     .entry_valid      (entry_valid),

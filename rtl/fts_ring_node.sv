@@ -35,6 +35,7 @@ module fts_ring_node (
   logic [48:0] reply_word;
   logic        head_valid;
   logic        head_reset_error;
+  logic        head_ready;
   logic        send_error;
   logic        send_reply;
   logic        retire;
@@ -58,9 +59,14 @@ module fts_ring_node (
   assign in_access = ring_in_valid & ~in_op[1];
   assign in_own = in_access & (in_hop == 4'd0);
 
-  // the tail entry is still in use only when four accesses are outstanding
+  // The tail entry is still in use only when four accesses are outstanding. An access that finds
+  // all four held is still taken when the oldest answer can leave in its word, because a master that
+  // sends only accesses would otherwise never see a reply.
   assign node_up = rst_n & fifo_up & core_up;
-  assign accept = in_own & node_up & ~record_valid[tail] & request_ready;
+  assign head_valid = record_valid[head];
+  assign head_reset_error = record_reset_error[head];
+  assign head_ready = head_valid & (head_reset_error | (fifo_up & reply_valid));
+  assign accept = in_own & node_up & request_ready & (~record_valid[tail] | head_ready);
   assign busy = in_own & ~accept;
   assign pass = ring_in_valid & ~in_own;
   assign slot_free = ~ring_in_valid | accept;
@@ -69,8 +75,6 @@ module fts_ring_node (
   assign request_data = {in_op, in_address, in_data};
 
   // replies at a free word, oldest access first
-  assign head_valid = record_valid[head];
-  assign head_reset_error = record_reset_error[head];
   assign send_error = rst_n & slot_free & head_valid & head_reset_error;
   assign reply_ready = rst_n & fifo_up & slot_free & head_valid & ~head_reset_error;
   assign send_reply = reply_ready & reply_valid;

@@ -20,7 +20,8 @@ package fts_reference;
   } west_row_t;
 
   localparam int UNASSIGNED = 63;
-  localparam longint ETH_UNITS = 61682;
+  // stamp advance of one nominal cycle, for the stimulus
+  localparam longint ETH_UNITS = 61681;
   localparam longint OTN_UNITS = 65536;
   localparam bit [55:0] STAMP_MASK = {56{1'b1}};
 
@@ -52,7 +53,18 @@ package fts_reference;
 
   // cycles between the two blocks of one patch within which the earlier one is still in the line
   function automatic int reach(int dwell);
-    return (dwell == 1) ? 16 : 20;
+    return (dwell == 1) ? 16 : 26;
+  endfunction
+
+  // cycles from the pin cycle of the stamp that the residence uses to the east pin
+  function automatic int residence_interval(int dwell);
+    return (dwell == 1) ? 20 : 30;
+  endfunction
+
+  // that interval at the nominal period of the mode in units of 2^-16 ns, rounded to nearest:
+  // 1 / 1.0625 GHz is 16/17 ns
+  function automatic longint interval_units(int cycles, bit otn);
+    return otn ? longint'(cycles) * 65536 : (longint'(cycles) * 65536 * 16 + 8) / 17;
   endfunction
 
   // ethernet fcs, reflected, sent low byte first
@@ -692,20 +704,18 @@ package fts_reference;
     function void patch_field(client_context state);
       int first;
       longint interval;
-      longint step;
       bit [55:0] departure_stamp;
       bit [55:0] difference;
       bit [63:0] residence;
       bit [63:0] field;
       longint look;
       first = 22 + 4 * state.tags;
-      interval = (state.dwell == 1) ? 20 : 24;
-      step = state.mode ? OTN_UNITS : ETH_UNITS;
+      interval = residence_interval(state.dwell);
       look = state.start_arrival + latency(state.dwell) - interval;
       if (!stamps.exists(look) && !flushing) begin
         fail("no stamp recorded for the residence");
       end
-      departure_stamp = (stamps[look] + 56'(interval * step)) & STAMP_MASK;
+      departure_stamp = (stamps[look] + 56'(interval_units(interval, state.mode))) & STAMP_MASK;
       difference = (departure_stamp - state.stored) & STAMP_MASK;
       residence = {{8{difference[55]}}, difference};
       field = '0;

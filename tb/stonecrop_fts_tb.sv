@@ -623,8 +623,8 @@ module stonecrop_fts_tb;
         end else if (record.rule == EXPECT_BUSY) begin
           fail($sformatf("access %h not answered BUSY in the next word", record.word));
           ring_finish(record, -1, '0);
-        end else if (node_outstanding >= 4) begin
-          fail($sformatf("access %h taken with four outstanding", record.word));
+        end else if (node_outstanding >= 4 && !(ring_out_valid && word[1:0] == OP_REPLY)) begin
+          fail($sformatf("access %h taken with four outstanding and no reply in its word", record.word));
           ring_finish(record, -1, '0);
         end else begin
           node_outstanding++;

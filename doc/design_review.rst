@@ -9,7 +9,10 @@ R14 comes from the change to a fixed-latency release that S2 and S4 led to,
 and its outcome was changed later, so that a frame whose FCS can no longer be
 made correct ends in an error block. Cases P1 to P9 come from a review of the
 floorplan that puts the banks west of the release pipeline, made in the same
-way from the requirements and the specification alone.
+way from the requirements and the specification alone. Cases C1 to C3 are
+faults found at the ports of release 1.0 with legal input. Their fixes change
+the look-ahead line, the release pipeline and the ring node, and were worked
+through again in the same way.
 
 The bench cases named for R1 to S6 are part of the testbench. The recorded
 sign-off run of trial 16b, the last routed layout of the west floorplan,
@@ -132,8 +135,8 @@ trial 17's run record gives its figures.
      - No fixed point L puts the hold's 0 to 19 cycles inside the 14-cycle
        window above the dwell.
      - Serious
-     - Every block leaves at 10D + 14 cycles; a 20-row look-ahead line
-       replaces the hold.
+     - Every block leaves at 10D + 14 cycles; a look-ahead line replaces
+       the hold.
      - Bench latency check on every block
    * - S5
      - Supply pins on M6 under the block's own M7 signals.
@@ -149,13 +152,12 @@ trial 17's run record gives its figures.
      - Bench: core reset with a read outstanding
    * - R14
      - At D = 1 the look-ahead reaches 16 cycles, while a swap that moves a
-       client seven or more rows later makes a gap of 17 to 19.
+       client four rows later with a pause of three cycles makes a gap of 17.
      - Serious
      - If A has left when B reaches LA4, the frame leaves unmodified and its
        correction is lost. If P has left when T reaches LA4, T leaves as an
        error block, so the frame ends in error. Both are counted in
-       ``LATE_PATCHES``. A lost correction stays a listed miss until a shorter
-       pipeline at D = 1 removes it.
+       ``LATE_PATCHES``. A lost correction stays a listed miss.
      - Bench: the swap run at D = 1 reaches both cases (four late B, one late
        T) and every frame leaves with a correct FCS or an error block
    * - P1
@@ -204,14 +206,13 @@ trial 17's run record gives its figures.
        ``frame``, at -1.9 ps, with eth WNS -13.6 ps; R0 and the calendar
        were placed in the band, not pinned there
    * - P5
-     - The sign-off size limit (100,000 cells, checked at 1.5 times) is twice
-       the required 50,000.
+     - The block synthesizes to three times the required 50,000 instances.
      - Moderate
-     - None. The limits are locked and are not the project's to change. The
-       size stays a listed miss against the required 50,000, as the Sizes
-       section says.
-     - Synthesis of the frozen RTL (134,490 cells); the ``instances`` entry
-       of the pending list
+     - None without another architecture for the line and the contexts. The
+       size stays a listed miss, and the sign-off size check, which allows
+       1.5 times the limits' 50,000 cells, fails.
+     - Synthesis (152,577 cells); the ``instances`` and size entries of the
+       pending list
    * - P6
      - Macro corners off the site and row grid (x 62.86, 73.38 and 95.74 um,
        y 125.04 and 1.10 um), and the north and south halos reach past the
@@ -253,3 +254,30 @@ trial 17's run record gives its figures.
        band, and each SRAM clock buffer at its nearest leaf, which a soft
        keep-out admits.
      - Floorplan check of trial 13c and 13d: clean
+   * - C1
+     - At D = 2 with rounds 21 cycles apart, or at D = 3 with the normal
+       pause of 3 or 4 cycles and a swap of seven rows, block B of a client
+       came 21 cycles after A, past the 20-row line, so corrections were
+       lost at every D from 2 to 10.
+     - Serious
+     - The line holds 26 rows, the longest stay that 10D + 14 allows at
+       D = 2 with the row taken from W2. D = 2 now takes its rows from W2,
+       and D >= 3 reads the bank 10D - 21 cycles after the write.
+     - Bench: gap run at D = 2 and 3 (rounds 21 cycles apart, swap of seven
+       rows), reference model with a reach of 26
+   * - C2
+     - With four accesses recorded and every ring word an access for this
+       shim, a reply could leave only in an empty word, so no access was
+       ever answered.
+     - Serious
+     - An access that finds four recorded is taken when the oldest reply
+       leaves in its word, into the record that the reply frees.
+     - Bench: ring run with eight reads sent back to back
+   * - C3
+     - The Ethernet residence interval used 61,682 units a cycle, 21 units
+       over 20 nominal cycles.
+     - Moderate
+     - The constants are the interval at 2^16 / 1.0625 units a cycle,
+       rounded once.
+     - Bench: residence run with a nominal stamp; reference model from the
+       nominal period

@@ -525,9 +525,13 @@ The shims are chained on the ring, ``ring_out_valid`` and ``ring_out_data`` of
 one shim feeding ``ring_in_valid`` and ``ring_in_data`` of the next. A word is
 49 bits and takes one ``clk_ring`` cycle through a shim. Each shim decrements
 the hop count, and the shim that sees zero takes the word. The ring master
-must expect BUSY answers and repeat the access, since a shim answers BUSY to a
-fifth outstanding access and while either domain is in reset or just leaving
-it.
+must expect BUSY answers and repeat the access, since a shim answers BUSY
+while either domain is in reset or just leaving it, and to an access that
+finds four outstanding unless the oldest reply can leave in its word. A
+repeated access is answered in a bounded time even when the master leaves no
+word empty. A reply waits for an empty word or for an access to its own shim,
+so a master that fills every word with accesses to other shims holds back
+this shim's replies.
 
 The crossing between ring and core lies inside the block, through two
 asynchronous FIFOs on Gray pointers (clock-domain crossings document, section
@@ -585,15 +589,15 @@ Known limits
   *Trial 16: threshold-swap ECO and the new synthesis routed*, section
   *Sign-off of trial 16b*). The same layout misses the core clock insertion
   and skew targets (see `Clocks`_) and the pulse floor of the mode-switch
-  simulation (below), and at D = 1 a frame can lose its correction (last
-  item). The block synthesizes to 142,359 cells against the planned 50,000
-  instances.
+  simulation (below), and a frame whose two blocks are further apart than
+  the look-ahead reach can lose its correction (last item). The block
+  synthesizes to 152,577 cells against the planned 50,000 instances.
 * The SRAM has only a typical Liberty view, which every corner reads, so
   timing through it is an estimate at SS, TT and FF, in the models too.
 * The kit has no layout for the register file, so the GDS carries none for
   the eight macros.
 * The residence adds the fixed interval to the east pin at the nominal
-  period of the mode, which is off by about 2.3 ps at 100 ppm.
+  period of the mode, which is off by up to 3.0 ps at 100 ppm.
 * The mode-switch simulation on trial 16b's routed netlist with SDF switches
   cleanly both ways and resumes traffic at 10D + 14 cycles, but its
   shortest pulses in steady Ethernet are 468.675 ps low at SS and 470.490 ps
@@ -604,13 +608,17 @@ Known limits
   turns over at FF. The floor equals the source's own half period, so the
   chip's clock source must allow for a distortion of up to 2 ps at the mux
   output.
-* At D = 1 a calendar swap that moves a client seven or more rows later can
-  catch a frame in flight. If the block that holds the high bytes of its
+* Two blocks of one client arrive 10 cycles apart, plus the rows that a
+  calendar swap moves the client later, plus the cycles that ``west_valid``
+  is low between its rounds. The look-ahead reaches 16 cycles at D = 1 and
+  26 at D >= 2. Beyond that, if the block that holds the high bytes of a
   correctionField has already left, the frame leaves unmodified with its
   original FCS, and its correction is lost. If the FCS spans two blocks and
   the first of them has already left unpatched, the terminate block leaves
   as an error block (sync header 2, block type 0x1E and all eight control
   codes 0x1E), so the receiving MAC discards the frame. No frame leaves with
-  a wrong FCS that is not marked in this way. A client with one slot meets
-  the same when ``west_valid`` pauses for more than six cycles between its
-  rounds. ``LATE_PATCHES`` counts both cases (design review, case R14).
+  a wrong FCS that is not marked in this way. At D = 1 a swap that moves a
+  client four rows later with the normal pause of three cycles already
+  does this; at D >= 2 it takes a pause longer than 16 cycles, or a swap of
+  nine rows with a pause of eight. ``LATE_PATCHES`` counts both cases
+  (design review, case R14).

@@ -191,12 +191,14 @@ Ring word
      - status
      - in a reply: 0 OK, 1 BUSY, 2 REFUSED, 3 RESET_ERROR
 
-A word takes one ``clk_ring`` cycle through the node. A reply carries the
-address and op bits of its access in data bits it does not use: the
-address in the address field, and the original op in hop bits 1:0. Replies
-to accepted accesses leave in the order the accesses arrived. A BUSY answer
-replaces the access in its own word, so it can overtake replies still in the
-FIFOs.
+A word takes one ``clk_ring`` cycle through the node. Words with op 2 or 3
+pass every shim unchanged, whatever their hop field. A reply carries the
+address and op bits of its access in fields it does not use: the address in
+the address field, and the original op in hop bits 1:0. Hop bits 3:2 of every
+reply, and the data field of every reply other than a read answered OK, are
+free. Replies to accepted accesses leave in the order the accesses arrived. A
+BUSY answer replaces the access in its own word, so it can overtake replies
+still in the FIFOs.
 
 Registers
 =========
@@ -226,14 +228,15 @@ zero and are ignored on write.
      - ``SWAP``
      - RW
      - 0
-     - write 1 to bit 0 to request; read: 0 pending, 1 write-side select,
-       2 release-side select
+     - write 1 to bit 0 to request, a write with bit 0 clear gives OK and
+       changes nothing; read: 0 pending (until the release side has taken
+       the swap), 1 write-side select, 2 release-side select
    * - 0x003
      - ``STATUS``
      - RO
      - 0
-     - 0 drained (128 cycles without an accepted row, also counted from a
-       core reset)
+     - 0 drained, set from cycle 130 after the last accepted row was on the
+       west pins or after ``rst_core_n`` rose
    * - 0x004
      - ``SLOT_ERRORS``
      - RO, write clears
@@ -270,8 +273,9 @@ zero and are ignored on write.
      - 0
      - as above, OTN mode
 
-An address not in the table gives REFUSED. A calendar value that is neither
-63 nor below ``CLIENTS`` gives REFUSED and changes nothing.
+An address not in the table gives REFUSED, and so does a write to
+``STATUS``. A calendar value that is neither 63 nor below ``CLIENTS``, and a
+``DWELL`` value outside 1 to 10, give REFUSED and change nothing.
 
 Requests that meet
 ==================
@@ -281,44 +285,54 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - Write to a calendar that the write side or the release side uses
-     - REFUSED, nothing changes
+   * - Write to the calendar that the write-side or the release-side select
+       of ``SWAP`` names
+     - REFUSED, nothing changes. Each side uses the calendar that its select
+       names, also with traffic stopped. After a core reset both name
+       calendar A, so calendar B is programmed and swapped in
    * - Swap request while a swap is pending
      - REFUSED; the pending swap goes on
    * - Swap request with traffic stopped
-     - Pending until the next accepted row 0, which uses the new calendar
+     - Pending until the release side has taken it, in LA1 of the next
+       accepted row 0 (block specification, *Calendar swap*); a second
+       request is refused until then
    * - ``DWELL`` write while ``ENABLE`` is set or not drained
      - REFUSED
    * - ``CONTROL`` write that changes ``MODE`` while ``ENABLE`` is set or not
        drained
-     - REFUSED
+     - REFUSED. The refusal looks at ``ENABLE`` and the drained state before
+       the write, so one write may change ``MODE`` and set ``ENABLE``
    * - Correction table write under traffic
      - Accepted; start blocks in W2 from the third cycle after the register
        changes use it; which row is the first is free to the implementation
    * - Ring access while the core or the ring node is in reset
      - BUSY
-   * - Fifth outstanding access
-     - BUSY
+   * - Access while four are outstanding
+     - Taken into the freed record when the oldest reply or RESET_ERROR
+       leaves in its word, otherwise BUSY
    * - Access outstanding when a core reset reaches the ring node, two
        ``clk_ring`` cycles after the pin falls
      - RESET_ERROR; a reply already in the core-to-ring FIFO before that may
        still leave with its own status
    * - Access in the core pipeline when a ring reset reaches the core
-     - Dropped without effect and without a reply
+     - No reply. It may or may not have taken effect, since one that the
+       core had already carried out loses only its reply
    * - One client on several lanes of a row
      - Leave in slot order on adjacent east lanes
    * - Slot field that disagrees with its row and lane
      - Block dropped, ``SLOT_ERRORS`` counts it
    * - ``west_valid`` high without ``west_round_start`` when a round is due
-     - Rows are counted from the last row 0; a new ``west_round_start``
-       restarts the count
+     - Rows are counted from the last row 0 modulo 10, so the row after
+       row 9 is row 0 of a new round and a pending swap takes effect there;
+       a new ``west_round_start`` restarts the count
 
 Resets
 ======
 
 A core reset alone returns every core register to the reset values above,
 empties the line and the contexts and drops every accepted row; ``east_valid``
-is low from the second cycle of the reset until rows accepted after it leave.
+is low from the third core cycle after ``rst_core_n`` falls until rows
+accepted after it leave.
 A ring reset alone clears the ring node and both FIFOs; the core keeps its
 registers and traffic. Either reset must last at least 16 ``clk_ring``
 cycles. The first ring access after a reset ends is answered BUSY until both

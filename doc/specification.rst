@@ -20,7 +20,8 @@ A round is 40 slots and arrives as ten consecutive valid cycles (rows). Row k
 carries slots 4k to 4k+3 on lanes 0 to 3. ``west_round_start`` marks row 0.
 ``west_valid`` stays high while traffic runs and falls only between rounds.
 A lane whose slot field differs from 4k plus its lane number is counted in
-``SLOT_ERRORS`` and its block is dropped (written as an unassigned position).
+``SLOT_ERRORS`` and its block is written to the bank as invalid, so it never
+leaves and is not counted in ``DROPPED_BLOCKS``.
 
 Every block leaves the east pins exactly L = 10D + 14 cycles after it was on
 the west pins, for D from 1 to 10. The latency is the same for every block,
@@ -53,45 +54,46 @@ Each stage is named by the register that holds the row.
      - Correction lookup, stored stamp, entry packing, bank write
    * - R0
      - 3
-     - 10D - 11
-     - Row register: from W2 at D = 1, from the bank read data at D >= 2;
-       interval less stored stamp of each lane
+     - 10D - 17
+     - Row register: from W2 at D = 1 and 2, from the bank read data at
+       D >= 3; interval less stored stamp of each lane
    * - LA1
      - 4
-     - 10D - 10
+     - 10D - 16
      - Lane crossbar with the sort selects registered from R0, context
        fetch, frame state, parse and role of each block
    * - LA2
      - 5
-     - 10D - 9
+     - 10D - 15
      - Residence of start blocks, correctionField add of block B, residue
        fetch
    * - LA3
      - 6
-     - 10D - 8
+     - 10D - 14
      - CRC residue of the field change and its advance, residence store, FCS
        word for a write-back into an earlier row
    * - LA4
      - 7
-     - 10D - 7
+     - 10D - 13
      - FCS word of the terminate block, write-back masks, all registered;
        residue store
    * - Line
      - 8 to 23
-     - 10D - 6 to 10D + 13
-     - Look-ahead line, 20 rows; its first cycle places the FCS bytes into T
-       and into a P of the same row and merges write-backs aimed at the row
+     - 10D - 12 to 10D + 13
+     - Look-ahead line of 26 rows, of which a row uses 16 at D = 1; its first
+       cycle places the FCS bytes into T and into a P of the same row and
+       merges write-backs aimed at the row
    * - E
      - 24
      - 10D + 14
      - East registers
 
-At D = 1 the bank is written as usual but the row is taken from W2, because a
-read after ten cycles would leave too little time for the look-ahead. At D >= 2
-the bank is read with the address presented in cycle 10D - 13. A row therefore
-waits at most 86 rows in a bank at D = 10, against 128 entries. The macro
-holds its last read data while reads are disabled, so after a change from
-D = 1 the first cycle of read data is discarded.
+At D = 1 and 2 the bank is written as usual but the row is taken from W2,
+because the line's stay leaves no time for a read. At D >= 3 the bank is read
+with the address presented in cycle 10D - 19. A row therefore waits at most 79
+rows in a bank at D = 10, against 128 entries. The macro holds its last read
+data while reads are disabled, so after a change from D = 1 or 2 the first
+cycle of read data is discarded.
 
 Look-ahead line
 ---------------
@@ -104,16 +106,22 @@ terminate block T). In both cases the earlier block must be changed with
 information from the later one. The line holds every row after LA4 until its
 exit, and the later block writes an XOR mask into the earlier block's slot.
 
-* The line is a circular buffer of 20 rows of four slots. A slot holds the
+* The line is a circular buffer of 26 rows of four slots. A slot holds the
   66-bit block, the 6-bit client and a valid bit.
 * A write-back names a slot (row, lane) and a 48-bit mask over bytes 2 to 7 of
   the block. A mask for a slot that is leaving in the same cycle is applied
   on its way to the east registers.
-* A write-back reaches its target only if the target has not left. At D >= 2
-  the reach is 20 cycles, more than the largest gap of 19 between two blocks of
-  one client. At D = 1 the reach is 16 cycles. Gaps of 17 to 19 occur only
-  across a calendar swap that moves a client seven or more rows later. Such a
-  frame is handled as in `Late patches`_.
+* A write-back reaches its target only if the target has not left, so the
+  reach is the line's stay: 26 cycles at D >= 2 and 16 at D = 1.
+
+The gap between two blocks of one client is 10 cycles, plus the rows that a
+calendar swap moves the client later, plus the cycles that ``west_valid`` is
+low between its rounds. At 200G a round of ten rows arrives every 13.6 cycles
+on average (781.25 M rows/s at 1,062.5 MHz), so ``west_valid`` is low for 3 or
+4 cycles between rounds. The reach of 26 is the longest stay that the latency
+allows at D = 2, with LA4 in cycle 7 and the east registers in cycle 34. It
+covers a swap of nine rows with a pause of up to seven cycles. A frame whose
+gap is larger than the reach is handled as in `Late patches`_.
 
 Release order and pick
 ----------------------
@@ -167,8 +175,8 @@ block payload. The metadata macro holds, from bit 0 upwards:
 The slot of an entry is four times its row plus its lane, so it is not
 stored. The row address is a 7-bit counter that advances in every cycle, and
 every bank is written in every cycle, with valid low when no row was
-accepted. A stale entry therefore never reaches the release side. The
-release reads the address written 10D - 15 cycles earlier.
+accepted. A stale entry therefore never reaches the release side. At D >= 3
+the release reads the address written 10D - 21 cycles earlier.
 
 The block is drained when 128 cycles have passed without an accepted row,
 which also holds for 128 cycles after a core reset. By then every accepted
@@ -215,13 +223,30 @@ The residence is computed in the start block's own lane in LA2 as
 ``(stamp - stored) mod 2^56``, sign-extended from bit 55 to 64 bits. The stamp
 is the registered ``west_stamp[55:0]`` seen in the LA2 cycle, which was on the
 pins one cycle earlier, plus the fixed interval from that pin cycle to the
-east pin (20 cycles at D = 1, 24 cycles at D >= 2) at the nominal period of
-the current mode, 61,682 units a cycle in Ethernet mode and 65,536 in OTN mode.
+east pin at the nominal period of the current mode, rounded once. The interval
+is 20 cycles at D = 1 and 30 cycles at D >= 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Units a cycle
+     - D = 1
+     - D >= 2
+   * - Ethernet
+     - 2^16 / 1.0625 = 61,680.94
+     - 1,233,619
+     - 1,850,428
+   * - OTN
+     - 65,536
+     - 1,310,720
+     - 1,966,080
+
 A wrap of the 56-bit stamp between arrival and departure is therefore removed.
 The constant stands for stamp values that the block cannot see yet. A
-frequency offset of 100 ppm makes it wrong by about 2.3 ps. The interval less
-the stored stamp is formed in R0, ahead of the lane crossbar, so that LA2 adds
-only the stamp to it.
+frequency offset of 100 ppm makes it wrong by up to 3.0 ps (30 ns at D >= 2
+in OTN mode). The interval less the stored stamp is formed in R0, ahead of
+the lane crossbar, so that LA2 adds only the stamp to it.
 
 The sum ``correctionField + residence`` is formed in LA2 of block B, from the
 high bytes of A kept in the client context (or in the adjacent lane of the
@@ -231,11 +256,16 @@ A's old and new high bytes is written back into A's slot.
 A frame is patched only when all of these hold:
 
 * it is an event message with at most two tags,
-* no error block (control type 0x1E with an error code) came before B,
+* no control block other than the terminate block came inside the frame
+  before B,
 * B is a data block and not a terminate block,
-* A had not left when B reached LA4.
+* B followed A by no more than the reach.
 
-Otherwise the frame leaves unmodified.
+Otherwise the frame leaves unmodified. Every control block inside a frame
+other than the terminate block is handled as an error block, so an idle or an
+ordered set before B also stops the patch. One after B does not stop it, and
+the frame's blocks from that control block to the terminate block, and
+whether ``LATE_PATCHES`` counts the frame, are then free.
 
 FCS residue
 -----------
@@ -253,8 +283,10 @@ last four bytes. Such frames are below the minimum frame size.
 Late patches
 ------------
 
-At D = 1 a write-back to a block that has left is not made. Every frame still
-leaves with a correct FCS or explicitly marked as errored:
+A write-back to a block that has left is not made. This happens when two
+blocks of a client are further apart than the reach, more than 16 cycles at
+D = 1 or 26 cycles at D >= 2. Every frame still leaves with a correct FCS or
+explicitly marked as errored:
 
 * If A has left when B reaches LA4, the frame is not patched. B leaves with
   its own low bytes, no residue is formed, and the frame leaves unmodified
@@ -266,11 +298,12 @@ leaves with a correct FCS or explicitly marked as errored:
   discards it. T is replaced in the first cycle of the line, where its FCS
   bytes would otherwise be placed.
 
-``LATE_PATCHES`` counts both. They occur only at D = 1, across a calendar
-swap that moves the client seven or more rows later, or for a client with one
-slot when ``west_valid`` pauses for more than six cycles between its rounds.
-A lost correction stands as a listed miss until a shorter pipeline at D = 1
-removes it.
+``LATE_PATCHES`` counts both. At D = 1 a swap that moves a client four rows
+later with the normal pause of three cycles already makes a gap of 17, and a
+client with one slot reaches it when ``west_valid`` is low for seven cycles.
+At D >= 2 it takes, for example, a swap of nine rows with a pause of eight
+cycles, or a pause of 17 cycles for a client with one slot. A lost correction
+stands as a listed miss.
 
 Client context
 ==============
@@ -314,18 +347,26 @@ Configuration ring
 
 The ring runs on ``clk_ring`` at 200 MHz. The ring word format, the register
 map and the outcome of colliding requests are in the interface
-specification. The ring node registers each word once. A word for this shim
-(hop count zero on arrival) is taken off the ring, entered into the
-ring-to-core FIFO and recorded in the node until its reply has been sent. The
-reply returns through the core-to-ring FIFO and is inserted at the next empty
-word. Up to four accesses may be outstanding; a fifth is answered BUSY at
-once.
+specification. The ring node registers each word once. An access for this
+shim (op 0 or 1, hop count zero on arrival) is taken off the ring, entered
+into the ring-to-core FIFO and recorded in the node. The reply returns through
+the core-to-ring FIFO and leaves, oldest first, in the next word that is
+empty or that carries an access the node takes. The node holds four records.
+A record is freed by the word that carries its reply or RESET_ERROR, and an
+access in that same word may be taken into it. An access that arrives while
+four are recorded is taken only when the oldest reply leaves in its word, and
+is otherwise answered BUSY in its own word. A master that repeats each BUSY
+access therefore gets every reply, even when it leaves no word empty.
 
 Calendar swap
 -------------
 
 A swap request takes effect at the next round start on the write side. The
-release side takes it when it reads the first row of that round. A second
+release side takes it in LA1 of that round's row 0, in cycle 4 at D = 1 and 2
+and 10D - 16 at D >= 3 after the row was on the west pins. From then the
+release-side select (bit 2 of ``SWAP``) and the refusal of calendar writes
+follow the new calendar. A row 0 none of whose four lanes passed the slot
+check does not count. A second
 request is refused while one is pending, which closes the case where two quick
 swaps let a calendar be rewritten while rows in flight still use it. A calendar
 write is refused while either side uses that calendar.
@@ -753,21 +794,22 @@ The first synthesis with the flow's settings gave 154,798 cells at
 ``CLIENTS`` = 32 and 135,158 at 20, so each context costs about 1,640 cells
 and the rest of the block about 102,000. ``CLIENTS`` is set to 20, the
 least accepted value and the nearest to the planned 50,000 instances. The
-present RTL synthesizes to 142,359 cells with the flow's settings (the adders
+present RTL synthesizes to 152,577 cells with the flow's settings (the adders
 mapped apart, the row stamp copied for each consumer and the register arrays
-mapped word by word), so the planned size is corrected to about 142,000
-cells. That is 2.8 times the required 50,000 instances, and it stands as a
-listed miss against that figure. The specification's limits set the size at 100,000 cells, twice the
-required figure, and the sign-off check allows 1.5 times that. The limits are
-locked and are not this project's to change, so a pass of that check says
-nothing about the requirement.
+mapped word by word), 10,218 more than with the 20-row line that the table
+below was measured on, so the planned size is corrected to about 153,000
+cells. That is 3.1 times the required 50,000 instances, and it stands as a
+listed miss against that figure. The specification's limits give the planned
+size as 50,000 cells, and the sign-off size check, which allows 1.5 times that,
+fails.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit at ``CLIENTS`` = 20
      - Cells
-   * - Look-ahead line, 80 slots of 73 bits, four write-back sources
+   * - Look-ahead line, 80 slots of 73 bits (20 rows), four write-back
+       sources
      - 35,407
    * - Client contexts, four fetch ports, without their CRC matrices
      - 32,947
@@ -782,7 +824,7 @@ nothing about the requirement.
 The unit figures come from a Yosys mapping with the hierarchy kept. The
 flow's flat synthesis of the same RTL gives 133,185 cells, with its buffers,
 clock gates and tie cells. The line and the contexts are
-about three times their estimates. The line needs, for each of its 3,840 bits
+about three times their estimates. The line needs, for each of its 4,992 bits
 that a write-back can change, a select among four sources and an XOR, and
 every context bit has four read ports and a write from four lanes. A smaller
 block needs another architecture for these two units, for example fewer

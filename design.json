@@ -73,12 +73,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=ptp +dwell=2",
-      "+test=ptp +dwell=1",
+      "+test=ptp,residence +dwell=2",
+      "+test=ptp,residence +dwell=1",
       "+test=swap +dwell=1",
       "+test=swap +dwell=10",
       "+test=spacing +dwell=1",
-      "+test=stop_mode +dwell=3",
+      "+test=stop_mode,gap +dwell=3",
       "+test=resets +dwell=2",
       "+test=dwell",
       "+test=ring",

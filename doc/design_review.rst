@@ -263,8 +263,8 @@ trial 17's run record gives its figures.
      - The line holds 26 rows, the longest stay that 10D + 14 allows at
        D = 2 with the row taken from W2. D = 2 now takes its rows from W2,
        and D >= 3 reads the bank 10D - 21 cycles after the write.
-     - Bench: gap run at D = 2 and 3 (rounds 21 cycles apart, swap of seven
-       rows), reference model with a reach of 26
+     - Bench test ``gap``: D = 2 with rounds 21 cycles apart, D = 3 with
+       moves of seven to nine rows; reference model with a reach of 26
    * - C2
      - With four accesses recorded and every ring word an access for this
        shim, a reply could leave only in an empty word, so no access was
@@ -272,12 +272,13 @@ trial 17's run record gives its figures.
      - Serious
      - An access that finds four recorded is taken when the oldest reply
        leaves in its word, into the record that the reply frees.
-     - Bench: ring run with eight reads sent back to back
+     - Bench test ``ring``: eight reads with no empty word, at full and at
+       slow core clock
    * - C3
      - The Ethernet residence interval used 61,682 units a cycle, 21 units
        over 20 nominal cycles.
      - Moderate
      - The constants are the interval at 2^16 / 1.0625 units a cycle,
        rounded once.
-     - Bench: residence run with a nominal stamp; reference model from the
-       nominal period
+     - Bench test ``residence`` at D = 1 and 2 with a nominal stamp;
+       reference model from the nominal period

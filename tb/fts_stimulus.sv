@@ -144,6 +144,8 @@ package fts_stimulus;
     int        frames_sent;
     int        ptp_sent;
     bit        current_ptp;
+    bit        keep_sent;
+    frame_spec sent [$];
 
     function new();
       quiet = 0;
@@ -152,6 +154,7 @@ package fts_stimulus;
       frames_sent = 0;
       ptp_sent = 0;
       current_ptp = 0;
+      keep_sent = 0;
     endfunction
 
     function frame_spec random_frame();
@@ -171,6 +174,9 @@ package fts_stimulus;
     function void push(frame_spec spec);
       build_frame(spec, pending);
       frames_sent++;
+      if (keep_sent) begin
+        sent.push_back(spec);
+      end
       current_ptp = spec.ether_type == 'h88F7;
       if (spec.ether_type == 'h88F7) begin
         ptp_sent++;

@@ -18,6 +18,14 @@ module stonecrop_fts_tb;
     void'($value$plusargs("period_ns=%f", eth_period));
   end
 
+  // nominal ethernet period in units of 2^-16 ns
+  real eth_cycle_units = 65536.0 / 1.0625;
+
+  // stamp of a clock at its nominal rate, rounded once
+  function automatic longint nominal_units(longint cycles, bit otn);
+    return otn ? cycles * 65536 : (cycles * 1048576 + 8) / 17;
+  endfunction
+
   always begin
     #(eth_period / 2.0);
     clk_eth = ~clk_eth;
@@ -80,6 +88,7 @@ module stonecrop_fts_tb;
 
   // run state
   string        test_name = "workload";
+  int           tests_left = 0;
   int           test_dwell = 2;
   fts_model     model;
   client_stream stream [64];
@@ -120,6 +129,10 @@ module stonecrop_fts_tb;
   int        stamp_wraps = 0;
   bit        stamp_random = 0;
   bit        stamp_steady = 0;
+  bit        stamp_nominal = 0;
+  bit [55:0] nominal_origin = '0;
+  longint    nominal_cycles = 0;
+  int        pause_min = 0;
   int        pause_max = 0;
   int        pause_left = 0;
   int        pauses_at_max = 0;
@@ -186,7 +199,7 @@ module stonecrop_fts_tb;
 
     // idle cycles between rounds, half of the time the longest that keeps a one-slot client in reach
     if (drive_row == 9 && traffic && pause_max > 0) begin
-      pause_left = ($urandom_range(1) == 1) ? pause_max : $urandom_range(pause_max);
+      pause_left = ($urandom_range(1) == 1) ? pause_max : $urandom_range(pause_max, pause_min);
       if (pause_left == pause_max) begin
         pauses_at_max++;
       end
@@ -298,6 +311,10 @@ module stonecrop_fts_tb;
       if (stamp_random) begin
         stamp_value[55:0] = {$urandom, $urandom};
       end
+      if (stamp_nominal) begin
+        nominal_cycles++;
+        stamp_value[55:0] = nominal_origin + 56'(nominal_units(nominal_cycles, otn_clock));
+      end
       stamp_value[63:56] = $urandom;
       if (stamp_value[55:0] < previous_stamp) begin
         stamp_wraps++;
@@ -357,6 +374,72 @@ module stonecrop_fts_tb;
     end
   endfunction
 
+  // The event frames of one client are compared with the frames it sent. The field must have grown
+  // by the residence within a tolerance, and the gap between blocks A and B is read at the east pins.
+  // gaps longer than a line of 20 rows would reach
+  localparam int FAR_GAP = 20;
+
+  int     watch_client = -1;
+  longint watch_residence = 0;
+  longint watch_tolerance = 0;
+  int     watch_events = 0;
+  int     watch_far = 0;
+  longint watch_grown_least = 0;
+  longint watch_grown_most = 0;
+  longint east_block_at [64][$];
+
+  function automatic void watch_frame(int client);
+    frame_spec spec;
+    int first;
+    longint gap;
+    bit [63:0] field;
+    longint grown;
+    if (client != watch_client || stream[client].sent.size() == 0) begin
+      return;
+    end
+    spec = stream[client].sent.pop_front();
+    if (spec.ether_type != 'h88F7 || spec.message_type > 3 || spec.tags > 2 || spec.error_block > 0) begin
+      return;
+    end
+    first = 22 + 4 * spec.tags;
+    if (east_frame[client].size() < first + 8 || east_block_at[client].size() <= (first + 7) / 8) begin
+      fail($sformatf("event frame of client %0d left with %0d bytes, sent with %0d", client,
+                     east_frame[client].size(), spec.length));
+      return;
+    end
+    field = '0;
+    for (int i = 0; i < 8; i++) begin
+      field = (field << 8) | 64'(east_frame[client][first + i]);
+    end
+    grown = longint'(field - spec.correction_field);
+    gap = east_block_at[client][(first + 7) / 8] - east_block_at[client][first / 8];
+    if (watch_events == 0 || grown < watch_grown_least) begin
+      watch_grown_least = grown;
+    end
+    if (watch_events == 0 || grown > watch_grown_most) begin
+      watch_grown_most = grown;
+    end
+    watch_events++;
+    if (grown == 0) begin
+      fail($sformatf("event frame of client %0d left unpatched, blocks A and B %0d cycles apart", client, gap));
+    end else if (grown < watch_residence - watch_tolerance || grown > watch_residence + watch_tolerance) begin
+      fail($sformatf("correctionField of client %0d grew by %0d, expected %0d within %0d (blocks A and B %0d cycles apart)",
+                     client, grown, watch_residence, watch_tolerance, gap));
+    end else if (gap > FAR_GAP) begin
+      watch_far++;
+    end
+  endfunction
+
+  function automatic void watch_start(int client, longint residence, longint tolerance);
+    watch_client = client;
+    watch_residence = residence;
+    watch_tolerance = tolerance;
+    watch_events = 0;
+    watch_far = 0;
+    stream[client].keep_sent = 1;
+    stream[client].sent.delete();
+  endfunction
+
   function automatic void frame_check(longint at, east_row_t row);
     for (int lane = 0; lane < 4; lane++) begin
       bit [65:0] block;
@@ -373,6 +456,7 @@ module stonecrop_fts_tb;
           east_frame[client].push_back(is_data(block) ? block_byte(block, i) : 8'h00);
         end
         east_marked[client] |= is_error(block);
+        east_block_at[client].push_back(at);
         count_far_start(at, lane, client);
         continue;
       end
@@ -391,6 +475,7 @@ module stonecrop_fts_tb;
       east_start_lane[client] = lane;
       east_marked[client] = 0;
       east_frame[client].delete();
+      east_block_at[client].delete();
     end
   endfunction
 
@@ -399,6 +484,7 @@ module stonecrop_fts_tb;
     bit [31:0] sent;
     bit [31:0] want;
     length = east_frame[client].size();
+    watch_frame(client);
     if (east_marked[client]) begin
       frames_marked++;
       return;
@@ -483,6 +569,9 @@ module stonecrop_fts_tb;
   int           node_outstanding = 0;
   int           busy_seen = 0;
   int           busy_full = 0;
+  longint       ring_done_at [int];
+  bit           ring_repeat = 0;
+  int           ring_empty_words = 0;
 
   function automatic bit [48:0] ring_word(int op, int hop, int address, bit [31:0] data, int status);
     return {2'(status), data, 9'(address), 4'(hop), 2'(op)};
@@ -568,6 +657,7 @@ module stonecrop_fts_tb;
     ring_status[record.id] = status;
     ring_value[record.id] = value;
     ring_done[record.id] = 1;
+    ring_done_at[record.id] = ring_cycle;
     ring_outstanding--;
   endfunction
 
@@ -619,7 +709,11 @@ module stonecrop_fts_tb;
           if (node_outstanding >= 4) begin
             busy_full++;
           end
-          ring_finish(record, STATUS_BUSY, word[46:15]);
+          if (ring_repeat) begin
+            ring_send.push_front(record);
+          end else begin
+            ring_finish(record, STATUS_BUSY, word[46:15]);
+          end
         end else if (record.rule == EXPECT_BUSY) begin
           fail($sformatf("access %h not answered BUSY in the next word", record.word));
           ring_finish(record, -1, '0);
@@ -679,6 +773,7 @@ module stonecrop_fts_tb;
       end else begin
         ring_in_valid = 0;
         ring_in_data = {$urandom, $urandom};
+        ring_empty_words++;
       end
     end
   end
@@ -980,6 +1075,7 @@ module stonecrop_fts_tb;
     compare_until(cycle - 2);
     if (model.errors > 0) begin
       failures += model.errors;
+      model.errors = 0;
     end
     if (east_checked != model.expected_blocks) begin
       fail($sformatf("%0d east blocks checked against %0d expected", east_checked, model.expected_blocks));
@@ -1000,6 +1096,9 @@ module stonecrop_fts_tb;
     end
     $display("latency %s: %0d east blocks compared, each 10D + 14 cycles after its west row; D = %0d at the end, %0d cycles",
              test_name, east_checked, model.dwell, latency(model.dwell));
+    if (tests_left > 0) begin
+      return;
+    end
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1748,24 +1847,29 @@ module stonecrop_fts_tb;
   // ring FIFOs: four outstanding, a fifth BUSY, replies in order, words passed on
   task automatic ring_burst();
     int values [5];
+    int spare;
+
+    // The table of the other mode is written, because a start block that meets the write of its
+    // own slot may take either value.
+    spare = model.mode ? ADDR_CORRECTION_ETH : ADDR_CORRECTION_OTN;
     ring_wait_idle();
     for (int i = 0; i < 8; i++) begin
       void'(ring_submit(OP_READ, ADDR_CALENDAR_A + i * 5, 0, EXPECT_MODEL));
     end
     void'(ring_submit(OP_READ, ADDR_DWELL, 0, EXPECT_MODEL));
-    void'(ring_submit(OP_WRITE, ADDR_CORRECTION_OTN + 3, $urandom, EXPECT_MODEL));
+    void'(ring_submit(OP_WRITE, spare + 3, $urandom, EXPECT_MODEL));
     ring_wait_idle();
     for (int i = 0; i < 4; i++) begin
-      void'(ring_submit(OP_WRITE, ADDR_CORRECTION_ETH + 20 + i, $urandom, EXPECT_MODEL));
+      void'(ring_submit(OP_WRITE, spare + 20 + i, $urandom, EXPECT_MODEL));
     end
     for (int i = 0; i < 6; i++) begin
       ring_pass(OP_READ, 1 + i, i, $urandom);
     end
-    void'(ring_submit(OP_READ, ADDR_CORRECTION_ETH + 21, 0, EXPECT_MODEL));
+    void'(ring_submit(OP_READ, spare + 21, 0, EXPECT_MODEL));
     ring_gap(2);
     ring_wait_idle();
     for (int i = 0; i < 4; i++) begin
-      void'(ring_submit(OP_READ, ADDR_CORRECTION_ETH + 20 + i, 0, EXPECT_MODEL));
+      void'(ring_submit(OP_READ, spare + 20 + i, 0, EXPECT_MODEL));
       ring_gap(i);
     end
     ring_wait_idle();
@@ -1793,8 +1897,88 @@ module stonecrop_fts_tb;
     reg_write('h1FF, 0, STATUS_REFUSED);
   endtask
 
+  // Eight reads with every ring word taken: an access answered BUSY goes out again in the next word,
+  // and reads are added behind the eight whenever none waits, so the master never sends an empty word.
+  task automatic saturated_reads(string name, int addresses [8], int bound);
+    int id [8];
+    int added;
+    int answered;
+    int busy_before;
+    int empty_before;
+    longint first_word;
+    longint last_reply;
+    ring_wait_idle();
+    busy_before = busy_seen;
+    @(posedge clk_ring);
+    #0.05;
+    ring_repeat = 1;
+    for (int i = 0; i < 8; i++) begin
+      id[i] = ring_submit(OP_READ, addresses[i], 0, EXPECT_MODEL);
+    end
+    first_word = ring_cycle + 1;
+    empty_before = ring_empty_words;
+    added = 0;
+    answered = 0;
+    while (answered < 8 && ring_cycle < first_word + 1000) begin
+      @(posedge clk_ring);
+      #0.05;
+      if (ring_send.size() == 0) begin
+        void'(ring_submit(OP_READ, addresses[added % 8], 0, EXPECT_MODEL));
+        added++;
+      end
+      answered = 0;
+      foreach (id[i]) begin
+        answered += ring_done.exists(id[i]);
+      end
+    end
+    if (ring_empty_words != empty_before) begin
+      fail($sformatf("%s: the master sent %0d empty words", name, ring_empty_words - empty_before));
+    end
+    ring_repeat = 0;
+    last_reply = first_word;
+    foreach (id[i]) begin
+      if (ring_done.exists(id[i]) && ring_done_at[id[i]] > last_reply) begin
+        last_reply = ring_done_at[id[i]];
+      end
+      if (ring_done.exists(id[i]) && ring_status[id[i]] != STATUS_OK) begin
+        fail($sformatf("%s: read %0d of address %h answered with status %0d", name, i, addresses[i], ring_status[id[i]]));
+      end
+    end
+    if (answered < 8) begin
+      fail($sformatf("%s: %0d of eight reads answered %0d ring cycles after the first word, with %0d BUSY answers",
+                     name, answered, ring_cycle - first_word, busy_seen - busy_before));
+    end else if (last_reply - first_word > bound) begin
+      fail($sformatf("%s: the last of eight reads answered %0d ring cycles after the first word, over the bound of %0d",
+                     name, last_reply - first_word, bound));
+    end else begin
+      $display("%s: eight reads answered OK, the last %0d ring cycles after the first word (bound %0d), %0d BUSY answers repeated, %0d reads added, no empty word",
+               name, last_reply - first_word, bound, busy_seen - busy_before, added);
+    end
+    ring_wait_idle();
+  endtask
+
+  // A reply is ready about four ring cycles after its read's word. Reads 0 to 3 take the four
+  // records, and read n takes the record of read n - 4 in the word in which that reply leaves, so
+  // the eighth reply leaves about 12 ring cycles after the first word. The bound allows four times
+  // that, and three times more with the core clock at 8 ns.
+  localparam int SATURATED_BOUND = 48;
+
   task automatic test_ring();
     int assignment [40];
+    int addresses [8];
+    int write_addresses [$];
+    bit [31:0] values [$];
+    int busy_before;
+
+    // eight reads back to back out of reset, with no traffic and no words for other shims
+    for (int i = 0; i < 8; i++) begin
+      addresses[i] = ADDR_CORRECTION_ETH + 4 * i;
+      write_addresses.push_back(addresses[i]);
+      values.push_back($urandom);
+    end
+    reg_write_many(write_addresses, values);
+    saturated_reads("ring, no traffic", addresses, SATURATED_BOUND);
+
     for (int s = 0; s < 40; s++) begin
       assignment[s] = 1 + (s % 5);
     end
@@ -1802,6 +1986,10 @@ module stonecrop_fts_tb;
     configure(2, assignment);
     start_traffic();
     ring_burst();
+    for (int i = 0; i < 8; i++) begin
+      addresses[i] = ADDR_CALENDAR_B + 5 * i;
+    end
+    saturated_reads("ring, traffic", addresses, SATURATED_BOUND);
     disable_and_drain();
     reg_write(ADDR_CONTROL, 32'h2, STATUS_OK);
     wait_cycles(40);
@@ -1811,17 +1999,23 @@ module stonecrop_fts_tb;
     ring_burst();
     disable_and_drain();
 
-    // a core clock slower than the ring fills the four records, so the burst meets a fifth
+    // a core clock slower than the ring fills the four records, so the burst meets a fifth and
+    // repeated reads meet four records with no reply ready
     otn_period = 8.0;
     wait_cycles(20);
     start_traffic();
     ring_burst();
+    busy_before = busy_seen;
+    saturated_reads("ring, slow core", addresses, 3 * SATURATED_BOUND);
     disable_and_drain();
     otn_period = 1.0;
     wait_cycles(20);
     check_counters(0, 0, 0);
     if (busy_full < 1) begin
       fail("no access met four outstanding");
+    end
+    if (busy_seen == busy_before) begin
+      fail("no read of the saturated ring was answered BUSY and repeated");
     end
     finish_run(500, 150);
   endtask
@@ -1987,28 +2181,185 @@ module stonecrop_fts_tb;
     finish_run(6000, 300);
   endtask
 
+  // A one-slot client whose rounds come every 21 cycles at D = 2, so that blocks A and B of each
+  // frame are 21 cycles apart. Then at D = 3 the ordinary pauses of 3 or 4 cycles, with the client
+  // moved from slot 0 to rows 7 to 9 and back under traffic. Neither may lose a correction.
+  task automatic test_gap();
+    int assignment [40];
+    int moved [40];
+    int zeros [40];
+    int targets [3] = '{28, 32, 39};
+    int swaps_before;
+    bit [31:0] value;
+    frame_spec spec;
+
+    // rounds 21 cycles apart
+    calendar_fill(assignment, UNASSIGNED);
+    assignment[0] = 5;
+    calendar_fill(zeros, 0);
+    random_traffic(0, 0);
+    restart_streams();
+    configure(2, assignment);
+    set_corrections(0, zeros);
+    watch_start(5, longint'(real'(latency(2)) * eth_cycle_units), 8192);
+    for (int i = 0; i < 8; i++) begin
+      spec = new(0, 'h88F7, 0, 64);
+      stream[5].plan.push_back(spec);
+    end
+    pause_min = 11;
+    pause_max = 11;
+    start_traffic();
+    while (stream[5].plan.size() > 0 || !stream[5].between_frames()) begin
+      @(core_tick);
+    end
+    run_rounds(1);
+    disable_and_drain();
+    reg_read(ADDR_LATE_PATCHES, value);
+    if (value != 0) begin
+      fail($sformatf("LATE_PATCHES reads %0d at D = 2 with blocks A and B 21 cycles apart", value));
+    end
+    check_counters(0, 0, 0);
+    $display("gap: D = 2, rounds 21 cycles apart, %0d Sync frames of client 5, %0d patched across a gap over 20 cycles, LATE_PATCHES %0d",
+             watch_events, watch_far, value);
+    if (watch_events != 8 || watch_far != 8) begin
+      fail($sformatf("%0d of 8 Sync frames seen, %0d of them patched across a gap over 20 cycles", watch_events, watch_far));
+    end
+
+    // pauses of 3 or 4 cycles and moves of seven to nine rows
+    for (int s = 0; s < 40; s++) begin
+      assignment[s] = 6 + (s % 9);
+    end
+    assignment[0] = 5;
+    foreach (targets[i]) begin
+      assignment[targets[i]] = UNASSIGNED;
+    end
+    random_traffic(40, 60);
+    stream[5].random_percent = 100;
+    stream[5].ptp_percent = 100;
+    restart_streams();
+    configure(3, assignment);
+    watch_start(5, longint'(real'(latency(3)) * eth_cycle_units), 8192);
+    pause_min = 3;
+    pause_max = 4;
+    swaps_before = model.swaps_taken;
+    start_traffic();
+    run_rounds(6);
+    for (int attempt = 0; attempt < 18; attempt++) begin
+      moved = assignment;
+      moved[0] = UNASSIGNED;
+      moved[targets[attempt % 3]] = 5;
+      swap_under_traffic(moved, 5, 0, targets[attempt % 3], attempt % 2, (attempt / 2) % 3);
+      run_rounds(1 + attempt % 2);
+      swap_under_traffic(assignment, 5, targets[attempt % 3], 0);
+      run_rounds(2);
+    end
+    disable_and_drain();
+    pause_min = 0;
+    pause_max = 0;
+    reg_read(ADDR_LATE_PATCHES, value);
+    if (value != 0) begin
+      fail($sformatf("LATE_PATCHES reads %0d at D = 3 with moves of seven to nine rows", value));
+    end
+    check_counters(0, 0, 0);
+    $display("gap: D = 3, pauses of 3 or 4 cycles, %0d swaps, %0d event frames of client 5, %0d patched across a gap over 20 cycles, LATE_PATCHES %0d",
+             model.swaps_taken - swaps_before, watch_events, watch_far, value);
+    if (watch_far < 5) begin
+      fail($sformatf("only %0d event frames patched across a gap over 20 cycles at D = 3", watch_far));
+    end
+    if (model.swaps_taken - swaps_before < 36) begin
+      fail($sformatf("only %0d swaps taken", model.swaps_taken - swaps_before));
+    end
+    watch_client = -1;
+    finish_run(2000, 100);
+  endtask
+
+  // Sync frames of a one-slot client with the stamp at the nominal rate, so that the field grows by
+  // 10D + 14 nominal periods
+  task automatic test_residence();
+    int assignment [40];
+    int zeros [40];
+    longint expected;
+    frame_spec spec;
+    calendar_fill(assignment, UNASSIGNED);
+    assignment[0] = 1;
+    calendar_fill(zeros, 0);
+    random_traffic(0, 0);
+    restart_streams();
+    configure(test_dwell, assignment);
+    set_corrections(0, zeros);
+
+    // The figure comes from the period alone, so that a constant shared by the block and the
+    // model cannot pass.
+    expected = longint'(real'(latency(test_dwell)) * eth_cycle_units);
+    watch_start(1, expected, 1);
+    nominal_origin = stamp_value[55:0];
+    nominal_cycles = 0;
+    stamp_nominal = 1;
+    for (int i = 0; i < 4; i++) begin
+      spec = new(0, 'h88F7, 0, 64);
+      stream[1].plan.push_back(spec);
+    end
+    start_traffic();
+    while (stream[1].plan.size() > 0 || !stream[1].between_frames()) begin
+      @(core_tick);
+    end
+    run_rounds(1);
+    disable_and_drain();
+    stamp_nominal = 0;
+    check_counters(0, 0, 0);
+    $display("residence: D = %0d, %0d Sync frames, correctionField grew by %0d to %0d units against %0d, %0d cycles of %0.3f units",
+             test_dwell, watch_events, watch_grown_least, watch_grown_most, expected, latency(test_dwell), eth_cycle_units);
+    if (watch_events < 4) begin
+      fail($sformatf("only %0d Sync frames compared", watch_events));
+    end
+    watch_client = -1;
+    finish_run(40, 10);
+  endtask
+
+  // A run may name several tests, each going on from where the one before left the block, because
+  // sign-off takes at most twelve runs.
+  function automatic void split_names(string text, ref string names [$]);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        names.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin : run
+    string names [$];
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("dwell=%d", test_dwell));
     ring_trace = $test$plusargs("ring_trace");
+    split_names(test_name, names);
     wait (model != null);
     power_on();
-    case (test_name)
-      "workload": test_workload();
-      "ptp": test_ptp();
-      "swap": test_swap();
-      "spacing": test_spacing();
-      "stop_mode": test_stop_mode();
-      "resets": test_resets();
-      "dwell": test_dwell_change();
-      "ring": test_ring();
-      "lanes": test_lanes();
-      default: begin
-        fail($sformatf("unknown run %s", test_name));
-        finish_run(1, 1);
-      end
-    endcase
+    foreach (names[i]) begin
+      test_name = names[i];
+      tests_left = names.size() - 1 - i;
+      case (test_name)
+        "workload": test_workload();
+        "ptp": test_ptp();
+        "swap": test_swap();
+        "spacing": test_spacing();
+        "stop_mode": test_stop_mode();
+        "resets": test_resets();
+        "dwell": test_dwell_change();
+        "ring": test_ring();
+        "lanes": test_lanes();
+        "gap": test_gap();
+        "residence": test_residence();
+        default: begin
+          fail($sformatf("unknown run %s", test_name));
+          tests_left = 0;
+          finish_run(1, 1);
+        end
+      endcase
+    end
   end
 
 endmodule

@@ -44,6 +44,10 @@ close $report
 # An incremental route after reading the database takes no extra iterations and left overflow, so the block is
 # routed again in full, as the global-route step does. That route detoured nets which had been short before, by up
 # to 100 um (trial 14), so the line modes are repaired on it in the next session.
+# With the 26-row line this route kept 94 overflows after 60 extra iterations, 87 of them on M6, in gcells within
+# 16 um of the south-east corner, while M6 was 27% used over the block (trial 19). The layers from M4 up keep back
+# half as much here.
+set_global_routing_layer_adjustment M4-M7 0.05
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_shift_hold.rpt -congestion_iterations 30 \
   -congestion_report_iter_step 5 -verbose
 write_guides $::env(RESULTS_DIR)/route.guide

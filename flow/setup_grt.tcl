@@ -18,13 +18,23 @@ set report [open $::env(REPORTS_DIR)/5_1_setup.rpt w]
 puts $report [eco_figures "line modes before"]
 set before [eco_snapshot]
 
-# slew and capacitance with a margin, on the new routes
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10 -verbose
-puts $report [eco_figures "line modes after slew"]
-
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_TNS_END_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -verbose
-puts $report [eco_figures "line modes after setup"]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# slew and capacitance with a margin, on the new routes, then setup and hold
+# The incremental router can also stop with GRT-0183 inside a repair (trial 19, in repair_design). The cells placed
+# so far are then legalized and the block goes to the session of its own, as after the route below.
+if {[catch {
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10 -verbose
+  puts $report [eco_figures "line modes after slew"]
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_TNS_END_PERCENT) \
+    -max_passes $::env(GRT_SETUP_PASSES) -verbose
+  puts $report [eco_figures "line modes after setup"]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} message]} {
+  if {![string match *GRT-0183* $message]} {
+    error $message
+  }
+  eco_legalize $before
+  eco_reroute_handoff $report "" $message $before 1
+}
 eco_legalize $before
 # The incremental router of this build can stop in its 3D maze stage with GRT-0183 (heap underflow) on a net that
 # the hold repair made, and its state is then unusable in the same session (GRT-0172 on the next route, trial 17).

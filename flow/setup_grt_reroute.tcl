@@ -19,9 +19,18 @@ flush $report
 global_route -start_incremental
 estimate_parasitics -global_routing
 set before [eco_snapshot]
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_TNS_END_PERCENT) -max_passes $::env(GRT_SETUP_PASSES) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {[catch {
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_TNS_END_PERCENT) \
+    -max_passes $::env(GRT_SETUP_PASSES) -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} message]} {
+  if {![string match *GRT-0183* $message] || $round >= 3} {
+    error $message
+  }
+  eco_legalize $before
+  eco_reroute_handoff $report "round $round: " $message $before [expr {$round + 1}]
+}
 eco_legalize $before
 if {[catch {global_route -end_incremental -allow_congestion} message]} {
   if {![string match *GRT-0183* $message] || $round >= 3} {

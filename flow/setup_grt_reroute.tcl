@@ -10,6 +10,17 @@ set here [pwd]
 cd $::env(STONECROP_ROOT)
 read_sdc flow/stonecrop_fts.sdc
 cd $here
+
+# clock nets without their non-default rule
+# The global router drops the rule of a crowded clock net during its extra iterations (GRT-0273), and the
+# incremental router then stopped in a repair with GRT-0183 and, after a fresh route, with GRT-0228 on an edge whose
+# usage had wrapped to 65,535 (trial 19). The rules are taken off every net before routing here.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/5_1_setup.rpt a]
 global_route -allow_congestion
 estimate_parasitics -global_routing

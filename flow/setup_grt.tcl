@@ -22,7 +22,9 @@ global_route -end_incremental
 # On the crowded routes of trial 19 the incremental router stopped inside repair_design with GRT-0183 (heap
 # underflow in its 3D maze stage), and in a session that had routed the block afresh with GRT-0228 (edge usage
 # wrapped to 65,535); trial 17 met GRT-0183 at the end of the repairs. The repairs therefore run on placement
-# estimates, without the incremental router, and the block is routed in full afterwards.
+# estimates, without the incremental router, and the block is routed in full afterwards. Hold is left to the
+# threshold-swap ECO on the routed block: on placement estimates 676 endpoints failed hold where the global routes
+# showed 8, and their repair added 1,040 buffers to the crowded core (trial 19).
 estimate_parasitics -placement
 puts $report [eco_figures "line modes before, placement estimates"]
 set before [eco_snapshot]
@@ -31,13 +33,14 @@ puts $report [eco_figures "line modes after slew"]
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns $::env(GRT_TNS_END_PERCENT) \
   -max_passes $::env(GRT_SETUP_PASSES) -verbose
 puts $report [eco_figures "line modes after setup"]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 eco_legalize $before
 
 # global routes again, as the shift session routes them
+# After the repairs this route kept 51 overflows after 30 extra iterations (trial 19). Such a rest is left to
+# detailed routing, and the congestion report names its gcells.
 set_global_routing_layer_adjustment M4-M7 0.05
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_setup.rpt -congestion_iterations 30 \
-  -congestion_report_iter_step 5 -verbose
+  -congestion_report_iter_step 5 -allow_congestion -verbose
 estimate_parasitics -global_routing
 puts $report [eco_figures "line modes after, global routes"]
 puts $report "cells added: [llength [eco_new_instances $before]]"

@@ -584,8 +584,11 @@ macros' share of both figures is an estimate.
 Known limits
 ============
 
-* The block is not signed off. The last layout of the present flow taken to
-  sign-off, trial 16b, gave SIGNOFF OPEN with only the clock slew items open (run record
+* The block is not signed off. The present RTL has not yet been routed in
+  detail (run record *Trial 19: the mended RTL on the frozen outline*). The
+  last layout taken to sign-off, trial 16b, is of the RTL before the mends of
+  the look-ahead reach, the ring node and the residence constants, and gave
+  SIGNOFF OPEN with only the clock slew items open (run record
   *Trial 16: threshold-swap ECO and the new synthesis routed*, section
   *Sign-off of trial 16b*). The same layout misses the core clock insertion
   and skew targets (see `Clocks`_) and the pulse floor of the mode-switch

@@ -238,3 +238,12 @@ record.
      - 0 after eight iterations; sign-off DRC deck passes
      - 142,351
      - 20,615 routed
+   * - `trial-19 <trial-19.rst>`_
+     - setup session on global routes (mended RTL; the incremental router failed three times, then repairs on placement estimates)
+     - -12.63 / met placed; -113.3 on global routes before the setup session
+     - -281.9 / 0 placed
+     - +38.6 placed; -18.3 on global routes (8 endpoints)
+     - 0 after 60 extra iterations (global-route step); 94 left by the shift session's route at first, 0 after its change; 51 left by the setup session's full route
+     - not run
+     - 152,577
+     - 22,479 synthesis

@@ -1,0 +1,122 @@
+==================================================
+Trial 19: the mended RTL on the frozen outline
+==================================================
+
+Three faults of release 1.0 were found at the ports with legal input
+(design review, cases C1 to C3). Corrections were lost at D >= 2 whenever
+two blocks of one client came more than 20 cycles apart, which ordinary
+pauses of ``west_valid`` and calendar swaps reach. The ring node could
+answer every access BUSY forever when the master left no word empty. The
+Ethernet residence used 61,682 units a cycle instead of 61,680.94. The
+mends change the RTL of the routed block, so the block was laid out again
+from synthesis with ``make final``.
+
+RTL changes
+-----------
+
+* The look-ahead line holds 26 rows instead of 20. 26 cycles is the longest
+  stay that the latency of 10D + 14 allows at D = 2 when the row is taken
+  from W2, so D = 2 now takes its rows from W2 as D = 1 does, and D >= 3
+  reads the bank 10D - 21 cycles after the write. R0 moves from 10D - 11 to
+  10D - 17. D = 1 keeps its 16-cycle stay.
+* The residence interval is 20 cycles at D = 1 and 30 at D >= 2, at
+  2^16 / 1.0625 units a cycle rounded once: 1,233,619 and 1,850,428 units
+  in Ethernet mode.
+* The ring node takes an access that finds four records held when the
+  oldest reply or RESET_ERROR leaves in its word, into the record that the
+  reply frees.
+
+The bench's new tests ``gap``, ``residence`` and the saturated master of
+``ring`` fail on the RTL of release 1.0 and pass on the mended RTL (the
+commit messages give the lines). The mutants run keeps the same two
+survivors as before (29 of 30, 19 of 20).
+
+Synthesis and placement
+-----------------------
+
+The flow's synthesis gives 152,577 cells (142,359 before), 22,479 um2
+with the macros. The frozen outline then starts at 60.2% and is 63.7%
+utilized once placed; the floorplan check is clean. Placed timing at SS
+(``make placed-timing``) is better than before: ``eth`` -12.63 ps
+(TNS -281.9 ps), ``otn`` met, hold +38.6 ps; trial 16b placed at
+-47.4 ps. The worst endpoints are east output registers and correction
+table bits.
+
+Global routing
+--------------
+
+The denser core made every global route slow. The global-route step needed
+30 extra iterations, then dropped the non-default rule of one clock root
+net (GRT-0273) and needed 30 more, 22 minutes in all, before it reached no
+overflow (M2 71.6%, M3 66.0%, M4 58.9% of the derated capacity). The
+shift session's full route after its hold repair (393 buffers) kept 94
+overflows after 60 extra iterations, 87 of them on M6 with a maximum of
+one track, in gcells within 16 um of the south-east corner:
+
+.. code-block:: text
+
+   M4             1072445        652738           60.86%             1 /  0 /  4
+   M5             1057396        401887           38.01%             1 /  0 /  2
+   M6              800549        217497           27.17%             1 /  0 / 87
+   Total          5328917       2478526           46.51%             3 /  1 / 94
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+M6 is a quarter used over the block, so the shift session's route now keeps
+back 5% on M4 to M7 instead of 10%, and reached no overflow after 28 extra
+iterations (M2 71.1%, M3 65.8%, M4 55.7%).
+
+Setup session
+-------------
+
+On the shift session's global routes the line modes read ``eth`` -113.3 ps
+on 414 endpoints, hold -18.3 ps on 8 endpoints and 148 slew pins. The
+incremental router then failed in three ways, each ending the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Where
+     - Message
+   * - setup session
+     - ``repair_design``, after 92,000 of 149,713 nets
+     - ``[ERROR GRT-0183] Net net35403: heap underflow during 3D maze routing.``
+   * - the same, repairs under a catch
+     - the same net, then the re-route session: fresh route (``eth``
+       -171.5 ps, 337 endpoints), then ``repair_design`` after 3,000 nets
+     - ``[ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed.
+       (400, 7) usage=65535 limit=3300``
+   * - non-default rules taken off every net first
+     - the same net in the setup session, then the fresh route of the
+       re-route session itself
+     - ``[ERROR GRT-0183] Net net27962: heap underflow during 3D maze routing.``
+
+The failure at net35403 repeated exactly, so it follows from the routes and
+the repair, not from the thread schedule. Taking the rules off did not help
+and was dropped with the re-route session. The setup session now repairs
+slew and setup on placement estimates, without the incremental router, and
+routes the block in full afterwards. Its first run on placement estimates
+resized 445 cells (427 of them to a faster flavour) and added 12 buffers,
+and then found 676 hold endpoints where the global routes had shown 8; their
+repair added 1,040 buffers. Its full route kept 51 overflows after 30 extra
+iterations and stopped with GRT-0116. Hold repair was then left to the
+routed threshold-swap ECO, and the full route now leaves a rest of overflow
+to detailed routing.
+
+A larger outline was tried beside this run and rejected. At 54% starting
+utilization of the present synthesis (252.072 by 168.750 um) it placed at
+57.2% with ``eth`` met and routed globally after 14 extra iterations
+(M2 68.8%, M3 63.0%). The specification's limits hold the die to the
+frozen outline (``die_area_um2`` at most 38,175 um2), so it was stopped at
+global route.
+
+Not run
+-------
+
+When this record was written the setup session was running again, so the
+detailed route, the threshold-swap ECO, the GDS, ``make signoff`` and the own
+checks of the layout have not run on the present RTL. Whether detailed
+routing converges at this density, and how much setup and hold the repairs
+on placement estimates leave to the ECO, is open. The layout figures of the
+README and of the pending list stay release 1.0's, of the RTL before the
+mends.

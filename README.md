@@ -8,16 +8,44 @@ client, exactly 10D + 14 cycles later. IEEE 1588 event messages get their
 residence time added to the correctionField and their FCS patched on the way.
 The block is flat, one level `stonecrop_fts`, in ASAP7 at 1,062.5 MHz (SS,
 0.63 V, 100 C), with eight `fakeregfile_128x64` macros, for the modes `eth`,
-`otn` and `shift`. It is **not signed off**: the sign-off run gives SIGNOFF
-OPEN with the clock slew items open, and the own checks miss the core clock
-insertion and skew and the mode switch's pulse floor (see *Open items*).
+`otn` and `shift`. It is **not signed off**. The present RTL, which mends
+three faults of release 1.0 (lost corrections at D >= 2, a ring livelock and
+the Ethernet residence constant), is placed and routed globally but not yet
+routed in detail (trial 19, see *Present RTL*). The last routed and signed
+layout is release 1.0's, of the RTL before those mends: its sign-off run gave
+SIGNOFF OPEN with the clock slew items open, and the own checks missed the
+core clock insertion and skew and the mode switch's pulse floor (see *Open
+items*).
 
 ![routed block](doc/layout.png)
 
-The routed block of release 1.0 (`make doc/layout.png`). Registers are
+The routed block of release 1.0, before the mends (`make doc/layout.png`;
+doc/layout_placed.png shows trial 19's placement). Registers are
 coloured by unit: blue the look-ahead line, orange the client contexts,
 purple the PTP lanes, green the release path, yellow the write side, red the
 register unit. Other cells are grey and the eight macros black. West is left.
+
+## Present RTL
+
+Commits after release 1.0 mend three faults found at the ports (design
+review, cases C1 to C3). The look-ahead line holds 26 rows, so its reach is
+26 cycles at D >= 2, the most that the latency allows at D = 2, and D = 2
+takes its rows from W2. The ring node takes an access that finds four records
+held when the oldest reply leaves in its word. The residence interval is 20
+and 30 cycles at the nominal period, rounded once. The bench's tests `gap`,
+`residence` and the saturated master of `ring` fail on release 1.0's RTL and
+pass on the present one; the twelve bench runs, coverage (99.8% of lines,
+99.7% of branches) and the mutants (29 of 30, 19 of 20) pass.
+
+The present RTL synthesizes to 152,577 cells, 10,218 more than release 1.0,
+and starts at 60.2% of the frozen core. Trial 19 (runs/trial-19.rst) placed
+it at 63.7% with `eth` at -12.6 ps and `otn` met. Every global route then
+needed 28 to 60 extra iterations, and the incremental router of the setup
+session stopped three times (GRT-0183, GRT-0228), so that session was
+rewritten to repair on placement estimates and route in full. Its detailed
+route, the threshold-swap ECO and the sign-off run are still to come, so the
+targets below are release 1.0's apart from the rows that name trial 19 or
+the bench.
 
 ## Release 1.0
 
@@ -32,9 +60,10 @@ run at 6094c8b, whose flow inputs 9eebbeb keeps) and
 sign-off run with its record, the own checks of the layout, the views, their
 read-back and the picture (runs/release-1.0.rst). The layout is the same
 as trial 16b's: every figure of the route, the ECO and the sign-off run
-repeated (runs/trial-16.rst). Later commits add the clock leaf ECO and
-change a script that the routed ECO stages share, so a build of a later
-commit redoes those stages.
+repeated (runs/trial-16.rst). The ECO scripts of that layout stay in the
+tree outside `make final` and CI: `make eco-clock` (trial 18) and `make eco`
+(trial 12) run at commit e741e6d, the last commit whose RTL and flow give
+release 1.0's layout.
 
 * `signoff run --record`: SIGNOFF OPEN (27 groups pass; open: clocks). Every group passes or has nothing
   to judge except the clocks group, whose clock slew items at TT fail under
@@ -52,8 +81,8 @@ items* with its figure and in signoff/pending.
 
 ## Targets
 
-Figures are from release 1.0 (commit 9eebbeb) unless the run names
-another. Trial records are in runs/.
+Figures are from release 1.0 (commit 9eebbeb), whose RTL is the one
+before the mends, unless the run names another. Trial records are in runs/.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -68,9 +97,9 @@ another. Trial records are in runs/.
 | Core clock skew | 80 ps | **miss**: 117.5 ps in `eth`, 116.3 ps in `otn` | release 1.0 | 9eebbeb |
 | Latency | D rounds plus at most 14 cycles, same in both modes | 10D + 14 cycles for every block at D = 1 and D = 10 across swaps, in the bench and the gate-level runs (`make latency`); the same after a switch to OTN and back (290 of 290 rows) | release 1.0 | 9eebbeb |
 | Scheduler pick | one cycle | a crossbar with registered selects in LA1 (specification, *Release order and pick*), met in the setup above | release 1.0 | 9eebbeb |
-| Throughput, 40 slots assigned | 100% | 100% (`bench_throughput_pct`), at `CLIENTS` = 20 only | release 1.0 | 9eebbeb |
-| Instances | about 50,000 plus eight SRAMs | **miss**: 142,351 cells after synthesis at `CLIENTS` = 20, and eight `fakeregfile_128x64` | release 1.0 | 9eebbeb |
-| Outline | 1.5:1, long side west to east, 54% starting utilization | 238.750 x 159.895 um (1.49:1), frozen; 61.7% utilized when routed | release 1.0 | 9eebbeb |
+| Throughput, 40 slots assigned | 100% | 100% (`bench_throughput_pct`), at `CLIENTS` = 20 only | bench, present RTL | 2d00bea |
+| Instances | about 50,000 plus eight SRAMs | **miss**: 152,577 cells after synthesis at `CLIENTS` = 20, and eight `fakeregfile_128x64`; the sign-off size check counts 132,860 against at most 75,000 | trial 19 | 96ec50f |
+| Outline | 1.5:1, long side west to east, 54% starting utilization | 238.750 x 159.895 um (1.49:1), frozen with the RTL (the limits hold the die to 38,175 um2); the present synthesis starts at 60.2% and places at 63.7%; release 1.0 was 61.7% utilized when routed | trial 19 | 96ec50f |
 | Pin sides | data west and east, clocks west, ring north, test south | floorplan check passes on the routed block | release 1.0 | 9eebbeb |
 | Routing layers | signals on M1 to M7 | no signal above M7; global routing without overflow, detailed routing clean after eight iterations, LVS and the DRC deck pass | release 1.0 | 9eebbeb |
 | Static IR drop | 3% per rail, 3 mW per SRAM | 2.61%, sources at the chip's 50 um crossings (typical-only SRAM power, so an estimate for the macros); 120.7 mW | release 1.0 | 9eebbeb |
@@ -78,14 +107,19 @@ another. Trial records are in runs/.
 | Scan | full scan, 16 chains | shift passes through all 16 chains on the routed netlist (`make scan-sim`) | release 1.0 | 9eebbeb |
 | Mode switch | no pulse under 470.588 ps, resume at the programmed latency | **miss**: both switches clean and traffic resumes at 10D + 14, but steady Ethernet runs low for 468.675 ps at SS and high for 470.490 ps at FF; the RTL passes over ten seeds | release 1.0 | 9eebbeb |
 | Resets | each reset alone in mid-traffic, access in the first cycle after | bench run `resets` passes on the RTL and the routed netlist (gate-level runs) | release 1.0 | 9eebbeb |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | release 1.0 | 9eebbeb |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 | release 1.0 | 9eebbeb |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | bench, present RTL | 2d00bea |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 | bench, present RTL | 2d00bea |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | CI | 9eebbeb |
 
 ## Open items
 
 Each also stands in signoff/pending with its figure.
 
+* Layout of the present RTL. Trial 19 reached the setup session on global
+  routes; the detailed route, the threshold-swap ECO, `make signoff` and the
+  own checks of the layout have not run on the present RTL. Until they
+  have, the clock, timing, IR, mode-switch and read-back figures below and in
+  the table are release 1.0's, of the RTL before the mends.
 * Clock tree. Routed insertion 380.4 ps and skew 117.5 ps against 350 and
   80 ps, and 349 clock pins over the 60 ps clock slew limit at TT (trial
   16b). Those pins lie on 46 leaves below the clock gates of the context
@@ -107,11 +141,15 @@ Each also stands in signoff/pending with its figure.
   still had 1,277 violations after two iterations (about 20 minutes each
   on 4 threads) and was stopped, so its effect on slew, insertion and
   timing is not yet measured (runs/trial-18.rst).
-* Global-route tool fault. This build's incremental global router can stop
-  with GRT-0183 (heap underflow in its 3D maze stage) on a net that a
-  repair made, as in trial 17's setup session. The session then writes the
-  repaired block and continues in a session of its own that routes it
-  afresh and repairs again (`flow/setup_grt_reroute.tcl`).
+* Global-route tool fault. This build's incremental global router stops
+  on the crowded routes of the present RTL: GRT-0183 (heap underflow in its
+  3D maze stage) inside `repair_design` on a net that the repair made, and
+  GRT-0228 (edge usage wrapped to 65,535) after a fresh route (trial 19; trial
+  17 met GRT-0183 too). The setup session therefore repairs slew and setup
+  on placement estimates, leaves hold to the routed threshold-swap ECO, and
+  routes the block in full afterwards, leaving any overflow that remains to
+  detailed routing. How much setup and hold the detailed route then loses
+  is not yet measured.
 * Mode switch on the routed netlist. The floor equals the source's own half
   period, so any duty-cycle distortion between the `clk_eth` pin and the mux
   output fails one pulse. At SS the repeater and the clock gate fall slower
@@ -119,26 +157,27 @@ Each also stands in signoff/pending with its figure.
   (about -0.1 ps); the matched NOR and inverter root takes back about 2 ps.
   Since the residues of the two corners have opposite signs, no choice of
   cells on this path meets the floor at both.
-* Size. The look-ahead line (35,400 cells) and the client contexts (32,800 at
-  20 clients) dominate; the specification's Sizes section gives the breakdown.
-  Coming near 50,000 needs another architecture for these two units.
-* Placed timing. The present synthesis places at -47.4 ps in `eth`, against
-  the aim of -20 ps; the setup session and the ECO close it after routing.
+* Size. 152,577 cells, and the sign-off size check fails (132,860 counted
+  against at most 75,000). The look-ahead line (35,400 cells at 20 rows,
+  about 46,000 at 26 by proportion, an estimate) and the client contexts
+  (32,800 at 20 clients) dominate; the specification's Sizes section gives
+  the breakdown. Coming near 50,000 needs another architecture for these
+  two units.
 * Routed ECO with new cells. Slew buffers and delay cells on a routed block
   need an incremental detailed route, and the one of `make eco` works over
   the whole block in batches: 38.1 GB and 37,361 violations after its first
   iteration (trial 12). The route of `make eco-clock` reads the block from
   its DEF and holds every other wire (trial 18, under *Clock tree*); it
   converges slowly. The threshold-swap ECO in `make final` needs none.
-* At D = 1 the look-ahead reaches 16 cycles. A frame in flight across a
-  calendar swap that moves its client seven or more rows later loses its
-  correction (it leaves unmodified) or ends with an error block, counted in
-  `LATE_PATCHES`; a pause of `west_valid` longer than six cycles between
-  rounds can do the same to a client with one slot. No frame leaves with a
-  wrong FCS. A lost correction stays a listed miss until a shorter pipeline
-  at D = 1 removes it.
+* Late patches. Two blocks of a client arrive 10 cycles apart, plus the
+  rows that a swap moves the client later, plus the cycles that `west_valid`
+  is low between its rounds. Beyond the look-ahead reach, 16 cycles at D = 1
+  and 26 at D >= 2, a frame loses its correction (it leaves unmodified) or
+  ends with an error block, counted in `LATE_PATCHES`. At D = 1 a swap of
+  four rows with the normal pause of three cycles already does this. No
+  frame leaves with a wrong FCS.
 * The residence adds the fixed interval from the residence stage to the east
-  pin at the mode's nominal period, which is off by about 2.3 ps at 100 ppm.
+  pin at the mode's nominal period, which is off by up to 3.0 ps at 100 ppm.
 * Two mutants survive: the scan term of a mux reset synchronizer, which no
   zero-delay functional run can show, and `regs.reply_valid` stuck at 0 in
   the request-ready logic. The second lets the register unit take a queued

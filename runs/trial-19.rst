@@ -29,7 +29,8 @@ RTL changes
 The bench's new tests ``gap``, ``residence`` and the saturated master of
 ``ring`` fail on the RTL of release 1.0 and pass on the mended RTL (the
 commit messages give the lines). The mutants run keeps the same two
-survivors as before (29 of 30, 19 of 20).
+survivors as before (29 of 30, 19 of 20), and the mode switch on the RTL
+(``make mode-switch-rtl``, ten seeds) passes.
 
 Synthesis and placement
 -----------------------
@@ -101,7 +102,27 @@ and then found 676 hold endpoints where the global routes had shown 8; their
 repair added 1,040 buffers. Its full route kept 51 overflows after 30 extra
 iterations and stopped with GRT-0116. Hold repair was then left to the
 routed threshold-swap ECO, and the full route now leaves a rest of overflow
-to detailed routing.
+to detailed routing. That run gave:
+
+.. code-block:: text
+
+   line modes before, global routes: setup -113.3 ps (414 endpoints), hold -18.3 ps (8 endpoints), slew 148, capacitance 0
+   line modes before, placement estimates: setup -53.3 ps (120 endpoints), hold -21.1 ps (360 endpoints), slew 0, capacitance 0
+   line modes after setup: setup 18.8 ps (0 endpoints), hold -21.1 ps (364 endpoints), slew 0, capacitance 0
+   line modes after, global routes: setup -234.5 ps (153 endpoints), hold -11.5 ps (6 endpoints), slew 148, capacitance 2
+   M6              800966        199258           24.88%             1 /  0 / 59
+   Total          5524387       2480570           44.90%             3 /  1 / 63
+
+Repairs on placement estimates do not serve: the paths that they closed
+came out of the full route 234.5 ps short, twice the miss before the
+session, as trial 14 found for repairs made before a full route. The
+overflow of every failing route lies in one column of gcells, x 228.0 to
+228.6 um and y 2.9 to 12.0 um, where the east-most M5 and M7 strap pair and
+its via stacks cross the M6 straps, beside the densest cluster of line
+registers in the south-east corner (``doc/layout_placed.png``). The slow
+global routes, and most likely the router's failures, come from the crowding
+of the 26-row line in the frozen core, so the next attempt has to lower it
+there before the sessions can repair on global routes again.
 
 A larger outline was tried beside this run and rejected. At 54% starting
 utilization of the present synthesis (252.072 by 168.750 um) it placed at

@@ -41,11 +41,14 @@ The present RTL synthesizes to 152,577 cells, 10,218 more than release 1.0,
 and starts at 60.2% of the frozen core. Trial 19 (runs/trial-19.rst) placed
 it at 63.7% with `eth` at -12.6 ps and `otn` met. Every global route then
 needed 28 to 60 extra iterations, and the incremental router of the setup
-session stopped three times (GRT-0183, GRT-0228), so that session was
-rewritten to repair on placement estimates and route in full. Its detailed
-route, the threshold-swap ECO and the sign-off run are still to come, so the
-targets below are release 1.0's apart from the rows that name trial 19 or
-the bench.
+session stopped three times (GRT-0183, GRT-0228). Rewritten to repair on
+placement estimates and then route in full, the session left `eth` at
+-234.5 ps on its global routes, twice the -113.3 ps it started from, with 63
+overflows in one column of gcells beside the densest line registers. The
+crowding of the 26-row line in the frozen core has to come down before the
+layout can close; its detailed route, the threshold-swap ECO and the
+sign-off run are still to come, so the targets below are release 1.0's
+apart from the rows that name trial 19 or the bench.
 
 ## Release 1.0
 
@@ -148,8 +151,10 @@ Each also stands in signoff/pending with its figure.
   17 met GRT-0183 too). The setup session therefore repairs slew and setup
   on placement estimates, leaves hold to the routed threshold-swap ECO, and
   routes the block in full afterwards, leaving any overflow that remains to
-  detailed routing. How much setup and hold the detailed route then loses
-  is not yet measured.
+  detailed routing. The full route undid the repairs (`eth` -234.5 ps on
+  its global routes, against -113.3 ps before the session), so this order
+  does not serve either; the crowding that makes the routes slow has to come
+  down first.
 * Mode switch on the routed netlist. The floor equals the source's own half
   period, so any duty-cycle distortion between the `clk_eth` pin and the mux
   output fails one pulse. At SS the repeater and the clock gate fall slower

@@ -161,7 +161,7 @@ $(SHIFT_HOLD): $(FLOW_RESULTS)/5_1_grt.odb flow/shift_hold.tcl flow/eco_session.
 	TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
 	  RUN_LOG_NAME_STEM=5_1_shift_hold
 
-$(SETUP_GRT): $(SHIFT_HOLD) flow/setup_grt.tcl flow/stonecrop_fts.sdc
+$(SETUP_GRT): $(SHIFT_HOLD) flow/setup_grt.tcl flow/setup_grt_reroute.tcl flow/stonecrop_fts.sdc
 	TMPDIR=/tmp $(ORFS_AT) NUM_CORES=$(FLOW_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/setup_grt.tcl \
 	  RUN_LOG_NAME_STEM=5_1_setup
 	cp -p $@ $(FLOW_RESULTS)/5_1_grt.odb

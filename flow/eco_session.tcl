@@ -152,6 +152,19 @@ proc eco_write_names {names file_name} {
   puts "eco: [llength $names] names written to $file_name"
 }
 
+# After GRT-0183 the router's state fails every later route in the session (GRT-0172), so the repaired block is
+# written and routed afresh in a session of its own, whose exit status becomes this one's.
+proc eco_reroute_handoff {report label message before round} {
+  puts $report "${label}incremental global route stopped: $message"
+  puts $report "${label}cells added: [llength [eco_new_instances $before]]"
+  close $report
+  write_db $::env(RESULTS_DIR)/5_1_setup_repaired.odb
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  exec env SETUP_REROUTE_ROUND=$round $openroad -threads $::env(NUM_CORES) -no_init -exit \
+    $::env(STONECROP_ROOT)/flow/setup_grt_reroute.tcl >@ stdout 2>@ stderr
+  exit
+}
+
 proc eco_new_instances {before} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {

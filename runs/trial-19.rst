@@ -119,7 +119,13 @@ session, as trial 14 found for repairs made before a full route. The
 overflow of every failing route lies in one column of gcells, x 228.0 to
 228.6 um and y 2.9 to 12.0 um, where the east-most M5 and M7 strap pair and
 its via stacks cross the M6 straps, beside the densest cluster of line
-registers in the south-east corner (``doc/layout_placed.png``). The slow
+registers in the south-east corner (``doc/layout_placed.png``).
+
+The setup session was therefore set back to its repairs on global routes,
+with the catch around the repairs and the hand-off to the re-route session,
+which now also takes GRT-0228. Its detailed route was started from the
+session on placement estimates, to see how the router copes with this
+density. The slow
 global routes, and most likely the router's failures, come from the crowding
 of the 26-row line in the frozen core, so the next attempt has to lower it
 there before the sessions can repair on global routes again.

@@ -44,7 +44,8 @@ needed 28 to 60 extra iterations, and the incremental router of the setup
 session stopped three times (GRT-0183, GRT-0228). Rewritten to repair on
 placement estimates and then route in full, the session left `eth` at
 -234.5 ps on its global routes, twice the -113.3 ps it started from, with 63
-overflows in one column of gcells beside the densest line registers. The
+overflows in one column of gcells beside the densest line registers, and
+that rewrite was taken back. The
 crowding of the 26-row line in the frozen core has to come down before the
 layout can close; its detailed route, the threshold-swap ECO and the
 sign-off run are still to come, so the targets below are release 1.0's
@@ -148,13 +149,14 @@ Each also stands in signoff/pending with its figure.
   on the crowded routes of the present RTL: GRT-0183 (heap underflow in its
   3D maze stage) inside `repair_design` on a net that the repair made, and
   GRT-0228 (edge usage wrapped to 65,535) after a fresh route (trial 19; trial
-  17 met GRT-0183 too). The setup session therefore repairs slew and setup
-  on placement estimates, leaves hold to the routed threshold-swap ECO, and
-  routes the block in full afterwards, leaving any overflow that remains to
-  detailed routing. The full route undid the repairs (`eth` -234.5 ps on
-  its global routes, against -113.3 ps before the session), so this order
-  does not serve either; the crowding that makes the routes slow has to come
-  down first.
+  17 met GRT-0183 at the end of the repairs). The setup session repairs on
+  the global routes; when the router stops inside or after the repairs, it
+  legalizes what it placed and hands the block to a session of its own that
+  routes it afresh and repairs again (`flow/setup_grt_reroute.tcl`, up to
+  three rounds). Trial 19 also tried repairs on placement estimates followed
+  by a full route, which undid them (`eth` -234.5 ps on the new global
+  routes, against -113.3 ps before), so that order was dropped. The
+  crowding that makes the routes slow has to come down first.
 * Mode switch on the routed netlist. The floor equals the source's own half
   period, so any duty-cycle distortion between the `clk_eth` pin and the mux
   output fails one pulse. At SS the repeater and the clock gate fall slower

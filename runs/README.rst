@@ -239,11 +239,11 @@ record.
      - 142,351
      - 20,615 routed
    * - `trial-19 <trial-19.rst>`_
-     - setup session on global routes (mended RTL; the incremental router failed three times, then repairs on placement estimates)
-     - -12.63 / met placed; -113.3 on global routes before the setup session
+     - first iteration of detailed routing, stopped (mended RTL; the incremental router failed three times in the setup session, then repairs on placement estimates)
+     - -12.63 / met placed; -113.3 on global routes before the setup session, -234.5 after it
      - -281.9 / 0 placed
-     - +38.6 placed; -18.3 on global routes (8 endpoints)
-     - 0 after 60 extra iterations (global-route step); 94 left by the shift session's route at first, 0 after its change; 51 left by the setup session's full route
-     - not run
+     - +38.6 placed; -11.5 on global routes after the setup session (6 endpoints)
+     - 0 after 60 extra iterations (global-route step); 94 left by the shift session's route at first, 0 after its change; 63 left by the setup session's full route
+     - 100,608 after iteration 0 (33 min, 45.3 GB peak), stopped
      - 152,577
      - 22,479 synthesis

@@ -123,9 +123,7 @@ registers in the south-east corner (``doc/layout_placed.png``).
 
 The setup session was therefore set back to its repairs on global routes,
 with the catch around the repairs and the hand-off to the re-route session,
-which now also takes GRT-0228. Its detailed route was started from the
-session on placement estimates, to see how the router copes with this
-density. The slow
+which now also takes GRT-0228; that hand-off has not run yet. The slow
 global routes, and most likely the router's failures, come from the crowding
 of the 26-row line in the frozen core, so the next attempt has to lower it
 there before the sessions can repair on global routes again.
@@ -137,13 +135,29 @@ utilization of the present synthesis (252.072 by 168.750 um) it placed at
 frozen outline (``die_area_um2`` at most 38,175 um2), so it was stopped at
 global route.
 
+Detailed routing
+----------------
+
+The detailed route was started on 12 threads from the session on placement
+estimates, to see how the router copes with this density, and stopped after
+its first iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 100608.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   5624    270   2354     99   3246    113   1009     15    304      8     18
+   eolKeepOut           0  33864      0   4718      0   6820      0   1128      0    213      0     18
+   [INFO DRT-0267] cpu time = 06:02:01, elapsed time = 00:33:18, memory = 5525.36 (MB), peak = 45253.23 (MB)
+
+Trial 16b's first iteration left 70,581 violations in about the same time,
+and its route was clean after eight. The present block starts 43% higher,
+and its first iteration already reached 45.3 GB on this 47 GB machine.
+
 Not run
 -------
 
-When this record was written the setup session was running again, so the
-detailed route, the threshold-swap ECO, the GDS, ``make signoff`` and the own
-checks of the layout have not run on the present RTL. Whether detailed
-routing converges at this density, and how much setup and hold the repairs
-on placement estimates leave to the ECO, is open. The layout figures of the
-README and of the pending list stay release 1.0's, of the RTL before the
-mends.
+The rest of the detailed route, the threshold-swap ECO, the GDS,
+``make signoff``, the own checks of the layout, the views and the read-back
+have not run on the present RTL. The layout figures of the README and of
+the pending list stay release 1.0's, of the RTL before the mends.

@@ -45,7 +45,8 @@ session stopped three times (GRT-0183, GRT-0228). Rewritten to repair on
 placement estimates and then route in full, the session left `eth` at
 -234.5 ps on its global routes, twice the -113.3 ps it started from, with 63
 overflows in one column of gcells beside the densest line registers, and
-that rewrite was taken back. The
+that rewrite was taken back. Detailed routing from it left 100,608
+violations after its first iteration (trial 16b: 70,581) and was stopped. The
 crowding of the 26-row line in the frozen core has to come down before the
 layout can close; its detailed route, the threshold-swap ECO and the
 sign-off run are still to come, so the targets below are release 1.0's
@@ -208,17 +209,16 @@ picture, jemalloc (Debian package `libjemalloc2`), which the route step
 preloads when it is installed, and, for `make model` only, the Debian package
 `rumur`.
 
-Detailed routing of the whole block is the largest step in memory: 42.1 GB
-at its peak on 12 threads under jemalloc in release 1.0 (2 h 1 min; trial 14
-45.5 GB and 2 h 3 min; 43.9 GB and 3 h 8 min in trial 15b, with other jobs
-beside it; 43.4 GB and 2 h 48 min in trial 16b; 42.3 GB and 3 h 15 min in
-trial 17), on a
-machine of 47 GB, with a swap file of 32 GB that was made by hand and that the
+Detailed routing of the whole block is the largest step in memory. On 12
+threads under jemalloc it peaked at 42.1 GB in release 1.0 (2 h 1 min), at
+45.5, 43.9, 43.4 and 42.3 GB in trials 14, 15b, 16b and 17, and at 45.3 GB
+in the first iteration alone on the present RTL (trial 19), on a machine of
+47 GB with a swap file of 32 GB that was made by hand and that the
 repository does not create. The route therefore needs a 48 GB machine at 12
-threads. Each thread adds about 2.3 GB to a base of about 16 GB (32 GB on 7
-threads in trial 9), so a smaller machine needs a lower `ROUTE_THREADS`, at
-the cost of time. The routed ECO's incremental route (`make eco`) peaked at
-38 GB on 8 threads.
+threads, and the present RTL may need swap there. Each thread adds about
+2.3 GB to a base of about 16 GB (32 GB on 7 threads in trial 9), so a
+smaller machine needs a lower `ROUTE_THREADS`, at the cost of time. The
+routed ECO's incremental route (`make eco`) peaked at 38 GB on 8 threads.
 
 ## Test
 

@@ -233,7 +233,7 @@ targets (flow/check_floorplan.tcl) and runs `signoff --early` on the placed
 database. The checks of the sources and those of the flow run side by side,
 and the gate fails if either half fails (seen with the flow's half made to
 fail alone). On this machine, from a clean clone with an empty HOME,
-`.ci/run` took 21 min 9 s at commit b1327c5, most of it
+`.ci/run` took 23 min 57 s at commit 66e6c13, most of it
 synthesis and placement. CI runs it on a clean checkout.
 
 Beyond CI, `make cts`, `make grt`, `make route` and `make final` take the flow

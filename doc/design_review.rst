@@ -260,7 +260,7 @@ trial 17's run record gives its figures.
        came 21 cycles after A, past the 20-row line, so corrections were
        lost at every D from 2 to 10.
      - Serious
-     - The line holds 26 rows, the longest stay that 10D + 14 allows at
+     - A row stays 26 cycles in the line, the longest that 10D + 14 allows at
        D = 2 with the row taken from W2. D = 2 now takes its rows from W2,
        and D >= 3 reads the bank 10D - 21 cycles after the write.
      - Bench test ``gap``: D = 2 with rounds 21 cycles apart, D = 3 with

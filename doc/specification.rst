@@ -80,7 +80,7 @@ Each stage is named by the register that holds the row.
    * - Line
      - 8 to 23
      - 10D - 12 to 10D + 13
-     - Look-ahead line of 26 rows, of which a row uses 16 at D = 1; its first
+     - Look-ahead line, a stay of 26 cycles, or 16 at D = 1; its first
        cycle places the FCS bytes into T and into a P of the same row and
        merges write-backs aimed at the row
    * - E
@@ -106,11 +106,18 @@ terminate block T). In both cases the earlier block must be changed with
 information from the later one. The line holds every row after LA4 until its
 exit, and the later block writes an XOR mask into the earlier block's slot.
 
-* The line is a circular buffer of 26 rows of four slots. A slot holds the
-  66-bit block, the 6-bit client and a valid bit.
-* A write-back names a slot (row, lane) and a 48-bit mask over bytes 2 to 7 of
-  the block. A mask for a slot that is leaving in the same cycle is applied
-  on its way to the east registers.
+* The line is a shift register of 25 places of four slots, and every row
+  moves one place a cycle. A slot holds the 66-bit block, the 6-bit client
+  and a valid bit. A row leaves from place 14 at D = 1 and from place 24
+  otherwise, so it stays 16 or 26 cycles counting its LA4 cycle.
+* A write-back names a slot by the place of its row and its lane, with a
+  48-bit mask over bytes 2 to 7 of the block. The client context keeps the
+  row index of each client's previous block. Row indices count modulo 26 and
+  advance every cycle, so the place follows from the difference between the
+  previous block's index and that of the row in LA4, and it is registered
+  into LA4. Place 25 stands for the row that left LA4 in the cycle before,
+  and its mask joins that row as it enters the line. A mask for a slot that
+  is leaving in the same cycle is applied on its way to the east registers.
 * A write-back reaches its target only if the target has not left, so the
   reach is the line's stay: 26 cycles at D >= 2 and 16 at D = 1.
 

@@ -364,14 +364,13 @@ module fts_release #(
   logic [3:0]   la4_frame_end;
   logic [11:0]  la4_terminate_bytes;
   logic [3:0]   la4_same_previous;
-  logic [19:0]  la4_previous_index;
+  logic [19:0]  la4_previous_place;
   logic [7:0]   la4_previous_lane;
   logic [3:0]   la4_previous_live;
   logic [127:0] la4_residue;
   logic [3:0]   la4_residue_valid;
   logic [4:0]   la2_index;
   logic [4:0]   la3_index;
-  logic [4:0]   la4_index;
 
   fts_client_ctx #(
     .CLIENTS (CLIENTS)
@@ -447,7 +446,6 @@ module fts_release #(
       la4_residue_valid <= '0;
       la2_index <= '0;
       la3_index <= '0;
-      la4_index <= '0;
     end else begin
       la2_valid <= la1_valid;
       la2_start <= la1_valid & la1_start;
@@ -473,7 +471,6 @@ module fts_release #(
       la4_residue_valid <= la3_residue_valid;
       la2_index <= line_index;
       la3_index <= la2_index;
-      la4_index <= la3_index;
     end
   end
 
@@ -497,7 +494,20 @@ module fts_release #(
     la3_previous_live <= la2_previous_live;
     la4_client <= la3_client;
     la4_terminate_bytes <= la3_terminate_bytes;
-    la4_previous_index <= la3_previous_index;
+    // The row index advances every cycle and rows move one place in the line, so the previous block's row
+    // stands at place (la4 index - 2 - its index) mod 26 while this row is in la4.
+    for (int position = 0; position < 4; position++) begin
+      logic [6:0] distance;
+
+      distance = 7'(la3_index) + 7'd50 - 7'(la3_previous_index[5*position +: 5]);
+      if (distance >= 7'd52) begin
+        la4_previous_place[5*position +: 5] <= 5'(distance - 7'd52);
+      end else if (distance >= 7'd26) begin
+        la4_previous_place[5*position +: 5] <= 5'(distance - 7'd26);
+      end else begin
+        la4_previous_place[5*position +: 5] <= 5'(distance);
+      end
+    end
     la4_previous_lane <= la3_previous_lane;
     la4_previous_live <= la3_previous_live;
     la4_residue <= la3_residue;
@@ -556,16 +566,13 @@ module fts_release #(
   // first line cycle, with the fcs masks and the write-backs inside the row applied
   logic [3:0]   entry_valid;
   logic [23:0]  entry_client;
-  logic [4:0]   entry_index;
   logic [263:0] entry_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      entry_index <= '0;
     end else begin
       entry_valid <= la4_valid;
-      entry_index <= la4_index;
     end
   end
 
@@ -601,13 +608,11 @@ module fts_release #(
     .clk              (clk),
     .rst_n            (rst_n),
     .next_short_stay  (dwell <= 4'd1),
-    .next_write_index (la3_index),
-    .entry_index      (entry_index),
     .entry_valid      (entry_valid),
     .entry_block      (entry_block),
     .entry_client     (entry_client),
     .patch_valid      (patch_valid),
-    .patch_index      (la4_previous_index),
+    .patch_place      (la4_previous_place),
     .patch_lane       (la4_previous_lane),
     .patch_mask       (patch_mask),
     .exit_valid       (exit_valid),

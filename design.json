@@ -78,7 +78,7 @@
       "+test=swap +dwell=1",
       "+test=swap +dwell=10",
       "+test=spacing +dwell=1",
-      "+test=stop_mode,gap +dwell=3",
+      "+test=stop_mode,gap,reach +dwell=3",
       "+test=resets +dwell=2",
       "+test=dwell",
       "+test=ring",

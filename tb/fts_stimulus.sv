@@ -31,6 +31,7 @@ package fts_stimulus;
     bit [63:0] correction_field;
     int        destination_alias;
     int        source_alias;
+    bit [31:0] fcs;
 
     // a run of ones or zeros in the low bits gives long carries in the field add
     function new(int tag_count = 0, int type_value = 'h88F7, int message = 0, int bytes = 90);
@@ -111,6 +112,7 @@ package fts_stimulus;
       void'(bytes.pop_back());
     end
     fcs = crc32(bytes, bytes.size());
+    spec.fcs = fcs;
     for (int i = 0; i < 4; i++) begin
       bytes.push_back(fcs[8 * i +: 8]);
     end
@@ -146,6 +148,7 @@ package fts_stimulus;
     bit        current_ptp;
     bit        keep_sent;
     frame_spec sent [$];
+    frame_spec current;
 
     function new();
       quiet = 0;
@@ -177,6 +180,7 @@ package fts_stimulus;
       if (keep_sent) begin
         sent.push_back(spec);
       end
+      current = spec;
       current_ptp = spec.ether_type == 'h88F7;
       if (spec.ether_type == 'h88F7) begin
         ptp_sent++;
@@ -199,6 +203,14 @@ package fts_stimulus;
 
     function bit between_frames();
       return pending.size() == 0;
+    endfunction
+
+    // index of the next block
+    function int next_index();
+      if (pending.size() == 0) begin
+        return -1;
+      end
+      return 2 + current.length / 8 - pending.size();
     endfunction
   endclass
 

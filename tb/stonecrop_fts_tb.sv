@@ -137,6 +137,13 @@ module stonecrop_fts_tb;
   int        pause_left = 0;
   int        pauses_at_max = 0;
 
+  // In steered rounds client 0 fills three lanes of each row, and some of them get a wrong slot
+  // field. That moves the row's other client down by as many east lanes.
+  localparam int FILLER_CLIENT = 0;
+  localparam int FILLER_LANES = 3;
+  bit        steering = 0;
+  int        shift_drop [10] = '{10{0}};
+
   // reset cases
   bit        refused_rows = 0;
   bit        refused_starts = 0;
@@ -171,6 +178,7 @@ module stonecrop_fts_tb;
 
   function automatic void build_row(output bit valid, output bit round_start, output bit [263:0] block,
                                     output bit [23:0] slot);
+    int dropped;
     valid = 0;
     round_start = 0;
     block = '0;
@@ -198,8 +206,11 @@ module stonecrop_fts_tb;
     end
 
     // idle cycles between rounds, half of the time the longest that keeps a one-slot client in reach
-    if (drive_row == 9 && traffic && pause_max > 0) begin
+    if (drive_row == 9 && traffic && (pause_max > 0 || steering)) begin
       pause_left = ($urandom_range(1) == 1) ? pause_max : $urandom_range(pause_max, pause_min);
+      if (steering) begin
+        steer_round();
+      end
       if (pause_left == pause_max) begin
         pauses_at_max++;
       end
@@ -219,6 +230,7 @@ module stonecrop_fts_tb;
     end
     valid = 1;
     round_start = drive_row == 0;
+    dropped = 0;
     if (round_start) begin
       rounds_driven++;
       last_round_start = cycle;
@@ -257,6 +269,10 @@ module stonecrop_fts_tb;
       end
       if (slot_error_every_lane) begin
         slot[6 * lane +: 6] = (s + 1 + $urandom_range(20)) % 64;
+      end
+      if (steering && now_client == FILLER_CLIENT && dropped < shift_drop[drive_row]) begin
+        slot[6 * lane +: 6] = (s + 4) % 64;
+        dropped++;
       end
     end
   endfunction
@@ -387,6 +403,7 @@ module stonecrop_fts_tb;
   longint watch_grown_least = 0;
   longint watch_grown_most = 0;
   longint east_block_at [64][$];
+  int     east_block_lane [64][$];
 
   function automatic void watch_frame(int client);
     frame_spec spec;
@@ -457,6 +474,7 @@ module stonecrop_fts_tb;
         end
         east_marked[client] |= is_error(block);
         east_block_at[client].push_back(at);
+        east_block_lane[client].push_back(lane);
         count_far_start(at, lane, client);
         continue;
       end
@@ -476,6 +494,7 @@ module stonecrop_fts_tb;
       east_marked[client] = 0;
       east_frame[client].delete();
       east_block_at[client].delete();
+      east_block_lane[client].delete();
     end
   endfunction
 
@@ -485,6 +504,7 @@ module stonecrop_fts_tb;
     bit [31:0] want;
     length = east_frame[client].size();
     watch_frame(client);
+    writeback_frame(at, lane, client);
     if (east_marked[client]) begin
       frames_marked++;
       return;
@@ -2273,6 +2293,459 @@ module stonecrop_fts_tb;
     finish_run(2000, 100);
   endtask
 
+  // write-back cells, seen and planned
+  bit [47:0] writeback_set [27][4][4];
+  bit [47:0] writeback_clear [27][4][4];
+  bit [47:0] planned_set [27][4][4];
+  bit [47:0] planned_clear [27][4][4];
+  bit        writeback_client [64] = '{default: 0};
+  int        field_writebacks = 0;
+  int        fcs_writebacks = 0;
+
+  // steered layout
+  bit [26:0] steered_gaps = '0;
+  int        steered_client [10];
+  bit        residence_negative [64];
+  int        previous_row [64];
+  int        previous_lane [64];
+
+  function automatic void writeback_seen(longint gap, int earlier, int later, bit [47:0] mask);
+    if (gap < 1 || gap > 26) begin
+      return;
+    end
+    writeback_set[gap][earlier][later] |= mask;
+    writeback_clear[gap][earlier][later] |= ~mask;
+    planned_set[gap][earlier][later] |= mask;
+    planned_clear[gap][earlier][later] |= ~mask;
+  endfunction
+
+  // write-backs of a steered frame
+  function automatic void writeback_frame(longint at, int lane, int client);
+    frame_spec spec;
+    int first;
+    int earlier;
+    int later;
+    int full;
+    bit [47:0] mask;
+    if (!writeback_client[client] || stream[client].sent.size() == 0) begin
+      return;
+    end
+    spec = stream[client].sent.pop_front();
+    full = spec.length / 8;
+    if (east_frame[client].size() != spec.length || east_block_at[client].size() != full) begin
+      fail($sformatf("event frame of client %0d left with %0d bytes in %0d data blocks, sent with %0d bytes",
+                     client, east_frame[client].size(), east_block_at[client].size(), spec.length));
+      return;
+    end
+
+    // block B into block A
+    first = 22 + 4 * spec.tags;
+    earlier = first / 8;
+    later = earlier + 1;
+    mask = '0;
+    for (int n = first; n < 8 * later; n++) begin
+      mask[8 * (n % 8 - 2) +: 8] = east_frame[client][n] ^ spec.correction_field[8 * (7 - n + first) +: 8];
+    end
+    writeback_seen(east_block_at[client][later] - east_block_at[client][earlier], east_block_lane[client][earlier],
+                   east_block_lane[client][later], mask);
+    field_writebacks++;
+
+    // terminate block into block P
+    if (spec.length % 8 < 4) begin
+      mask = '0;
+      for (int n = spec.length - 4; n < 8 * full; n++) begin
+        mask[8 * (n % 8 - 2) +: 8] = east_frame[client][n] ^ spec.fcs[8 * (n - spec.length + 4) +: 8];
+      end
+      writeback_seen(at - east_block_at[client][full - 1], east_block_lane[client][full - 1], lane, mask);
+      fcs_writebacks++;
+    end
+  endfunction
+
+  // A field whose bits below bit run are ones (zeros for a negative residence) and whose bit run is
+  // not carries exactly to bit run, above the 33 bits that a residence reaches.
+  function automatic void field_bounds(frame_spec spec, bit negative, output bit [47:0] set, output bit [47:0] clear);
+    int run;
+    int index;
+    set = '0;
+    clear = '0;
+    if (spec.tags != 1) begin
+      clear[31:0] = '1;
+    end
+    run = 0;
+    while (run < 64 && spec.correction_field[run] != negative) begin
+      run++;
+    end
+    if (run < 33) begin
+      return;
+    end
+    for (int f = 32; f < 64; f++) begin
+      if (spec.tags == 1) begin
+        index = 8 * (7 - f / 8) + f % 8;
+      end else if (f >= 48) begin
+        index = 8 * (11 - f / 8) + f % 8;
+      end else begin
+        continue;
+      end
+      if (f <= run) begin
+        set[index] = 1;
+      end else begin
+        clear[index] = 1;
+      end
+    end
+  endfunction
+
+  // doubled gain of a write-back
+  function automatic int writeback_gain(bit fcs, int gap, int earlier, int later, bit [47:0] set, bit [47:0] clear);
+    int gained;
+    if (gap < 1 || gap > 26) begin
+      return 0;
+    end
+    gained = $countones(set & ~planned_set[gap][earlier][later]) + $countones(clear & ~planned_clear[gap][earlier][later]);
+    return fcs ? gained : 2 * gained;
+  endfunction
+
+  // argmax with random ties
+  function automatic bit better(int value, ref int best, ref int ties);
+    if (value > best) begin
+      best = value;
+      ties = 1;
+      return 1;
+    end
+    if (value == best) begin
+      ties++;
+      return $urandom_range(ties - 1) == 0;
+    end
+    return 0;
+  endfunction
+
+  // frame carrying to bit run
+  function automatic frame_spec carry_frame(int tags, int run, bit negative);
+    frame_spec spec;
+    bit [63:0] low;
+    spec = new(tags, 'h88F7, $urandom_range(3), (($urandom_range(3) == 0) ? 72 : 64) + $urandom_range(3));
+    low = (run == 64) ? '1 : (64'd1 << run) - 1;
+    spec.correction_field = negative ? spec.correction_field & ~low : spec.correction_field | low;
+    if (run < 64) begin
+      spec.correction_field[run] = negative;
+    end
+    return spec;
+  endfunction
+
+  // A cell needs three frames for every mask bit set and clear: one tag with the carry through bit
+  // 63, no or two tags with the same, and no or two tags with the carry ending below bit 48. The
+  // kind most cells lack is the likeliest, and one frame in four carries to a random height.
+  function automatic frame_spec steered_frame(bit negative);
+    int lack [3];
+    int pick;
+    lack = '{0, 0, 0};
+    for (int gap = 1; gap <= 26; gap++) begin
+      if (!steered_gaps[gap]) begin
+        continue;
+      end
+      for (int earlier = 0; earlier < 4; earlier++) begin
+        for (int later = 0; later < 4; later++) begin
+          lack[0] += planned_set[gap][earlier][later][31:0] != '1;
+          lack[1] += planned_set[gap][earlier][later][47:32] != '1;
+          lack[2] += planned_clear[gap][earlier][later] != '1;
+        end
+      end
+    end
+    if (lack[0] + lack[1] + lack[2] == 0 || $urandom_range(3) == 0) begin
+      return carry_frame($urandom_range(2), $urandom_range(64, 33), negative);
+    end
+    pick = $urandom_range(lack[0] + lack[1] + lack[2] - 1);
+    if (pick < lack[0]) begin
+      return carry_frame(1, $urandom_range(64, 63), negative);
+    end
+    if (pick < lack[0] + lack[1]) begin
+      return carry_frame(2 * $urandom_range(1), $urandom_range(64, 63), negative);
+    end
+    return carry_frame(2 * $urandom_range(1), $urandom_range(47, 33), negative);
+  endfunction
+
+  // Before each steered round, a block B or T gets the pause and east lane that add most to its
+  // cell, and a block A or P the lane with most left to add at the gaps its successor can have.
+  function automatic void steer_round();
+    int role [10];
+    bit [47:0] set [10];
+    bit [47:0] clear [10];
+    int earlier_row [10];
+    int lane_of [10];
+    int in_round [64];
+    int last_in_round [64];
+    int best;
+    int ties;
+    int lane_best;
+    int lane_ties;
+    int total;
+    int gap;
+    int lane;
+
+    // roles: 1 B, 2 T, 3 A, 4 P
+    for (int row = 0; row < 10; row++) begin
+      in_round[steered_client[row]] = 0;
+      last_in_round[steered_client[row]] = -1;
+    end
+    for (int row = 0; row < 10; row++) begin
+      int client;
+      int index;
+      int tail;
+      frame_spec spec;
+      client = steered_client[row];
+      role[row] = 0;
+      earlier_row[row] = last_in_round[client];
+      last_in_round[client] = row;
+      if (stream[client].plan.size() == 0) begin
+        stream[client].plan.push_back(steered_frame(residence_negative[client]));
+      end
+      index = stream[client].next_index();
+      if (index < 0) begin
+        continue;
+      end
+      spec = stream[client].current;
+      index += in_round[client];
+      if (index > spec.length / 8 + 1) begin
+        continue;
+      end
+      in_round[client]++;
+      tail = spec.length % 8;
+      if (index == ((spec.tags == 0) ? 4 : 5) || index == ((spec.tags == 0) ? 3 : 4)) begin
+        role[row] = (index == ((spec.tags == 0) ? 4 : 5)) ? 1 : 3;
+        field_bounds(spec, residence_negative[client], set[row], clear[row]);
+      end else if (tail < 4 && (index == spec.length / 8 + 1 || index == spec.length / 8)) begin
+        role[row] = (index == spec.length / 8 + 1) ? 2 : 4;
+        set[row] = {48{1'b1}} << (16 + 8 * tail);
+        clear[row] = set[row];
+      end
+    end
+
+    // pause choice
+    best = -1;
+    ties = 0;
+    for (int pause = pause_min; pause <= pause_max; pause++) begin
+      total = 0;
+      for (int row = 0; row < 10; row++) begin
+        int client;
+        client = steered_client[row];
+        if ((role[row] == 1 || role[row] == 2) && earlier_row[row] < 0) begin
+          lane_best = 0;
+          for (int later = 0; later <= FILLER_LANES; later++) begin
+            lane_best = max_value(lane_best, writeback_gain(role[row] == 2, 10 + pause + row - previous_row[client],
+                                                            previous_lane[client], later, set[row], clear[row]));
+          end
+          total += lane_best;
+        end
+      end
+      if (better(total, best, ties)) begin
+        pause_left = pause;
+      end
+    end
+
+    // lane choices
+    for (int row = 0; row < 10; row++) begin
+      int client;
+      int next_row;
+      int earlier_lane;
+      client = steered_client[row];
+      lane = $urandom_range(FILLER_LANES);
+      lane_best = -1;
+      lane_ties = 0;
+      gap = (earlier_row[row] < 0) ? 10 + pause_left + row - previous_row[client] : row - earlier_row[row];
+      earlier_lane = (earlier_row[row] < 0) ? previous_lane[client] : lane_of[earlier_row[row]];
+      next_row = -1;
+      for (int later_row = 9; later_row > row; later_row--) begin
+        if (steered_client[later_row] == client) begin
+          next_row = later_row;
+        end
+      end
+      for (int candidate = 0; candidate <= FILLER_LANES && role[row] != 0; candidate++) begin
+        total = 0;
+        if (role[row] == 1 || role[row] == 2) begin
+          total = writeback_gain(role[row] == 2, gap, earlier_lane, candidate, set[row], clear[row]);
+        end else if (next_row >= 0) begin
+          for (int later = 0; later < 4; later++) begin
+            total += writeback_gain(role[row] == 4, next_row - row, candidate, later, set[row], clear[row]);
+          end
+        end else begin
+          for (int pause = pause_min; pause <= pause_max; pause++) begin
+            for (int later = 0; later < 4; later++) begin
+              total += writeback_gain(role[row] == 4, 10 + pause + first_row(client) - row, candidate, later, set[row], clear[row]);
+            end
+          end
+        end
+        if (better(total, lane_best, lane_ties)) begin
+          lane = candidate;
+        end
+      end
+      if (role[row] == 1) begin
+        planned_set[gap][earlier_lane][lane] |= set[row];
+        planned_clear[gap][earlier_lane][lane] |= clear[row];
+      end
+      lane_of[row] = lane;
+      shift_drop[row] = FILLER_LANES - lane;
+    end
+    for (int row = 0; row < 10; row++) begin
+      previous_row[steered_client[row]] = row;
+      previous_lane[steered_client[row]] = lane_of[row];
+    end
+  endfunction
+
+  function automatic int max_value(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic int first_row(int client);
+    for (int row = 0; row < 10; row++) begin
+      if (steered_client[row] == client) begin
+        return row;
+      end
+    end
+    return 0;
+  endfunction
+
+  // cells lacking a mask bit
+  function automatic int cells_lacking(bit planned, bit [26:0] gaps);
+    int count;
+    count = 0;
+    for (int gap = 1; gap <= 26; gap++) begin
+      if (!gaps[gap]) begin
+        continue;
+      end
+      for (int earlier = 0; earlier < 4; earlier++) begin
+        for (int later = 0; later < 4; later++) begin
+          if (planned && (planned_set[gap][earlier][later] & planned_clear[gap][earlier][later]) != '1) begin
+            count++;
+          end else if (!planned && (writeback_set[gap][earlier][later] & writeback_clear[gap][earlier][later]) != '1) begin
+            count++;
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // correction of one residence sign
+  function automatic int signed_correction(bit negative, longint elapsed);
+    int value;
+    value = $urandom;
+    while ((longint'(value) + elapsed < 0) != negative || (longint'(value) + elapsed > -(64'sd1 << 20) &&
+                                                            longint'(value) + elapsed < (64'sd1 << 20))) begin
+      value = $urandom;
+    end
+    return value;
+  endfunction
+
+  localparam int STEERED_ROUNDS_MAX = 2000;
+
+  // one steered layout
+  task automatic steer_phase(int clients [10], bit [26:0] gaps, int pause_limit, output int rounds);
+    int assignment [40];
+    int corrections [40];
+    longint elapsed;
+    elapsed = longint'(latency(test_dwell)) * (model.mode ? OTN_UNITS : ETH_UNITS);
+    foreach (clients[row]) begin
+      residence_negative[clients[row]] = $urandom_range(1);
+    end
+    for (int row = 0; row < 10; row++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        assignment[4 * row + lane] = (lane == row % 4) ? clients[row] : FILLER_CLIENT;
+        corrections[4 * row + lane] = $urandom;
+      end
+      corrections[4 * row + row % 4] = signed_correction(residence_negative[clients[row]], elapsed);
+      steered_client[row] = clients[row];
+      shift_drop[row] = 0;
+      previous_row[clients[row]] = row;
+      previous_lane[clients[row]] = FILLER_LANES;
+      writeback_client[clients[row]] = 1;
+      stream[clients[row]].keep_sent = 1;
+      stream[clients[row]].sent.delete();
+      stream[clients[row]].plan.delete();
+    end
+    restart_streams();
+    configure(test_dwell, assignment);
+    set_corrections(model.mode, corrections);
+    steered_gaps = gaps;
+    pause_min = 0;
+    pause_max = pause_limit;
+    steering = 1;
+    rounds = 0;
+    start_traffic();
+    while (cells_lacking(1, gaps) > 0 && rounds < STEERED_ROUNDS_MAX) begin
+      run_rounds(1);
+      rounds++;
+    end
+    disable_and_drain();
+    compare_until(cycle - 2);
+    steering = 0;
+    pause_max = 0;
+    for (int row = 0; row < 10; row++) begin
+      stream[clients[row]].plan.delete();
+    end
+  endtask
+
+  // Write-backs into an earlier row at every gap within the reach, from every later east lane into
+  // every earlier one. One-slot clients with pauses make the gaps from 10 cycles to the reach, and
+  // clients on two rows 1 to 9 rows apart, without pauses, the shorter gaps.
+  task automatic test_reach();
+    int rounds [3];
+    longint first_cycle;
+    int lacking;
+    bit [26:0] gaps;
+    bit [31:0] value;
+    foreach (writeback_set[gap, earlier, later]) begin
+      writeback_set[gap][earlier][later] = '0;
+      writeback_clear[gap][earlier][later] = '0;
+      planned_set[gap][earlier][later] = '0;
+      planned_clear[gap][earlier][later] = '0;
+    end
+    random_traffic(0, 0);
+    field_runs = 0;
+    field_aim = 0;
+    stamp_random = 0;
+    stamp_steady = 0;
+    first_cycle = cycle;
+
+    // one-slot clients
+    gaps = '0;
+    for (int gap = 10; gap <= reach(test_dwell); gap++) begin
+      gaps[gap] = 1;
+    end
+    steer_phase('{1, 2, 3, 4, 5, 6, 7, 8, 9, 10}, gaps, reach(test_dwell) - 10, rounds[0]);
+
+    // two-row clients 9, 7, 5, 3 and 1 rows apart, then 8, 6, 4, 2 and 5
+    steer_phase('{5, 4, 3, 2, 1, 1, 2, 3, 4, 5}, 27'b1010101010, 0, rounds[1]);
+    steer_phase('{1, 2, 3, 4, 5, 4, 3, 2, 1, 5}, 27'b0101010100, 0, rounds[2]);
+    for (int c = 1; c <= 10; c++) begin
+      writeback_client[c] = 0;
+      stream[c].keep_sent = 0;
+    end
+
+    gaps = '0;
+    for (int gap = 1; gap <= reach(test_dwell); gap++) begin
+      gaps[gap] = 1;
+    end
+    lacking = cells_lacking(0, gaps);
+    reg_read(ADDR_LATE_PATCHES, value);
+    $display("reach: D = %0d, %0d, %0d and %0d steered rounds in %0d cycles, %0d field and %0d FCS write-backs into an earlier row, %0d of %0d cells of gap 1 to %0d, earlier lane and later lane lack a mask bit set or clear, LATE_PATCHES %0d",
+             test_dwell, rounds[0], rounds[1], rounds[2], cycle - first_cycle, field_writebacks, fcs_writebacks, lacking,
+             16 * reach(test_dwell), reach(test_dwell), value);
+    for (int gap = 1; gap <= reach(test_dwell) && lacking > 0; gap++) begin
+      for (int earlier = 0; earlier < 4; earlier++) begin
+        for (int later = 0; later < 4; later++) begin
+          if ((writeback_set[gap][earlier][later] & writeback_clear[gap][earlier][later]) != '1) begin
+            fail($sformatf("write-backs over %0d cycles from east lane %0d into east lane %0d: mask bits set %h, clear %h",
+                           gap, later, earlier, writeback_set[gap][earlier][later], writeback_clear[gap][earlier][later]));
+          end
+        end
+      end
+    end
+    if (value != 0) begin
+      fail($sformatf("LATE_PATCHES reads %0d with every gap within the reach", value));
+    end
+    check_counters(1, 0, 0);
+    finish_run(4000, 40);
+  endtask
+
   // Sync frames of a one-slot client with the stamp at the nominal rate, so that the field grows by
   // 10D + 14 nominal periods
   task automatic test_residence();
@@ -2353,6 +2826,7 @@ module stonecrop_fts_tb;
         "lanes": test_lanes();
         "gap": test_gap();
         "residence": test_residence();
+        "reach": test_reach();
         default: begin
           fail($sformatf("unknown run %s", test_name));
           tests_left = 0;

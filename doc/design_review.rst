@@ -12,7 +12,8 @@ floorplan that puts the banks west of the release pipeline, made in the same
 way from the requirements and the specification alone. Cases C1 to C3 are
 faults found at the ports of release 1.0 with legal input. Their fixes change
 the look-ahead line, the release pipeline and the ring node, and were worked
-through again in the same way.
+through again in the same way. C4 is the layout fault of the longer line that
+C1 led to.
 
 The bench cases named for R1 to S6 are part of the testbench. The recorded
 sign-off run of trial 16b, the last routed layout of the west floorplan,
@@ -282,3 +283,15 @@ trial 17's run record gives its figures.
        rounded once.
      - Bench test ``residence`` at D = 1 and 2 with a nominal stamp;
        reference model from the nominal period
+   * - C4
+     - A circular line of 26 rows sends every entering bit to 26 rows and
+       takes every leaving bit from a 26-way select. On the frozen core its
+       registers crowded the south-east corner, global routes needed 28 to
+       60 extra iterations, and the incremental router failed during repair
+       (trial 19).
+     - Serious
+     - The line is a shift register of 25 places. The place of a
+       write-back's target is registered into LA4 from the difference of
+       the row indices, and a mask aimed at the row that left LA4 a cycle
+       before joins it as it enters.
+     - The twelve bench runs and the mutants; global routes of trial 20

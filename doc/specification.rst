@@ -106,20 +106,28 @@ terminate block T). In both cases the earlier block must be changed with
 information from the later one. The line holds every row after LA4 until its
 exit, and the later block writes an XOR mask into the earlier block's slot.
 
-* The line is a shift register of 25 places of four slots, and every row
-  moves one place a cycle. A slot holds the 66-bit block, the 6-bit client
-  and a valid bit. A row leaves from place 14 at D = 1 and from place 24
-  otherwise, so it stays 16 or 26 cycles counting its LA4 cycle.
-* A write-back names a slot by the place of its row and its lane, with a
-  48-bit mask over bytes 2 to 7 of the block. The client context keeps the
-  row index of each client's previous block. Row indices count modulo 26 and
-  advance every cycle, so the place follows from the difference between the
-  previous block's index and that of the row in LA4, and it is registered
-  into LA4. Place 25 stands for the row that left LA4 in the cycle before,
-  and its mask joins that row as it enters the line. A mask for a slot that
-  is leaving in the same cycle is applied on its way to the east registers.
+* The line's first cycle is the entry register, where the FCS bytes are
+  placed and write-backs inside the row are applied. Behind it, the line is
+  a shift register of 25 places of four slots, and every row moves one place
+  a cycle. A slot holds the 66-bit block, the 6-bit client and a valid bit.
+  A row leaves from place 14 at D = 1 and from place 24 otherwise, so it
+  stays 16 or 26 cycles in the line, not counting LA4.
+* Row indices count modulo 26 and advance every cycle. The client context
+  keeps the index of the row that holds each client's previous block, its
+  lane, and a live bit. A write-back from block B names the slot of the
+  previous block A by its place and lane, with a 48-bit mask over bytes 2 to
+  7 of the block. The place is (i_B - i_A - 2) mod 26, where i_B and i_A are
+  the indices of the rows of B and A, and it is registered into LA4 from
+  LA3. Place 25 stands for the row in the entry register, which left LA4
+  one cycle before B, and its mask is merged as that row moves into place 0.
+  A mask for a slot that is leaving in the same cycle is applied on its way
+  to the east registers. A previous block in B's own row uses no place, as
+  its write-back is made within the row.
 * A write-back reaches its target only if the target has not left, so the
-  reach is the line's stay: 26 cycles at D >= 2 and 16 at D = 1.
+  reach is the line's stay: 26 cycles at D >= 2 and 16 at D = 1. The live
+  bit is cleared when the row index of the fetching row comes round to the
+  stored index once the reach is spent (26 or 16 cycles after A's LA1), and
+  a write-back whose context is not live counts as late.
 
 The gap between two blocks of one client is 10 cycles, plus the rows that a
 calendar swap moves the client later, plus the cycles that ``west_valid`` is
@@ -324,8 +332,9 @@ Client context
      - Bits
    * - frame state (in frame, block index, tags, event, error)
      - 12
-   * - slot of the previous block in the line (row, lane)
-     - 7
+   * - slot of the previous block in the line (row index, lane) and its
+       live bit
+     - 8
    * - slot of block A
      - 7
    * - residence
@@ -335,7 +344,7 @@ Client context
    * - CRC residue and its valid bit
      - 33
 
-That is 164 bits. Up to four lanes of a row fetch contexts in LA1. Adjacent
+That is 165 bits. Up to four lanes of a row fetch contexts in LA1. Adjacent
 lanes of one client chain their state in the cycle, and the last lane of each
 client writes the context back. The fetch for the next row sees that
 write-back through forwarding from the previous row, so every earlier row's
@@ -619,7 +628,7 @@ against 76.1 um measured.
      - 37 / 65
    * - LA1 loop, context storage through the fetch select and the lane
        chain back to the storage
-     - 4 x 164
+     - 4 x 165
      - not measured
      - 180, nine in ten below 260
    * - bank read data to R0, from the macro pin
@@ -801,14 +810,17 @@ The first synthesis with the flow's settings gave 154,798 cells at
 ``CLIENTS`` = 32 and 135,158 at 20, so each context costs about 1,640 cells
 and the rest of the block about 102,000. ``CLIENTS`` is set to 20, the
 least accepted value and the nearest to the planned 50,000 instances. The
-present RTL synthesizes to 152,577 cells with the flow's settings (the adders
+present RTL synthesizes to 136,437 cells with the flow's settings (the adders
 mapped apart, the row stamp copied for each consumer and the register arrays
-mapped word by word), 10,218 more than with the 20-row line that the table
-below was measured on, so the planned size is corrected to about 153,000
-cells. That is 3.1 times the required 50,000 instances, and it stands as a
-listed miss against that figure. The specification's limits give the planned
-size as 50,000 cells, and the sign-off size check, which allows 1.5 times that,
-fails.
+mapped word by word), so the planned size is corrected to about 136,000
+cells. The line is now a shift register of 25 places, which needs neither a
+row write select nor a wide exit select. The block is 5,922 cells smaller
+than release 1.0 with its circular line of 20 rows (142,359), and 16,140
+smaller than with a circular line of 26 rows. The total is
+2.7 times the required 50,000 instances, and it stands as a listed miss
+against that figure. The specification's limits give the planned size as
+50,000 cells, and the sign-off size check, which allows 1.5 times that,
+fails at 119,085 cells counted without buffers and ties.
 
 .. list-table::
    :header-rows: 1
@@ -831,9 +843,9 @@ fails.
 The unit figures come from a Yosys mapping with the hierarchy kept. The
 flow's flat synthesis of the same RTL gives 133,185 cells, with its buffers,
 clock gates and tie cells. The line and the contexts are
-about three times their estimates. The line needs, for each of its 4,992 bits
-that a write-back can change, a select among four sources and an XOR, and
-every context bit has four read ports and a write from four lanes. A smaller
+about three times their estimates. The line needs, for each of the 4,992
+bits that a write-back can change (in 25 places and the entry register), a
+select among four sources and an XOR, and every context bit has four read ports and a write from four lanes. A smaller
 block needs another architecture for these two units, for example fewer
 write-back sources per slot or contexts held in a register file macro.
 

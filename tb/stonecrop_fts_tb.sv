@@ -142,7 +142,9 @@ module stonecrop_fts_tb;
   localparam int FILLER_CLIENT = 0;
   localparam int FILLER_LANES = 3;
   bit        steering = 0;
+  bit        late_steering = 0;
   int        shift_drop [10] = '{10{0}};
+  bit        late_client [64] = '{default: 0};
 
   // reset cases
   bit        refused_rows = 0;
@@ -392,7 +394,7 @@ module stonecrop_fts_tb;
 
   // The event frames of one client are compared with the frames it sent. The field must have grown
   // by the residence within a tolerance, and the gap between blocks A and B is read at the east pins.
-  // gaps longer than a line of 20 rows would reach
+  // far gaps, longer than any that a move of six rows makes
   localparam int FAR_GAP = 20;
 
   int     watch_client = -1;
@@ -476,7 +478,11 @@ module stonecrop_fts_tb;
         east_block_at[client].push_back(at);
         east_block_lane[client].push_back(lane);
         count_far_start(at, lane, client);
-        continue;
+
+        // frames of the late phase have no error block of their own, so one ends the frame in place of T
+        if (!late_client[client] || !is_error(block)) begin
+          continue;
+        end
       end
       if (east_in_frame[client] && count >= 0) begin
         for (int i = 1; i <= count; i++) begin
@@ -484,6 +490,7 @@ module stonecrop_fts_tb;
         end
         frame_end(at, lane, client);
       end else if (east_in_frame[client] && east_marked[client]) begin
+        late_frame(at, client, 1);
         frames_marked++;
       end else if (east_in_frame[client]) begin
         frames_cut++;
@@ -505,6 +512,7 @@ module stonecrop_fts_tb;
     length = east_frame[client].size();
     watch_frame(client);
     writeback_frame(at, lane, client);
+    late_frame(at, client, 0);
     if (east_marked[client]) begin
       frames_marked++;
       return;
@@ -2518,6 +2526,10 @@ module stonecrop_fts_tb;
         clear[row] = set[row];
       end
     end
+    if (late_steering) begin
+      steer_late(role);
+      return;
+    end
 
     // pause choice
     best = -1;
@@ -2624,6 +2636,171 @@ module stonecrop_fts_tb;
     return count;
   endfunction
 
+  // gaps at and beyond the reach, as cells of split (A and B, P and T), gap and earlier east lane
+  localparam int ROW_INDICES = 26;
+  int late_gaps [5];
+  bit late_planned [2][5][4];
+  bit late_seen [2][5][4];
+  bit field_beyond [64];
+  int late_frames = 0;
+  int late_unmodified = 0;
+  int late_error_ended = 0;
+  int late_patched = 0;
+
+  function automatic int late_gap_index(longint gap);
+    foreach (late_gaps[g]) begin
+      if (late_gaps[g] == gap) begin
+        return g;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int late_cells_lacking(bit planned);
+    int count;
+    count = 0;
+    foreach (late_seen[split, g, lane]) begin
+      count += planned ? !late_planned[split][g][lane] : !late_seen[split][g][lane];
+    end
+    return count;
+  endfunction
+
+  // The clients have one slot each, so a block follows the client's previous one by ten cycles and
+  // the pause. Blocks B, and blocks T of frames whose B was within the reach, get the pause that
+  // fills most cells, or the usual pause of three cycles when none would. Blocks A and P get the
+  // east lane with most cells left.
+  function automatic void steer_late(int role [10]);
+    int client;
+    int split;
+    int best;
+    int ties;
+    int total;
+    int g;
+    int lane;
+
+    // pause choice
+    pause_left = 3;
+    best = 0;
+    ties = 0;
+    foreach (late_gaps[candidate]) begin
+      total = 0;
+      for (int row = 0; row < 10; row++) begin
+        client = steered_client[row];
+        if (role[row] == 1 || (role[row] == 2 && !field_beyond[client])) begin
+          total += !late_planned[role[row] - 1][candidate][previous_lane[client]];
+        end
+      end
+      if (total > 0 && better(total, best, ties)) begin
+        pause_left = late_gaps[candidate] - 10;
+      end
+    end
+    g = late_gap_index(10 + pause_left);
+    for (int row = 0; row < 10; row++) begin
+      client = steered_client[row];
+      if (role[row] == 1) begin
+        field_beyond[client] = 10 + pause_left > reach(test_dwell);
+      end
+      if (g >= 0 && (role[row] == 1 || (role[row] == 2 && !field_beyond[client]))) begin
+        late_planned[role[row] - 1][g][previous_lane[client]] = 1;
+      end
+    end
+
+    // lane choices
+    for (int row = 0; row < 10; row++) begin
+      client = steered_client[row];
+      lane = $urandom_range(FILLER_LANES);
+      if (role[row] == 3 || role[row] == 4) begin
+        split = role[row] - 3;
+        best = -1;
+        ties = 0;
+        for (int candidate = 0; candidate <= FILLER_LANES; candidate++) begin
+          total = 0;
+          foreach (late_gaps[gap]) begin
+            total += !late_planned[split][gap][candidate];
+          end
+          if (better(total, best, ties)) begin
+            lane = candidate;
+          end
+        end
+      end
+      shift_drop[row] = FILLER_LANES - lane;
+      previous_row[client] = row;
+      previous_lane[client] = lane;
+    end
+  endfunction
+
+  // A frame whose block B came beyond the reach leaves unmodified with its original FCS. Otherwise
+  // it is patched, and its terminate block T is replaced by an error block when it came beyond the
+  // reach of block P.
+  function automatic void late_frame(longint at, int client, bit replaced);
+    frame_spec spec;
+    int first;
+    int full;
+    int g;
+    longint field_gap;
+    longint fcs_gap;
+    bit [63:0] field;
+    bit [31:0] fcs;
+    bit fcs_beyond;
+    if (!late_client[client] || stream[client].sent.size() == 0) begin
+      return;
+    end
+    spec = stream[client].sent.pop_front();
+    full = spec.length / 8;
+    if (east_block_at[client].size() != full + replaced ||
+        (!replaced && east_frame[client].size() != spec.length)) begin
+      fail($sformatf("frame of client %0d left with %0d bytes in %0d data blocks, sent with %0d bytes",
+                     client, east_frame[client].size(), east_block_at[client].size(), spec.length));
+      return;
+    end
+    first = 22 + 4 * spec.tags;
+    field_gap = east_block_at[client][first / 8 + 1] - east_block_at[client][first / 8];
+    fcs_gap = at - east_block_at[client][full - 1];
+    fcs_beyond = spec.length % 8 < 4 && fcs_gap > reach(test_dwell);
+    field = '0;
+    for (int i = 0; i < 8; i++) begin
+      field = (field << 8) | 64'(east_frame[client][first + i]);
+    end
+    fcs = '0;
+    for (int i = 0; i < 4 && !replaced; i++) begin
+      fcs[8 * i +: 8] = east_frame[client][spec.length - 4 + i];
+    end
+
+    // outcome
+    if (field_gap > reach(test_dwell)) begin
+      late_frames++;
+      late_unmodified++;
+      if (replaced || field != spec.correction_field || fcs != spec.fcs) begin
+        fail($sformatf("frame of client %0d with blocks A and B %0d cycles apart left modified: field %h, sent %h, FCS %h, sent %h, terminate replaced %0d",
+                       client, field_gap, field, spec.correction_field, fcs, spec.fcs, replaced));
+      end
+    end else if (field == spec.correction_field) begin
+      fail($sformatf("frame of client %0d with blocks A and B %0d cycles apart left unpatched", client, field_gap));
+    end else if (fcs_beyond) begin
+      late_frames++;
+      late_error_ended++;
+      if (!replaced) begin
+        fail($sformatf("frame of client %0d with blocks P and T %0d cycles apart ended with its terminate block, not an error block",
+                       client, fcs_gap));
+      end
+    end else begin
+      late_patched++;
+      if (replaced) begin
+        fail($sformatf("frame of client %0d with blocks P and T %0d cycles apart ended with an error block", client, fcs_gap));
+      end
+    end
+
+    // cells
+    g = late_gap_index(field_gap);
+    if (g >= 0) begin
+      late_seen[0][g][east_block_lane[client][first / 8]] = 1;
+    end
+    g = late_gap_index(fcs_gap);
+    if (g >= 0 && field_gap <= reach(test_dwell) && spec.length % 8 < 4) begin
+      late_seen[1][g][east_block_lane[client][full - 1]] = 1;
+    end
+  endfunction
+
   // correction of one residence sign
   function automatic int signed_correction(bit negative, longint elapsed);
     int value;
@@ -2656,7 +2833,8 @@ module stonecrop_fts_tb;
       shift_drop[row] = 0;
       previous_row[clients[row]] = row;
       previous_lane[clients[row]] = FILLER_LANES;
-      writeback_client[clients[row]] = 1;
+      writeback_client[clients[row]] = !late_steering;
+      late_client[clients[row]] = late_steering;
       stream[clients[row]].keep_sent = 1;
       stream[clients[row]].sent.delete();
       stream[clients[row]].plan.delete();
@@ -2670,7 +2848,7 @@ module stonecrop_fts_tb;
     steering = 1;
     rounds = 0;
     start_traffic();
-    while (cells_lacking(1, gaps) > 0 && rounds < STEERED_ROUNDS_MAX) begin
+    while ((late_steering ? late_cells_lacking(1) : cells_lacking(1, gaps)) > 0 && rounds < STEERED_ROUNDS_MAX) begin
       run_rounds(1);
       rounds++;
     end
@@ -2685,9 +2863,10 @@ module stonecrop_fts_tb;
 
   // Write-backs into an earlier row at every gap within the reach, from every later east lane into
   // every earlier one. One-slot clients with pauses make the gaps from 10 cycles to the reach, and
-  // clients on two rows 1 to 9 rows apart, without pauses, the shorter gaps.
+  // clients on two rows 1 to 9 rows apart, without pauses, the shorter gaps. A last phase makes gaps
+  // at and past the reach, which must leave late.
   task automatic test_reach();
-    int rounds [3];
+    int rounds [4];
     longint first_cycle;
     int lacking;
     bit [26:0] gaps;
@@ -2743,6 +2922,45 @@ module stonecrop_fts_tb;
       fail($sformatf("LATE_PATCHES reads %0d with every gap within the reach", value));
     end
     check_counters(1, 0, 0);
+
+    // One-slot clients at gaps of the reach, one and two cycles beyond it, 40 cycles and twice the
+    // 26 row indices, where the row of B has the index of the row of A. Every gap is met from every
+    // earlier east lane by a block B and by the terminate block of a patched frame.
+    late_gaps[0] = reach(test_dwell);
+    late_gaps[1] = reach(test_dwell) + 1;
+    late_gaps[2] = reach(test_dwell) + 2;
+    late_gaps[3] = 40;
+    late_gaps[4] = 2 * ROW_INDICES;
+    foreach (late_seen[split, g, lane]) begin
+      late_planned[split][g][lane] = 0;
+      late_seen[split][g][lane] = 0;
+    end
+    first_cycle = cycle;
+    late_steering = 1;
+    steer_phase('{1, 2, 3, 4, 5, 6, 7, 8, 9, 10}, '0, 0, rounds[3]);
+    late_steering = 0;
+    for (int c = 1; c <= 10; c++) begin
+      if (stream[c].sent.size() > 0) begin
+        fail($sformatf("%0d frames of client %0d not seen on the east pins", stream[c].sent.size(), c));
+      end
+      late_client[c] = 0;
+      stream[c].keep_sent = 0;
+    end
+    reg_read(ADDR_LATE_PATCHES, value);
+    $display("reach: D = %0d, %0d rounds at gaps %0d, %0d, %0d, %0d and %0d in %0d cycles, %0d frames patched, %0d left unmodified, %0d ended by an error block, %0d of 40 cells lacking, LATE_PATCHES %0d",
+             test_dwell, rounds[3], late_gaps[0], late_gaps[1], late_gaps[2], late_gaps[3], late_gaps[4], cycle - first_cycle,
+             late_patched, late_unmodified, late_error_ended, late_cells_lacking(0), value);
+    foreach (late_seen[split, g, lane]) begin
+      if (!late_seen[split][g][lane] && split == 0) begin
+        fail($sformatf("no block B %0d cycles after block A on east lane %0d", late_gaps[g], lane));
+      end else if (!late_seen[split][g][lane]) begin
+        fail($sformatf("no terminate block %0d cycles after block P on east lane %0d", late_gaps[g], lane));
+      end
+    end
+    if (value != late_frames) begin
+      fail($sformatf("LATE_PATCHES reads %0d after %0d frames left late", value, late_frames));
+    end
+    check_counters(1, 0, 1);
     finish_run(4000, 40);
   endtask
 

@@ -207,12 +207,12 @@ trial 17's run record gives its figures.
        ``frame``, at -1.9 ps, with eth WNS -13.6 ps; R0 and the calendar
        were placed in the band, not pinned there
    * - P5
-     - The block synthesizes to three times the required 50,000 instances.
+     - The block synthesizes to 2.7 times the required 50,000 instances.
      - Moderate
      - None without another architecture for the line and the contexts. The
        size stays a listed miss, and the sign-off size check, which allows
        1.5 times the limits' 50,000 cells, fails.
-     - Synthesis (152,577 cells); the ``instances`` and size entries of the
+     - Synthesis (136,437 cells); the ``instances`` and size entries of the
        pending list
    * - P6
      - Macro corners off the site and row grid (x 62.86, 73.38 and 95.74 um,

@@ -594,7 +594,7 @@ Known limits
   and skew targets (see `Clocks`_) and the pulse floor of the mode-switch
   simulation (below), and a frame whose two blocks are further apart than
   the look-ahead reach can lose its correction (last item). The block
-  synthesizes to 152,577 cells against the planned 50,000 instances.
+  synthesizes to 136,437 cells against the planned 50,000 instances.
 * The SRAM has only a typical Liberty view, which every corner reads, so
   timing through it is an estimate at SS, TT and FF, in the models too.
 * The kit has no layout for the register file, so the GDS carries none for

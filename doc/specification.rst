@@ -852,8 +852,8 @@ write-back sources per slot or contexts held in a register file macro.
 The outline is set from the synthesis of the frozen RTL, 134,490 cells and
 20,106 um2, at 54% starting utilization and 1.5:1, and is given in the
 section Floorplan, power and clock tree. The specification's limits hold the
-die to that outline (at most 38,175 um2). The present synthesis, 22,479 um2,
-starts at 60.2% of the core and is 63.7% utilized once placed (trial 19).
+die to that outline (at most 38,175 um2). The present synthesis, 20,683 um2,
+starts at 55.6% of the core and is 59.0% utilized once placed (trial 20).
 
 Protocol models
 ===============

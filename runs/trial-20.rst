@@ -1,0 +1,150 @@
+==============================================
+Trial 20: the look-ahead line as a shift register
+==============================================
+
+Trial 19 laid out the mended RTL in the frozen core and found every global
+route slow and the incremental router failing during repair. Its overflow
+lay beside the densest cluster of line registers. The circular line of 26
+rows wrote each entering row into one of 26 rows and read the leaving row
+through a 26-way select, so each of its 288 entering bits fanned out to 26
+rows and each leaving bit came out of a select tree fed from the whole line.
+
+Change
+------
+
+The line is now a shift register of 25 places behind its entry register.
+Rows move one place a cycle and leave from place 14 at D = 1 or place 24
+otherwise, so the stays, the reach and the latency are unchanged. A
+write-back names the place of its target, (i_B - i_A - 2) mod 26, which is
+registered into LA4 from the two row indices in LA3. The place of the
+overwritten row in the old count never leaves, so 25 places serve.
+
+A first version worked the place out inside the line from the entering row's
+index. Placed, it failed by -49.7 ps on a path from that index register
+through the subtraction, the place decode and the mask fan-out into a line
+register, so the subtraction moved one stage earlier. A first try of that
+version wrote a few masks into wrong rows: the index difference minus two
+can fall below zero, which a single correction by 26 did not cover. Five of
+the twelve bench runs failed on it (for example ``spacing`` at D = 1, east
+cycle 1056), and the third version, with two corrections, passes all twelve.
+
+The bench gained the test ``reach``, which writes back across every gap
+from 1 to 26 cycles between every pair of east lanes with every mask bit
+changing, after a mutant of the new write-back select (source 1 into lane 0
+at place 18, mask bit 17 stuck at 0) had survived the twelve runs.
+
+Synthesis and placement
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial 19 (26-row circular line)
+     - Trial 20 (shift register)
+   * - Cells after synthesis
+     - 152,577
+     - 136,437
+   * - Size check, buffers and ties aside
+     - 132,860
+     - 119,085
+   * - Synthesized area with macros (um2)
+     - 22,479
+     - 20,683
+   * - Starting utilization of the frozen core
+     - 60.2%
+     - 55.6%
+   * - Placed utilization
+     - 63.7%
+     - 59.0%
+   * - Placer's padded utilization
+     - 83.6%
+     - 76.5%
+   * - Placed ``eth`` WNS / TNS (ps)
+     - -12.63 / -281.9
+     - -35.06 / -1,532.7
+   * - Placed ``otn``
+     - met
+     - met
+
+The placed misses of trial 20 are the fan-out of the core reset
+synchronizer to the lane registers, which the repairs after the tree
+buffer; no line path is among the twenty worst.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   M2              570197        396352           69.51%             0 /  0 /  0
+   M3             1141938        672832           58.92%             0 /  0 /  0
+   M4             1072445        546009           50.91%             0 /  0 /  0
+   Total          5330144       2094770           39.30%             0 /  0 /  0
+   Took 251 seconds: global_route ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Trial 19
+     - Trial 20
+   * - Global-route step
+     - 60 extra iterations, 22 min, M2 71.6%, M3 66.0%
+     - 9 extra iterations, 4 min, M2 69.5%, M3 58.9%
+   * - Shift session's full route
+     - 94 overflows after 60 iterations at 10% kept back on M4 to M7, 0
+       after 28 at 5%
+     - 0 after 17 iterations at 5%, 5 min 16 s
+   * - Wire length (um)
+     - not recorded
+     - 1,521,161
+
+The tree step added 2,458 hold buffers and met setup on placement
+estimates. The repairs after the global route added 422 slew buffers and
+1,195 hold buffers (506 endpoints, the worst -72.5 ps at the context
+residence registers), and took 21 minutes. The shift session added 408.
+
+The setup session still met the tool fault of trial 19. Its incremental
+router stopped inside ``repair_design`` with
+``[ERROR GRT-0183] Net net32449: heap underflow during 3D maze routing.``,
+and the hand-off of trial 19 took over: the block was routed afresh and
+repaired again in a session of its own, whose own incremental route then
+finished.
+
+.. code-block:: text
+
+   line modes before: setup -79.2 ps (320 endpoints), hold -172.9 ps (205 endpoints), slew 182, capacitance 0
+   incremental global route stopped: GRT-0183
+   cells added: 678
+   round 1, routed afresh: setup -107.4 ps (284 endpoints), hold -20.2 ps (31 endpoints), slew 28, capacitance 0
+   round 1, line modes after: setup 25.7 ps (0 endpoints), hold 10.0 ps (0 endpoints), slew 0, capacitance 0
+   round 1: cells added: 787
+
+The hold of -172.9 ps was read on the routes that the shift session left.
+After the fresh route, with the 678 cells of the interrupted repair, the
+block read -20.2 ps. The cause of the difference was not traced.
+
+Detailed routing
+----------------
+
+Detailed routing ran on 12 threads with jemalloc and was clean after nine
+iterations, in 1 h 55 min with a peak of 42.6 GB, and check_antennas found
+no violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 71106.
+   [INFO DRT-0199]   Number of violations = 20038.
+   [INFO DRT-0199]   Number of violations = 18705.
+   [INFO DRT-0199]   Number of violations = 1170.
+   [INFO DRT-0199]   Number of violations = 90.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 20:42:19, elapsed time = 01:54:57, memory = 6994.09 (MB), peak = 42572.25 (MB)
+
+The sequence follows trial 16b's (70,581, 19,222 and 17,130 in the first
+three iterations), where trial 19's circular line had left 100,608 after
+the first.

@@ -247,3 +247,12 @@ record.
      - 100,608 after iteration 0 (33 min, 45.3 GB peak), stopped
      - 152,577
      - 22,479 synthesis
+   * - `trial-20 <trial-20.rst>`_
+     - sign-off of the routed block (line as a shift register; SIGNOFF FAIL on one short, two M4 bends, slew on one net, one shift hold path, port skew, the RTL comparison and the crossing entry)
+     - -35.06 / met placed; -107.4 on global routes before the setup session's repair, +25.7 after it; +6.3 / +40.3 at sign-off
+     - -1,532.7 / 0 placed
+     - +38.6 placed; +5.2 at FF in the line modes and -0.586 in shift at sign-off
+     - 0 after 9 extra iterations (global-route step), 0 after 17 (shift session's route)
+     - 0 after iteration 8 (71,106 after iteration 0; 1 h 55 min, 42.6 GB peak); at sign-off 1 short and 2 M4 bend markers
+     - 136,437
+     - 20,683 synthesis; 61.3% utilized when routed

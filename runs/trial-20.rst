@@ -148,3 +148,59 @@ no violation:
 The sequence follows trial 16b's (70,581, 19,222 and 17,130 in the first
 three iterations), where trial 19's circular line had left 100,608 after
 the first.
+
+Threshold-swap ECO and finish
+-----------------------------
+
+On the extracted route the line modes read ``eth`` -25.7 ps at SS on 13
+endpoints before the ECO; 149 cells moved to SLVT and one slew driver, and
+the stage ended at:
+
+.. code-block:: text
+
+   after  eth   slow setup      6.3 ps     0 endpoints, hold     23.6 ps     0 endpoints, slew   26, capacitance    0
+   after  eth   fast setup    283.1 ps     0 endpoints, hold      5.2 ps     0 endpoints, slew   40, capacitance    0
+   after  otn   slow setup     40.3 ps     0 endpoints, hold     23.6 ps     0 endpoints, slew   26, capacitance    0
+   after  shift fast setup    679.4 ps     0 endpoints, hold     -0.6 ps     1 endpoints, slew   40, capacitance    0
+
+The 26 slew pins at SS are loads of one net, ``la2_version[3]`` buffered by
+the SLVT ``BUFx10`` place24076 to 97 gate inputs, which a threshold swap
+cannot mend. ``make final`` took 3 h 12 min after the global-route step
+(43.6 GB peak).
+
+Sign-off
+--------
+
+``make signoff`` (twelve checks at a time) gave SIGNOFF FAIL. Setup, hold
+in the line modes, IR drop (2.61% on VDD, 2.38% on VSS, 130 mW), clock
+slew, the bench, gate-level runs, coverage, mutants, equivalence with the
+synthesized netlist, placement, grid and power passed. These failed:
+
+.. code-block:: text
+
+   FAIL  lvs          fail shorts: 1 shorts: VSS to net22906
+   FAIL  drc          fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (190.43, 77.23)
+   FAIL  electrical   fail slew/eth/SS: 26 pins over; worst _171283_/C 0.3501 ns (at most 0.32)
+   FAIL  slack        fail hold/shift/FF: -0.000586 ns (at least 0), scan_in[7] to correction_eth[1008]$_SDFFE_PN0P_/SI
+   FAIL  clocks       fail port_skew/eth/SS/clk_core: 0.083745 ns (at most 0.04705), release_path.contexts.residence[524]
+   FAIL  rtl          fail registers: 7120 of 20901 registers' next states differ from the RTL
+   FAIL  crossings    fail unlisted/eth: ring_node.record_address[0][0] (clk_ring) to scan_out[15] (clk_eth)
+   OPEN  size         1.1908e+05 cells (at most 75000), under its pending row
+
+The crossing is the chain end of this layout: chain 15 now ends on a ring
+node register instead of a request FIFO word, and the configuration's entry
+named the old one, so it now names the new one. The short, the M4 bends,
+the slew net and the scan-in hold path need a routed ECO that adds cells or
+reroutes nets. The comparison with the RTL finds 9 registers that differ
+and 7,111 whose fan-in it could not match; every bench run passes on the
+final netlist from four starts, and its cause was not traced in this run.
+The core clock check reads 420.2 ps insertion and 152.3 ps skew in
+``eth`` (trial 16b: 380.4 ps and 117.5 ps).
+
+Not run or not finished
+-----------------------
+
+The sign-off run's routing, levels, goals, faults and record groups, and
+the own checks of the layout after the scan shift (views, read-back, mode
+switch on the routed netlist, latency) had not ended when this record was
+written, and the crossings entry has not been rerun.

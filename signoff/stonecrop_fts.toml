@@ -33,12 +33,12 @@ scheme = "synchroniser"
 from = ["request_fifo.pointer_sync_gen*.d*", "reply_fifo.pointer_sync_gen*.d*"]
 reason = "Gray-coded FIFO pointers, one two-stage synchronizer per bit"
 
-# Placement stitches the chains, and a chain may end on a ring-domain flop: in trial 10 chain 15 ends on a request
-# FIFO word, whose output is then the scan_out pin's, timed against the line clock in the line modes. Each name of an
-# entry has to take a crossing, so the entry names only the FIFO that ends a chain in this layout.
+# Placement stitches the chains, and a chain may end on a ring-domain flop, whose output is then the scan_out pin's,
+# timed against the line clock in the line modes. In trial 20 chain 15 ends on a record address bit of the ring node.
+# Each name of an entry has to take a crossing, so the entry names only the flop that ends a chain in this layout.
 [[crossing]]
 scheme = "other"
-from = ["request_fifo.storage*"]
+from = ["ring_node.record_address*"]
 to = ["scan_out*"]
 reason = "a scan_out pin carries the last flop of its chain; the tester reads it only in shift mode, where every flop runs on clk_scan, and in the line modes its value is unused"
 

@@ -8,19 +8,19 @@ client, exactly 10D + 14 cycles later. IEEE 1588 event messages get their
 residence time added to the correctionField and their FCS patched on the way.
 The block is flat, one level `stonecrop_fts`, in ASAP7 at 1,062.5 MHz (SS,
 0.63 V, 100 C), with eight `fakeregfile_128x64` macros, for the modes `eth`,
-`otn` and `shift`. It is **not signed off**. The present RTL, which mends
-three faults of release 1.0 (lost corrections at D >= 2, a ring livelock and
-the Ethernet residence constant), is placed and routed globally but not yet
-routed in detail (trial 19, see *Present RTL*). The last routed and signed
-layout is release 1.0's, of the RTL before those mends: its sign-off run gave
-SIGNOFF OPEN with the clock slew items open, and the own checks missed the
-core clock insertion and skew and the mode switch's pulse floor (see *Open
-items*).
+`otn` and `shift`. It is **not signed off**. The present RTL mends three
+faults of release 1.0 (lost corrections at D >= 2, a ring livelock and the
+Ethernet residence constant) and holds the look-ahead line in a shift
+register. Its layout, trial 20, is routed clean by the detailed router and
+its sign-off run gave SIGNOFF FAIL: one short and one M4 bend in the GDS,
+slew on one net, one scan-in hold path 0.6 ps short, the skew of two port
+registers, the comparison with the RTL and the size check fail, and the rest
+passes (see *Present RTL* and *Open items*).
 
 ![routed block](doc/layout.png)
 
-The routed block of release 1.0, before the mends (`make doc/layout.png`;
-doc/layout_placed.png shows trial 19's placement). Registers are
+The routed block of trial 20, the present RTL (`make doc/layout.png`;
+doc/layout_placed.png shows its placement). Registers are
 coloured by unit: blue the look-ahead line, orange the client contexts,
 purple the PTP lanes, green the release path, yellow the write side, red the
 register unit. Other cells are grey and the eight macros black. West is left.
@@ -28,29 +28,36 @@ register unit. Other cells are grey and the eight macros black. West is left.
 ## Present RTL
 
 Commits after release 1.0 mend three faults found at the ports (design
-review, cases C1 to C3). The look-ahead line holds 26 rows, so its reach is
-26 cycles at D >= 2, the most that the latency allows at D = 2, and D = 2
-takes its rows from W2. The ring node takes an access that finds four records
-held when the oldest reply leaves in its word. The residence interval is 20
-and 30 cycles at the nominal period, rounded once. The bench's tests `gap`,
-`residence` and the saturated master of `ring` fail on release 1.0's RTL and
-pass on the present one; the twelve bench runs, coverage (99.8% of lines,
-99.7% of branches) and the mutants (29 of 30, 19 of 20) pass.
+review, cases C1 to C3). A row stays 26 cycles in the look-ahead line, so
+its reach is 26 cycles at D >= 2, the most that the latency allows at D = 2,
+and D = 2 takes its rows from W2. The ring node takes an access that finds
+four records held when the oldest reply leaves in its word. The residence
+interval is 20 and 30 cycles at the nominal period, rounded once. The
+bench's tests `gap`, `residence` and the saturated master of `ring` fail on
+release 1.0's RTL and pass on the present one.
 
-The present RTL synthesizes to 152,577 cells, 10,218 more than release 1.0,
-and starts at 60.2% of the frozen core. Trial 19 (runs/trial-19.rst) placed
-it at 63.7% with `eth` at -12.6 ps and `otn` met. Every global route then
-needed 28 to 60 extra iterations, and the incremental router of the setup
-session stopped three times (GRT-0183, GRT-0228). Rewritten to repair on
-placement estimates and then route in full, the session left `eth` at
--234.5 ps on its global routes, twice the -113.3 ps it started from, with 63
-overflows in one column of gcells beside the densest line registers, and
-that rewrite was taken back. Detailed routing from it left 100,608
-violations after its first iteration (trial 16b: 70,581) and was stopped. The
-crowding of the 26-row line in the frozen core has to come down before the
-layout can close; its detailed route, the threshold-swap ECO and the
-sign-off run are still to come, so the targets below are release 1.0's
-apart from the rows that name trial 19 or the bench.
+Laid out as a circular buffer of 26 rows, the longer line crowded the frozen
+core: every global route needed 28 to 60 extra iterations and the setup
+session never finished (trial 19, design review case C4). The line is now a
+shift register of 25 places behind its entry register, with the place of a
+write-back's target registered into LA4 (trial 20). The block synthesizes to
+136,437 cells, 5,922 fewer than release 1.0, and starts at 55.6% of the
+frozen core. The bench's test `reach` writes back across every gap from 1 to
+52 cycles at D = 3, within the reach and past it. The twelve bench runs,
+coverage (99.8% of lines, 99.7% of branches) and the mutants (29 of 30, 19
+of 20) pass.
+
+Trial 20 (runs/trial-20.rst) placed the block at 59.0% with `eth` at
+-35.1 ps (the core reset's fan-out, which the tree step's repair buffered).
+Global routing needed 9 extra iterations where trial 19 needed 60. The
+incremental router of the setup session still stopped once with GRT-0183,
+and the hand-off to a fresh route finished the session at +25.7 ps setup and
++10 ps hold on global routes. Detailed routing was clean after nine
+iterations (1 h 55 min, 42.6 GB on 12 threads), and the threshold-swap ECO
+left `eth` at +6.3 ps and `otn` at +40.3 ps at SS on the extracted route.
+`make final` took 3 h 12 min after the global-route step, and `make signoff`
+gave SIGNOFF FAIL. Its failures are listed under *Open items*; the crossing
+entry that named release 1.0's chain end is now set to trial 20's.
 
 ## Release 1.0
 
@@ -86,78 +93,85 @@ items* with its figure and in signoff/pending.
 
 ## Targets
 
-Figures are from release 1.0 (commit 9eebbeb), whose RTL is the one
-before the mends, unless the run names another. Trial records are in runs/.
+Figures are from trial 20, the layout of the present RTL (flow inputs of
+commit c1801ba), and its sign-off run, unless the row names another run.
+Trial records are in runs/.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, TT and FF, three modes | met, 30 ps uncertainty | met; worst slack +5.35 ps (`eth`, SS), `otn` +25.4 ps | release 1.0 | 9eebbeb |
-| Hold at SS, TT and FF, three modes | met, 8 ps uncertainty | met; worst slack +5.82 ps (FF) | release 1.0 | 9eebbeb |
-| West input delay | 424 ps `eth`, 550 ps `otn` | in the constraints, met in the setup and hold above | release 1.0 | 9eebbeb |
-| East output delay | 376 ps `eth`, 400 ps `otn` | as above | release 1.0 | 9eebbeb |
-| Ring ports | half the ring period | as above | release 1.0 | 9eebbeb |
-| Slew and capacitance | Liberty and sign-off limits | no pin over either limit | release 1.0 | 9eebbeb |
-| Clock slew | 60 ps at TT (sign-off) | **miss**: 349 of 19,364 clock pins over the limit, up to 95.6 ps | release 1.0 | 9eebbeb |
-| Core clock insertion | 350 ps from either pin | **miss**: 380.4 ps from `clk_eth`, 376.6 ps from `clk_otn` (`make final-checks`, no derates) | release 1.0 | 9eebbeb |
-| Core clock skew | 80 ps | **miss**: 117.5 ps in `eth`, 116.3 ps in `otn` | release 1.0 | 9eebbeb |
+| Setup at SS, TT and FF, three modes | met, 30 ps uncertainty | met; worst slack +6.3 ps (`eth`, SS), `otn` +40.3 ps, `shift` +461.9 ps | trial 20 | c1801ba |
+| Hold at SS, TT and FF, three modes | met, 8 ps uncertainty | **miss**: `shift` at FF -0.586 ps on one of 42,252 endpoints (`scan_in[7]` to the first flop of chain 7); `eth` and `otn` +5.2 ps at FF | trial 20 | c1801ba |
+| West input delay | 424 ps `eth`, 550 ps `otn` | in the constraints, met in the setup and hold above | trial 20 | c1801ba |
+| East output delay | 376 ps `eth`, 400 ps `otn` | as above | trial 20 | c1801ba |
+| Ring ports | half the ring period | as above | trial 20 | c1801ba |
+| Slew and capacitance | Liberty and sign-off limits | **miss**: 26 pins at SS and 40 at FF over the 0.32 ns slew limit, up to 0.390 ns, loads of one buffered select net; no pin over the capacitance limit | trial 20 | c1801ba |
+| Clock slew | 60 ps at TT (sign-off) | met in every mode | trial 20 | c1801ba |
+| Core clock insertion | 350 ps from either pin | **miss**: 420.2 ps from `clk_eth`, 423.5 ps from `clk_otn` (`make final-checks`, derated) | trial 20 | c1801ba |
+| Core clock skew | 80 ps | **miss**: 152.3 ps in `eth`, 151.1 ps in `otn`; sign-off's port skew misses on one or two context registers (83.7 ps at SS against 47 ps) | trial 20 | c1801ba |
 | Latency | D rounds plus at most 14 cycles, same in both modes | 10D + 14 cycles for every block at D = 1 and D = 10 across swaps, in the bench and the gate-level runs (`make latency`); the same after a switch to OTN and back (290 of 290 rows) | release 1.0 | 9eebbeb |
 | Scheduler pick | one cycle | a crossbar with registered selects in LA1 (specification, *Release order and pick*), met in the setup above | release 1.0 | 9eebbeb |
-| Throughput, 40 slots assigned | 100% | 100% (`bench_throughput_pct`), at `CLIENTS` = 20 only | bench, present RTL | 2d00bea |
-| Instances | about 50,000 plus eight SRAMs | **miss**: 152,577 cells after synthesis at `CLIENTS` = 20, and eight `fakeregfile_128x64`; the sign-off size check counts 132,860 against at most 75,000 | trial 19 | 96ec50f |
-| Outline | 1.5:1, long side west to east, 54% starting utilization | 238.750 x 159.895 um (1.49:1), frozen with the RTL (the limits hold the die to 38,175 um2); the present synthesis starts at 60.2% and places at 63.7%; release 1.0 was 61.7% utilized when routed | trial 19 | 96ec50f |
-| Pin sides | data west and east, clocks west, ring north, test south | floorplan check passes on the routed block | release 1.0 | 9eebbeb |
-| Routing layers | signals on M1 to M7 | no signal above M7; global routing without overflow, detailed routing clean after eight iterations, LVS and the DRC deck pass | release 1.0 | 9eebbeb |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 2.61%, sources at the chip's 50 um crossings (typical-only SRAM power, so an estimate for the macros); 120.7 mW | release 1.0 | 9eebbeb |
-| SLVT share | at most 32% of cells | 17.8% (25,170 of 141,116 cells) | release 1.0 | 9eebbeb |
-| Scan | full scan, 16 chains | shift passes through all 16 chains on the routed netlist (`make scan-sim`) | release 1.0 | 9eebbeb |
+| Throughput, 40 slots assigned | 100% | 100% (`bench_throughput_pct`), at `CLIENTS` = 20 only | sign-off run of trial 20 | 2c56823 |
+| Instances | about 50,000 plus eight SRAMs | **miss**: 136,437 cells after synthesis at `CLIENTS` = 20, and eight `fakeregfile_128x64`; the sign-off size check counts 119,085 against at most 75,000 | trial 20 | c1801ba |
+| Outline | 1.5:1, long side west to east, 54% starting utilization | 238.750 x 159.895 um (1.49:1), frozen with the RTL (the limits hold the die to 38,175 um2); the present synthesis starts at 55.6%, places at 59.0% and is 61.3% utilized when routed | trial 20 | c1801ba |
+| Pin sides | data west and east, clocks west, ring north, test south | floorplan check passes on the routed block | trial 20 | c1801ba |
+| Routing layers | signals on M1 to M7 | no signal above M7; global routing without overflow, detailed routing clean after nine iterations; **miss**: the GDS has one short of VSS to a signal net and two M4 bend markers at one spot | trial 20 | c1801ba |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 2.61% on VDD, 2.38% on VSS, sources at the chip's 50 um crossings (typical-only SRAM power, so an estimate for the macros); 130 mW | trial 20 | c1801ba |
+| SLVT share | at most 32% of cells | 19.0% (25,981 of 136,654 cells) | trial 20 | c1801ba |
+| Scan | full scan, 16 chains | shift passes through all 16 chains on the routed netlist (`make scan-sim`) | trial 20 | c1801ba |
 | Mode switch | no pulse under 470.588 ps, resume at the programmed latency | **miss**: both switches clean and traffic resumes at 10D + 14, but steady Ethernet runs low for 468.675 ps at SS and high for 470.490 ps at FF; the RTL passes over ten seeds | release 1.0 | 9eebbeb |
 | Resets | each reset alone in mid-traffic, access in the first cycle after | bench run `resets` passes on the RTL and the routed netlist (gate-level runs) | release 1.0 | 9eebbeb |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | bench, present RTL | 2d00bea |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 | bench, present RTL | 2d00bea |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off run of trial 20 | 2c56823 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 | sign-off run of trial 20 | 2c56823 |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | CI | 9eebbeb |
 
 ## Open items
 
 Each also stands in signoff/pending with its figure.
 
-* Layout of the present RTL. Trial 19 reached the setup session on global
-  routes; the detailed route, the threshold-swap ECO, `make signoff` and the
-  own checks of the layout have not run on the present RTL. Until they
-  have, the clock, timing, IR, mode-switch and read-back figures below and in
-  the table are release 1.0's, of the RTL before the mends.
-* Clock tree. Routed insertion 380.4 ps and skew 117.5 ps against 350 and
-  80 ps, and 349 clock pins over the 60 ps clock slew limit at TT (trial
-  16b). Those pins lie on 46 leaves below the clock gates of the context
-  registers, each an SLVT `BUFx12` driving 13 to 19 registers over a half
-  perimeter of 45 to 73 um, so the slew is the leaf's wire; the tree
-  builder clusters sinks only on nets of more than 200 of them. Three
-  attempts have missed: trial 14's tree (462.5 ps, 186.6 ps, 324 slew pins
-  up to 350.9 ps), the tree of trials 15b and 16b (the figures above; 15b:
-  453.2 ps, 176.7 ps), and trial 17's split of the wide
-  leaves into copies at their registers, which passed clock slew at
+* Faults of trial 20's route. The sign-off run of the present layout fails
+  on one short of VSS to a select net (net22906) on M4 near x 190.43,
+  y 77.23 um, where the DRC deck also marks two M4 bends, although the
+  detailed router reported no violation; on slew at 26 pins at SS and 40 at
+  FF, up to 0.390 ns against 0.32 ns, loads of the buffered `la2_version`
+  select of PTP lane 3 (97 gate inputs on one SLVT `BUFx10`); and on hold in
+  shift at FF, -0.586 ps from `scan_in[7]` to the first flop of chain 7,
+  which the threshold-swap ECO has no cell to slow. Each needs a routed ECO
+  that adds cells or reroutes a net (below, *Routed ECO with new cells*).
+* Comparison with the RTL. Sign-off's comparison of trial 20's final
+  netlist with the RTL finds 9 registers that differ (`late_patch_count`,
+  the context's `la3_field_select` and `la3_power_select` of lanes 1 to 3,
+  `la3_last`, `la3_same_previous`), 7,111 whose fan-in it could not match,
+  and 16 macro inputs, with 106 RTL and 31 netlist registers left without a
+  partner. The comparison with the synthesized netlist passes, and every
+  bench run passes on the final netlist from three random starts and from
+  all ones. The cause is not yet found.
+* Clock tree. Routed insertion 420.2 ps and skew 152.3 ps against 350 and
+  80 ps (trial 20, derated; trial 16b read 380.4 ps and 117.5 ps), and
+  sign-off's port skew misses on one or two context residence registers
+  (83.7 ps at SS against 47 ps). Clock slew at TT now passes. The late end
+  is the gated subtrees of the context registers. Three attempts have
+  missed: trial 14's tree (462.5 ps, 186.6 ps, 324 slew pins up to
+  350.9 ps), the tree of trials 15b, 16b and 20, and trial 17's split of the
+  wide leaves into copies at their registers, which passed clock slew at
   sign-off but left the gate roots driving copies up to 136 um apart
   (280 ps slew at their inputs, insertion 468.0 ps, skew 202.5 ps, port
   skew 71 ps on one register) and crowded ten level-two buffers into a
   spot that detailed routing did not finish (runs/trial-17.rst). A fourth
   attempt mends the slow leaves on the routed block instead (`make
-  eco-clock`, trial 18): it moves each slow leaf's buffer to its registers
-  or splits the leaf in two, 111 leaves and 102 copies on trial 16b's
-  route, but the route of the 275 touched nets with every other wire held
-  still had 1,277 violations after two iterations (about 20 minutes each
-  on 4 threads) and was stopped, so its effect on slew, insertion and
-  timing is not yet measured (runs/trial-18.rst).
-* Global-route tool fault. This build's incremental global router stops
-  on the crowded routes of the present RTL: GRT-0183 (heap underflow in its
-  3D maze stage) inside `repair_design` on a net that the repair made, and
-  GRT-0228 (edge usage wrapped to 65,535) after a fresh route (trial 19; trial
-  17 met GRT-0183 at the end of the repairs). The setup session repairs on
-  the global routes; when the router stops inside or after the repairs, it
-  legalizes what it placed and hands the block to a session of its own that
-  routes it afresh and repairs again (`flow/setup_grt_reroute.tcl`, up to
-  three rounds). Trial 19 also tried repairs on placement estimates followed
-  by a full route, which undid them (`eth` -234.5 ps on the new global
-  routes, against -113.3 ps before), so that order was dropped. The
-  crowding that makes the routes slow has to come down first.
+  eco-clock`, trial 18): on trial 16b's route the route of the 275 touched
+  nets with every other wire held still had 1,277 violations after two
+  iterations and was stopped (runs/trial-18.rst).
+* Global-route tool fault. This build's incremental global router can stop
+  with GRT-0183 (heap underflow in its 3D maze stage) inside `repair_design`
+  on a net that the repair made, and trial 19 also met GRT-0228 (edge usage
+  wrapped to 65,535) after a fresh route. The OpenROAD issue *GRT: heap
+  underflow during 3D maze routing* describes the first; later OpenROAD
+  versions restore the edge instead of stopping. When the router stops
+  inside or after the repairs, the setup session legalizes what it placed
+  and hands the block to a session of its own that routes it afresh and
+  repairs again (`flow/setup_grt_reroute.tcl`, up to three rounds). In
+  trial 20 it stopped once, and the first round of the hand-off finished
+  the stage.
 * Mode switch on the routed netlist. The floor equals the source's own half
   period, so any duty-cycle distortion between the `clk_eth` pin and the mux
   output fails one pulse. At SS the repeater and the clock gate fall slower
@@ -165,10 +179,10 @@ Each also stands in signoff/pending with its figure.
   (about -0.1 ps); the matched NOR and inverter root takes back about 2 ps.
   Since the residues of the two corners have opposite signs, no choice of
   cells on this path meets the floor at both.
-* Size. 152,577 cells, and the sign-off size check fails (132,860 counted
-  against at most 75,000). The look-ahead line (35,400 cells at 20 rows,
-  about 46,000 at 26 by proportion, an estimate) and the client contexts
-  (32,800 at 20 clients) dominate; the specification's Sizes section gives
+* Size. 136,437 cells, and the sign-off size check fails (119,085 counted
+  against at most 75,000). The look-ahead line (35,400 cells as a circular
+  buffer of 20 rows; not measured apart as a shift register) and the client
+  contexts (32,800 at 20 clients) dominate; the specification's Sizes section gives
   the breakdown. Coming near 50,000 needs another architecture for these
   two units.
 * Routed ECO with new cells. Slew buffers and delay cells on a routed block

@@ -203,4 +203,5 @@ Not run or not finished
 The sign-off run's routing, levels, goals, faults and record groups, and
 the own checks of the layout after the scan shift (views, read-back, mode
 switch on the routed netlist, latency) had not ended when this record was
-written, and the crossings entry has not been rerun.
+written. With the new entry, ``signoff run --only crossings`` passes
+(10 of 10 items).

@@ -14,8 +14,9 @@ Ethernet residence constant) and holds the look-ahead line in a shift
 register. Its layout, trial 20, is routed clean by the detailed router and
 its sign-off run gave SIGNOFF FAIL: one short and one M4 bend in the GDS,
 slew on one net, one scan-in hold path 0.6 ps short, the skew of two port
-registers, the comparison with the RTL and the size check fail, and the rest
-passes (see *Present RTL* and *Open items*).
+registers, the comparison with the RTL and the size check fail (see *Present
+RTL* and *Open items*; runs/trial-20.rst lists the groups that passed and
+those that had not ended when it was written).
 
 ![routed block](doc/layout.png)
 
@@ -56,8 +57,10 @@ and the hand-off to a fresh route finished the session at +25.7 ps setup and
 iterations (1 h 55 min, 42.6 GB on 12 threads), and the threshold-swap ECO
 left `eth` at +6.3 ps and `otn` at +40.3 ps at SS on the extracted route.
 `make final` took 3 h 12 min after the global-route step, and `make signoff`
-gave SIGNOFF FAIL. Its failures are listed under *Open items*; the crossing
-entry that named release 1.0's chain end is now set to trial 20's.
+gave SIGNOFF FAIL. Its failures are listed under *Open items*. The crossing
+entry that named the chain end of earlier layouts (a request FIFO word) now
+names trial 20's (a ring node register), and the crossings check alone
+then passes.
 
 ## Release 1.0
 

@@ -197,11 +197,22 @@ final netlist from four starts, and its cause was not traced in this run.
 The core clock check reads 420.2 ps insertion and 152.3 ps skew in
 ``eth`` (trial 16b: 380.4 ps and 117.5 ps).
 
-Not run or not finished
------------------------
+The routing group failed on the same spot (one M4 short and one
+end-of-line keep-out between VSS and net22906). The run's last line:
 
-The sign-off run's routing, levels, goals, faults and record groups, and
-the own checks of the layout after the scan shift (views, read-back, mode
-switch on the routed netlist, latency) had not ended when this record was
-written. With the new entry, ``signoff run --only crossings`` passes
-(10 of 10 items).
+.. code-block:: text
+
+   SIGNOFF FAIL stonecrop_fts (not signed off): 19 passed; failed: rtl, crossings, routing, drc, lvs, slack, clocks, electrical; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With the new entry, ``signoff run --only crossings`` passes (10 of 10
+items). The run wrote its figures to runs/signoff.csv (setup +6.27 ps, hold
+-0.586 ps, 130.11 mW, 1,231,900 um of wire).
+
+Of the own checks of the layout, the floorplan check (61.3% utilized,
+clean), the scan trace and the scan shift through all 16 chains, the views
+and their read-back (no arc outside the tolerance in any of the nine mode
+and corner pairs) and the latency check passed. The core clock check failed
+on insertion and skew as above, and the mode switch on the routed netlist
+failed on the pulse floor as in trial 16b: the shortest low pulse is
+468.963 ps at SS and the shortest high pulse 470.093 ps at FF, against
+470.588 ps.

@@ -121,7 +121,7 @@ Trial records are in runs/.
 | Static IR drop | 3% per rail, 3 mW per SRAM | 2.61% on VDD, 2.38% on VSS, sources at the chip's 50 um crossings (typical-only SRAM power, so an estimate for the macros); 130 mW | trial 20 | c1801ba |
 | SLVT share | at most 32% of cells | 19.0% (25,981 of 136,654 cells) | trial 20 | c1801ba |
 | Scan | full scan, 16 chains | shift passes through all 16 chains on the routed netlist (`make scan-sim`) | trial 20 | c1801ba |
-| Mode switch | no pulse under 470.588 ps, resume at the programmed latency | **miss**: both switches clean and traffic resumes at 10D + 14, but steady Ethernet runs low for 468.675 ps at SS and high for 470.490 ps at FF; the RTL passes over ten seeds | release 1.0 | 9eebbeb |
+| Mode switch | no pulse under 470.588 ps, resume at the programmed latency | **miss**: steady Ethernet runs low for 468.963 ps at SS and high for 470.093 ps at FF on the routed netlist (release 1.0: 468.675 and 470.490 ps, with both switches clean and traffic resuming at 10D + 14); the RTL passes over ten seeds | trial 20 | c1801ba |
 | Resets | each reset alone in mid-traffic, access in the first cycle after | bench run `resets` passes on the RTL and the routed netlist (gate-level runs) | release 1.0 | 9eebbeb |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off run of trial 20 | 2c56823 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 | sign-off run of trial 20 | 2c56823 |

@@ -228,11 +228,11 @@ preloads when it is installed, and, for `make model` only, the Debian package
 
 Detailed routing of the whole block is the largest step in memory. On 12
 threads under jemalloc it peaked at 42.1 GB in release 1.0 (2 h 1 min), at
-45.5, 43.9, 43.4 and 42.3 GB in trials 14, 15b, 16b and 17, and at 45.3 GB
-in the first iteration alone on the present RTL (trial 19), on a machine of
-47 GB with a swap file of 32 GB that was made by hand and that the
-repository does not create. The route therefore needs a 48 GB machine at 12
-threads, and the present RTL may need swap there. Each thread adds about
+45.5, 43.9, 43.4 and 42.3 GB in trials 14, 15b, 16b and 17, at 45.3 GB in
+the first iteration alone of trial 19's circular line, and at 42.6 GB on the
+present RTL (trial 20, 1 h 55 min), on a machine of 47 GB with a swap file
+of 32 GB that was made by hand and that the repository does not create. The
+route therefore needs a 48 GB machine at 12 threads. Each thread adds about
 2.3 GB to a base of about 16 GB (32 GB on 7 threads in trial 9), so a
 smaller machine needs a lower `ROUTE_THREADS`, at the cost of time. The
 routed ECO's incremental route (`make eco`) peaked at 38 GB on 8 threads.

@@ -284,8 +284,33 @@ $(ECO_VT): $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_VT_SCRIPTS) $(ECO_CONSTRAINTS)
 	  ECO_SUMMARY=$(FLOW_REPORTS)/5_4_eco.rpt
 	test -s $@
 
-final: route $(ECO_VT)
-	cmp -s $(ECO_VT) $(FLOW_RESULTS)/5_route.odb || cp -p $(ECO_VT) $(FLOW_RESULTS)/5_route.odb
+# routed ECO of the faults that trial 20's sign-off run found in the routed block, part of make final
+# flow/eco_fix.tcl edits the threshold-swapped database by name: one net routed again for a short to VSS, a second
+# buffer on a select net over the slew limit, a buffer in front of a scan input's first SI pin for shift hold, and
+# the clock pins of two chain ends moved up their gated branch for port skew. flow/eco_fix_route.tcl then routes the
+# touched nets from the edited DEF with every other wire held, and splices their routes into that DEF, which
+# flow/eco_fix_load.tcl reads. The stage's database takes the place of 5_route.odb.
+ECO_FIX := $(FLOW_RESULTS)/5_6_eco_fix_route.odb
+ECO_FIX_SCRIPTS := flow/eco_session.tcl flow/gate_liberty.tcl flow/eco_fix.tcl flow/eco_fix_route.tcl \
+  flow/eco_fix_load.tcl flow/eco_held.tcl \
+  flow/eco_report.tcl flow/pre_global_route.tcl
+
+$(ECO_FIX): $(ECO_VT) $(ECO_FIX_SCRIPTS) $(ECO_CONSTRAINTS)
+	rm -f $(addprefix $(FLOW_RESULTS)/5_5_eco_fix.,nets cells dont_touch def odb) $(FLOW_RESULTS)/5_6_eco_fix_route.def $@
+	$(ECO_RUN) ECO_FIX_INPUT=$(notdir $(ECO_VT)) RUN_SCRIPT=$(CURDIR)/flow/eco_fix.tcl RUN_LOG_NAME_STEM=5_5_eco_fix
+	TMPDIR=/tmp $(if $(JEMALLOC),LD_PRELOAD=$(JEMALLOC)) /usr/bin/time -v -o $(FLOW_LOGS)/5_6_eco_fix_route.time \
+	  $(ORFS_AT) NUM_CORES=$(ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fix_route.tcl \
+	  RUN_LOG_NAME_STEM=5_6_eco_fix_route
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_fix_load.tcl RUN_LOG_NAME_STEM=5_6_eco_fix_load
+	$(MAKE) eco-figures ECO_BEFORE_ODB=$(ECO_VT) ECO_AFTER_ODB=$@ \
+	  ECO_BEFORE_SPEF=$(FLOW_RESULTS)/5_4_eco_before.spef ECO_AFTER_SPEF=$(FLOW_RESULTS)/5_6_eco_fix_route.spef \
+	  ECO_REPORTS="$(FLOW_REPORTS)/5_5_eco_fix.rpt $(FLOW_REPORTS)/5_6_eco_fix_route.rpt" \
+	  ECO_SUMMARY=$(FLOW_REPORTS)/5_6_eco_fix.rpt
+	grep -E 'Elapsed|Maximum resident' $(FLOW_LOGS)/5_6_eco_fix_route.time >> $(FLOW_REPORTS)/5_6_eco_fix.rpt
+	test -s $@
+
+final: route $(ECO_FIX)
+	cmp -s $(ECO_FIX) $(FLOW_RESULTS)/5_route.odb || cp -p $(ECO_FIX) $(FLOW_RESULTS)/5_route.odb
 	TMPDIR=/tmp $(ORFS) finish
 
 # sign-off of the routed block, then the project's own checks of what the command does not measure

@@ -193,7 +193,7 @@ foreach name [eco_new_instances $before] {
 }
 
 # The touched nets lose their wires. The clock tree's nets carry a rule of double width and spacing, with which the
-# one touched clock net, 50 um wide, found no room between the held wires (27 violations after 20 iterations); it is
+# one touched clock net, 50 um wide, found no room between the held wires (30 violations after 20 iterations); it is
 # routed to the layers' own rule, which sign-off holds every net to.
 set removed 0
 foreach name $touched {

@@ -7,6 +7,23 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/5_6_eco_fix_route.def
 set block [ord::get_db_block]
+
+# supplies
+# A DEF keeps no global connection rules, so the cells' supply pins are tied again as the grid step ties them.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $loose] > 0} {
+  error "eco fix load: [llength $loose] supply pins on no net: [join [lrange $loose 0 9] {, }]"
+}
 set file [open $::env(RESULTS_DIR)/5_5_eco_fix.dont_touch]
 foreach line [split [string trim [read $file]] \n] {
   if {$line eq ""} continue

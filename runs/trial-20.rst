@@ -216,3 +216,85 @@ on insertion and skew as above, and the mode switch on the routed netlist
 failed on the pulse floor as in trial 16b: the shortest low pulse is
 468.963 ps at SS and the shortest high pulse 470.093 ps at FF, against
 470.588 ps.
+
+Fix ECO (trial 20b)
+-------------------
+
+The faults above sit on five spots of the routed block, so they were mended
+there, on the threshold-swapped database, by a stage that ``make final`` now
+runs before the finish stage (flow/eco_fix.tcl, flow/eco_fix_route.tcl,
+flow/eco_fix_load.tcl). The edit session names its cells and stops if one is
+missing:
+
+.. code-block:: text
+
+   short: net net22906 routed again (24 pins)
+   slew: place24076 keeps 41 loads of net24075, place24076_split takes 56 on net24075_split at (140.04, 70.33) um
+   shift hold: eco_fix_hold_si in front of correction_eth\[1008\]$_SDFFE_PN0P_/SI, fed by scan_in_chain_7
+   port skew: release_path.contexts.residence\[524\]$_DFFE_PP_ clock from clknet_2_1_0__115700_ to clknet_0__115700_, below _230169_
+   port skew: release_path.contexts.residence\[518\]$_DFFE_PP_ clock from clknet_2_3_0__115700_ to clknet_0__115700_, below _230169_
+   touched nets: 9, wires removed: 7
+
+The two port registers are the last flop of chain 14 and the first of
+chain 15. Both hang on the deepest branch of the gated tree below clock gate
+_230169_, and were read at 430.9 and 400.8 ps on the extracted route at SS,
+where the gate's first buffer drives its net at 352.8 ps.
+
+The first route of the nine nets read the block with ``read_db`` and held
+every other net as a special net, as ``make eco`` does. It ended with 30
+violations after 20 iterations. The 26 markers read from its report were all
+between the moved clock net (clknet_0__115700_, 50 um wide, with the tree's
+rule of double width and spacing) and held wires. The router then stopped as
+it wrote its result:
+
+.. code-block:: text
+
+   [ERROR DRT-0300] Preferred access point is not found
+
+The route session therefore builds its database from the LEFs and the
+edited DEF, and the moved clock net is routed to the layers' own rule. The
+router then drops the wires of the held nets, so the routes of the nine
+nets are spliced into the edited DEF, which a third session reads:
+
+.. code-block:: text
+
+   nets without a wire before the route: 9
+   nets held as routed: 137331
+   detailed route violations: 0
+   routed nets spliced into the edited DEF: 9 of 9
+   nets without a wire in the spliced block: 0
+   routed: 1
+
+The route took seven iterations (196 violations after the first), 4 min
+28 s and 14.2 GB on 12 threads. Two runs of it repeated exactly. A DEF
+carries no global connection rules, and the first block read back left
+427,798 supply pins on no net, which sign-off's grid check found. The load
+session now ties them as the grid step does, and stops if any stays loose. On the
+extracted route, each mode at each corner in a session of its own
+(``make eco-figures``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup before / after (ps)
+     - Hold before / after (ps)
+     - Slew pins before / after
+   * - ``eth``, SS
+     - +6.3 / +21.2
+     - +23.6 / +24.4
+     - 26 / 0
+   * - ``eth``, FF
+     - +283.1 / +287.8
+     - +5.2 / +6.6
+     - 40 / 0
+   * - ``otn``, SS
+     - +40.3 / +44.4
+     - +23.6 / +24.4
+     - 26 / 0
+   * - ``shift``, FF
+     - +679.4 / +696.9
+     - -0.6 (1 endpoint) / +6.6
+     - 40 / 0
+
+``make final`` then ran the finish stage on the result.

@@ -172,6 +172,7 @@ def main():
 
     with open(output_path, "w") as output, open(map_path, "w") as group_map:
         ports_of = []
+        aliases = 0
         for index, group in enumerate(groups):
             nets = []
             seen = set()
@@ -197,8 +198,23 @@ def main():
             for net in internal:
                 output.write(f" wire {local_name(net)};\n")
             for master, name, pins in group:
-                connections = ", ".join(f".{pin}({local_name(net_name(parts)) if parts else ''})" for pin, parts in pins)
-                output.write(f" {master} {name} ({connections});\n")
+                # Icarus joins two inputs of one cell that share a net, and then cannot find the second input's SDF
+                # path, so the second input reads the net through an assign of its own.
+                connected = set()
+                connections = []
+                for pin, parts in pins:
+                    if not parts:
+                        connections.append(f".{pin}()")
+                        continue
+                    net = local_name(net_name(parts))
+                    if net in connected and pin not in outputs[master]:
+                        aliases += 1
+                        alias = f"shared_input_{aliases}"
+                        output.write(f" wire {alias};\n assign {alias} = {net};\n")
+                        net = alias
+                    connected.add(net)
+                    connections.append(f".{pin}({net})")
+                output.write(f" {master} {name} ({', '.join(connections)});\n")
                 group_map.write(f"{name} group_{index}\n")
             output.write("endmodule\n\n")
         for statement in others:

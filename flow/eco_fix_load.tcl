@@ -55,6 +55,8 @@ if {$unrouted > 0 || !$routed} {
 }
 write_db $::env(RESULTS_DIR)/5_6_eco_fix_route.odb
 
+# The platform's layer and via resistances join the extraction, as in the other ECO sessions and at sign-off.
+source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_6_eco_fix_route.spef

@@ -55,7 +55,9 @@ if {$unrouted > 0 || !$routed} {
 }
 write_db $::env(RESULTS_DIR)/5_6_eco_fix_route.odb
 
-# The platform's layer and via resistances join the extraction, as in the other ECO sessions and at sign-off.
+# The platform's layer and via resistances join the extraction, as in the other ECO sessions and at sign-off. They
+# are given in the Liberty's units, so one library is read first.
+read_liberty [lindex $::env(LIB_FILES) 0]
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)

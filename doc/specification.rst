@@ -806,54 +806,55 @@ running, since they clock only the select registers.
 Sizes
 =====
 
-The first synthesis with the flow's settings gave 154,798 cells at
-``CLIENTS`` = 32 and 135,158 at 20, so each context costs about 1,640 cells
-and the rest of the block about 102,000. ``CLIENTS`` is set to 20, the
-least accepted value and the nearest to the planned 50,000 instances. The
-present RTL synthesizes to 136,437 cells with the flow's settings (the adders
-mapped apart, the row stamp copied for each consumer and the register arrays
-mapped word by word), so the planned size is corrected to about 136,000
-cells. The line is now a shift register of 25 places, which needs neither a
-row write select nor a wide exit select. The block is 5,922 cells smaller
-than release 1.0 with its circular line of 20 rows (142,359), and 16,140
-smaller than with a circular line of 26 rows. The total is
-2.7 times the required 50,000 instances, and it stands as a listed miss
-against that figure. The specification's limits give the planned size as
-50,000 cells, and the sign-off size check, which allows 1.5 times that,
-fails at 119,085 cells counted without buffers and ties.
+The block synthesizes to 136,437 cells at ``CLIENTS`` = 20 with the flow's
+settings (the adders mapped apart, the row stamp copied for each consumer
+and the register arrays mapped word by word), so the planned size is about
+136,000 cells. ``CLIENTS`` is set to 20, the least accepted value and the
+nearest to the planned 50,000 instances. The total is 2.7 times the required 50,000 instances, and it
+stands as a listed miss against that figure. The specification's limits give
+the planned size as 50,000 cells, and the sign-off size check, which allows
+1.5 times that, fails at 119,085 cells counted without buffers and ties.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit at ``CLIENTS`` = 20
      - Cells
-   * - Look-ahead line, 80 slots of 73 bits (20 rows), four write-back
-       sources
-     - 35,407
+     - Without buffers and ties
+   * - Look-ahead line, 100 slots of 73 bits (25 places) and the entry
+       register, four write-back sources
+     - 31,351
+     - 26,592
    * - Client contexts, four fetch ports, without their CRC matrices
-     - 32,947
+     - 38,674
+     - 33,066
    * - Registers and correction tables
-     - 12,972
-   * - Every other unit (PTP lanes, CRC matrices, release and pick, lane
-       writers, calendars, ring, FIFOs, clocks)
-     - 42,956
+     - 17,508
+     - 13,368
+   * - Every other unit (PTP lanes 21,668, lane writers 12,900, release and
+       pick 9,378, CRC matrices 2,494, calendars, ring, FIFOs, clocks)
+     - 56,069
+     - 52,709
    * - Total
-     - 124,282
+     - 143,602
+     - 125,735
 
-The unit figures come from a Yosys mapping with the hierarchy kept. The
-flow's flat synthesis of the same RTL gives 133,185 cells, with its buffers,
-clock gates and tie cells. The line and the contexts are
-about three times their estimates. The line needs, for each of the 4,992
-bits that a write-back can change (in 25 places and the entry register), a
-select among four sources and an XOR, and every context bit has four read ports and a write from four lanes. A smaller
-block needs another architecture for these two units, for example fewer
-write-back sources per slot or contexts held in a register file macro.
+The unit figures come from a mapping of the same RTL with the hierarchy kept
+and the flow's synthesis steps run on each module, which comes out 5.3%
+larger than the flat synthesis (one ``abc`` run for each module, no constant
+propagation or merging across module ports, and 577 buffers at module
+ports). They are each unit's share of that mapping. The line needs, for each
+of the 4,992 bits that a write-back can change (in 25 places and the entry
+register), a select among four sources and an XOR, and every context bit
+has four read ports and a write from four lanes. A smaller block needs
+another architecture for these two units, for example fewer write-back
+sources per slot or contexts held in a register file macro.
 
 The outline is set from the synthesis of the frozen RTL, 134,490 cells and
 20,106 um2, at 54% starting utilization and 1.5:1, and is given in the
 section Floorplan, power and clock tree. The specification's limits hold the
 die to that outline (at most 38,175 um2). The present synthesis, 20,683 um2,
-starts at 55.6% of the core and is 59.0% utilized once placed (trial 20).
+starts at 55.6% of the core.
 
 Protocol models
 ===============

@@ -256,3 +256,12 @@ record.
      - 0 after iteration 8 (71,106 after iteration 0; 1 h 55 min, 42.6 GB peak); at sign-off 1 short and 2 M4 bend markers
      - 136,437
      - 20,683 synthesis; 61.3% utilized when routed
+   * - `trial-20 <trial-20.rst>`_ (20b, fix ECO)
+     - GDS after the fix ECO; whole sign-off run: every route fault of trial 20 mended; open: rtl and size
+     - trial 20's placement; +6.2 / +41.3 signed off
+     - 0 / 0 signed off
+     - +3.2 at FF signed off in every mode
+     - 0 (nine touched nets)
+     - 0 after seven iterations of the fix ECO's route (196 after iteration 0); sign-off DRC deck and LVS pass
+     - 136,437 (trial 20 netlist)
+     - 20,471 cell area at sign-off; 61.3% utilized

@@ -269,9 +269,11 @@ The route took seven iterations (196 violations after the first), 4 min
 28 s and 14.2 GB on 12 threads. Two runs of it repeated exactly. A DEF
 carries no global connection rules, and the first block read back left
 427,798 supply pins on no net, which sign-off's grid check found. The load
-session now ties them as the grid step does, and stops if any stays loose. On the
-extracted route, each mode at each corner in a session of its own
-(``make eco-figures``):
+session now ties them as the grid step does, and stops if any stays loose.
+Its first extraction also lacked the platform's via resistances and read
+``eth`` at SS 15 ps better than sign-off's own extraction; with them the two
+agree. On the extracted route, each mode at each corner in a session of its
+own (``make eco-figures``):
 
 .. list-table::
    :header-rows: 1
@@ -281,20 +283,114 @@ extracted route, each mode at each corner in a session of its own
      - Hold before / after (ps)
      - Slew pins before / after
    * - ``eth``, SS
-     - +6.3 / +21.2
-     - +23.6 / +24.4
+     - +6.3 / +6.2
+     - +23.6 / +23.6
      - 26 / 0
    * - ``eth``, FF
-     - +283.1 / +287.8
-     - +5.2 / +6.6
+     - +283.1 / +283.1
+     - +5.2 / +3.2
      - 40 / 0
    * - ``otn``, SS
-     - +40.3 / +44.4
-     - +23.6 / +24.4
+     - +40.3 / +41.3
+     - +23.6 / +23.6
      - 26 / 0
    * - ``shift``, FF
-     - +679.4 / +696.9
-     - -0.6 (1 endpoint) / +6.6
+     - +679.4 / +679.4
+     - -0.6 (1 endpoint) / +3.2
      - 40 / 0
 
-``make final`` then ran the finish stage on the result.
+The worst hold path at FF after the ECO is a scan path between two context
+registers (``residence[589]`` to ``residence[533]/SI``). ``make final``
+then ran the finish stage on the result.
+
+Sign-off after the fix ECO
+--------------------------
+
+``make signoff`` (twelve checks at a time) on the finished block:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 446 s
+   PASS  slack        54 of 54 items passed, 624 s
+   PASS  drc          3 of 3 items passed, 872 s
+   OPEN  rtl          4 of 6 items passed, 1411 s
+   PASS  routing      5 of 5 items passed, 1508 s
+   PASS  clocks       21 of 21 items passed, 1778 s
+   SIGNOFF OPEN stonecrop_fts (not signed off): 26 passed; open: size, rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +6.16 ps in ``eth`` at SS (``la1_client_match[35]`` to
+``la2_client_residence[92]``) and +41.3 ps in ``otn``, hold +3.2 ps at FF,
+the worst slew 0.312 ns at SS, clock slew 55.4 ps at TT, port skew 42.0 ps
+at SS against 47 ps, IR drop 2.61% on VDD and 2.38% on VSS at 130.1 mW.
+The run wrote these figures to runs/signoff.csv. The five pending rows of
+the route's faults were removed before it, after a first run on the same
+block had passed every item under them and failed only on the rows
+themselves. The rtl group is the one of the section below.
+
+Beside it, the own checks of the layout: the floorplan check (61.3%
+utilized, clean), the scan trace and the shift through all 16 chains
+(20,769 scan flops), the views and all 90 read-back comparisons, and after
+the run the latency check passed. The core clock check failed on insertion
+and skew as before (420.2 ps and 152.3 ps in ``eth``), and the mode switch
+on the routed netlist on the pulse floor (468.962 ps low at SS, 470.092 ps
+high at FF). The mode switch's SDF check had first also failed on six AO22
+cells of the stamp adders whose inputs A1 and B1 share a net, which Icarus
+joins; the netlist for the run now gives the second input an assign of its
+own, and both corners annotate without an SDF error. ``make signoff`` took
+30 min 26 s.
+
+A probe for the clock tree, not applied: on the fix ECO's extracted route,
+timed one corner to a session, the clock pins of the 24 context clock gates
+whose registers' clock arrives after 395 ps at SS were moved one tree level
+up, most of them onto the net of the delay buffer ``delaybuf_4_clk_core``
+that drives their leaves. The latest register clock arrival at SS fell from
+441.2 to 400.6 ps (99th percentile 416.1 to 389.3 ps), but setup in ``eth``
+at SS went from +6.2 to -53.7 ps on 6 endpoints, since the gated registers
+then capture earlier, and hold at FF from +3.2 ps to -9.1 ps on one
+endpoint. The moved pins had no parasitics of their own in that probe, so
+these figures are estimates. A first probe on parasitics without via
+resistance had read +21.2 to +18.3 ps of setup for ten gates, which the
+second one does not bear out.
+
+Comparison with the RTL
+-----------------------
+
+Synthesis merges registers that take the same input with the same clock and
+reset. The debug output of ``opt_merge`` in the flow's own synthesis passes
+lists 74 RTL registers merged so in the present RTL (``la4_client`` into the
+context's ``la4_client_held``, ``la2_last`` into ``la2_last_held``, bits of
+the stamp offset, the metadata bank's row index bits and others). Release
+1.0's RTL (e741e6d) has the same merges with the same surviving names, and
+its synthesis passes the rtl group with this sign-off version (19,192 of
+19,553 registers proved). One merge is new: the line's ``exit_short``,
+registered from the stay flag with a reset to 1, is a copy of the release
+path's ``short_stay``. It is the only merged pair that resets to 1, and with
+it the comparison leaves 106 RTL and 31 netlist registers without a partner.
+
+The checks, each ``signoff run --only rtl`` in a scratch folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - RTL
+     - Registers proved
+   * - release 1.0's synthesis, 142,359 cells
+     - e741e6d
+     - 19,192 of 19,553, pass
+   * - present synthesis with ``keep`` on every flop (20,867 flops)
+     - present
+     - 20,620 of 20,976, pass
+   * - present synthesis with ``keep`` on ``exit_short`` and ``short_stay``
+     - present
+     - 20,620 of 20,980, pass
+   * - trial 20's routed netlist, unchanged
+     - present, with ``exit_short`` taken out and the line reading
+       ``short_stay``
+     - 20,619 of 20,979, pass (ports, 342 outputs, clocks, resets and
+       1,168 macro inputs proved, no difference in 64 random runs)
+
+The mend is therefore in the RTL, and it leaves the function as it is: the
+line reads the release path's stay flag instead of its own copy. It changes
+the flow's input, so ``make`` would synthesize and lay the block out again.
+It was not made in this run.

@@ -8,59 +8,46 @@ client, exactly 10D + 14 cycles later. IEEE 1588 event messages get their
 residence time added to the correctionField and their FCS patched on the way.
 The block is flat, one level `stonecrop_fts`, in ASAP7 at 1,062.5 MHz (SS,
 0.63 V, 100 C), with eight `fakeregfile_128x64` macros, for the modes `eth`,
-`otn` and `shift`. It is **not signed off**. The present RTL mends three
-faults of release 1.0 (lost corrections at D >= 2, a ring livelock and the
-Ethernet residence constant) and holds the look-ahead line in a shift
-register. Its layout, trial 20, is routed clean by the detailed router and
-its sign-off run gave SIGNOFF FAIL: one short and one M4 bend in the GDS,
-slew on one net, one scan-in hold path 0.6 ps short, the skew of two port
-registers, the comparison with the RTL and the size check fail (see *Present
-RTL* and *Open items*; runs/trial-20.rst lists the groups that passed and
-those that had not ended when it was written).
+`otn` and `shift`. It is **not signed off**. Its layout, trial 20 with a
+routed fix ECO, gives SIGNOFF OPEN: every sign-off group passes but two,
+the comparison of the final netlist with the RTL, which one register merge
+of synthesis defeats, and the size check. The core clock insertion and skew and the mode-switch
+pulse floor, which the own checks measure, also miss their targets (see
+*Open items*).
 
 ![routed block](doc/layout.png)
 
-The routed block of trial 20, the present RTL (`make doc/layout.png`;
+The routed block of trial 20 after its fix ECO (`make doc/layout.png`;
 doc/layout_placed.png shows its placement). Registers are
 coloured by unit: blue the look-ahead line, orange the client contexts,
 purple the PTP lanes, green the release path, yellow the write side, red the
 register unit. Other cells are grey and the eight macros black. West is left.
 
-## Present RTL
+## Present layout
 
-Commits after release 1.0 mend three faults found at the ports (design
-review, cases C1 to C3). A row stays 26 cycles in the look-ahead line, so
-its reach is 26 cycles at D >= 2, the most that the latency allows at D = 2,
-and D = 2 takes its rows from W2. The ring node takes an access that finds
-four records held when the oldest reply leaves in its word. The residence
-interval is 20 and 30 cycles at the nominal period, rounded once. The
-bench's tests `gap`, `residence` and the saturated master of `ring` fail on
-release 1.0's RTL and pass on the present one.
+The look-ahead line is a shift register of 25 places behind its entry
+register. A row stays 26 cycles at D >= 2 and 16 at D = 1, which is also
+the reach of a write-back. The block synthesizes to 136,437 cells and starts
+at 55.6% of the frozen core. The twelve bench runs, coverage (99.8% of
+lines, 99.7% of branches) and the mutants (29 of 30, 19 of 20) pass.
 
-Laid out as a circular buffer of 26 rows, the longer line crowded the frozen
-core: every global route needed 28 to 60 extra iterations and the setup
-session never finished (trial 19, design review case C4). The line is now a
-shift register of 25 places behind its entry register, with the place of a
-write-back's target registered into LA4 (trial 20). The block synthesizes to
-136,437 cells, 5,922 fewer than release 1.0, and starts at 55.6% of the
-frozen core. The bench's test `reach` writes back across every gap from 1 to
-52 cycles at D = 3, within the reach and past it. The twelve bench runs,
-coverage (99.8% of lines, 99.7% of branches) and the mutants (29 of 30, 19
-of 20) pass.
-
-Trial 20 (runs/trial-20.rst) placed the block at 59.0% with `eth` at
--35.1 ps (the core reset's fan-out, which the tree step's repair buffered).
-Global routing needed 9 extra iterations where trial 19 needed 60. The
-incremental router of the setup session still stopped once with GRT-0183,
-and the hand-off to a fresh route finished the session at +25.7 ps setup and
-+10 ps hold on global routes. Detailed routing was clean after nine
-iterations (1 h 55 min, 42.6 GB on 12 threads), and the threshold-swap ECO
-left `eth` at +6.3 ps and `otn` at +40.3 ps at SS on the extracted route.
-`make final` took 3 h 12 min after the global-route step, and `make signoff`
-gave SIGNOFF FAIL. Its failures are listed under *Open items*. The crossing
-entry that named the chain end of earlier layouts (a request FIFO word) now
-names trial 20's (a ring node register), and the crossings check alone
-then passes.
+The layout is trial 20 (runs/trial-20.rst), built by `make final`. It is
+placed at 59.0% with `eth` at -35.1 ps (the core reset's fan-out, which the
+tree step's repair buffers). Global routing needs 9 extra iterations, the
+setup session on global routes ends at +25.7 ps after one hand-off to a
+fresh route (GRT-0183), and detailed routing is clean after nine iterations
+(1 h 55 min, 42.6 GB on 12 threads). Two routed ECOs follow. The
+threshold-swap ECO keeps every wire. The fix ECO mends five spots that the
+route left, with two new cells and nine nets routed again from the DEF while
+every other wire is held: a short of VSS to a signal net, a select net over
+the slew limit, a scan-in hold path and the clock of two chain ends
+(runs/trial-20.rst, section *Fix ECO*). `make signoff` then gives SIGNOFF
+OPEN: 26 groups pass, and the comparison with the RTL and the size check
+stand under their pending rows (see *Open items*). Of the own checks, the
+floorplan check, the scan trace and shift through all 16 chains, the views
+and their read-back (90 of 90 comparisons) and the latency check pass, and
+the core clock check and the mode switch on the routed netlist fail as
+listed. `make signoff` took 30 min 26 s.
 
 ## Release 1.0
 
@@ -96,74 +83,73 @@ items* with its figure and in signoff/pending.
 
 ## Targets
 
-Figures are from trial 20, the layout of the present RTL (flow inputs of
-commit c1801ba), and its sign-off run, unless the row names another run.
-Trial records are in runs/.
+Figures are from trial 20 after its fix ECO (trial 20b), the layout of the
+present RTL (flow inputs of commit 8f73676), and its sign-off run, unless the row
+names another run. Trial records are in runs/.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, TT and FF, three modes | met, 30 ps uncertainty | met; worst slack +6.3 ps (`eth`, SS), `otn` +40.3 ps, `shift` +461.9 ps | trial 20 | c1801ba |
-| Hold at SS, TT and FF, three modes | met, 8 ps uncertainty | **miss**: `shift` at FF -0.586 ps on one of 42,252 endpoints (`scan_in[7]` to the first flop of chain 7); `eth` and `otn` +5.2 ps at FF | trial 20 | c1801ba |
-| West input delay | 424 ps `eth`, 550 ps `otn` | in the constraints, met in the setup and hold above | trial 20 | c1801ba |
-| East output delay | 376 ps `eth`, 400 ps `otn` | as above | trial 20 | c1801ba |
-| Ring ports | half the ring period | as above | trial 20 | c1801ba |
-| Slew and capacitance | Liberty and sign-off limits | **miss**: 26 pins at SS and 40 at FF over the 0.32 ns slew limit, up to 0.390 ns, loads of one buffered select net; no pin over the capacitance limit | trial 20 | c1801ba |
-| Clock slew | 60 ps at TT (sign-off) | met in every mode | trial 20 | c1801ba |
-| Core clock insertion | 350 ps from either pin | **miss**: 420.2 ps from `clk_eth`, 423.5 ps from `clk_otn` (`make final-checks`, derated) | trial 20 | c1801ba |
-| Core clock skew | 80 ps | **miss**: 152.3 ps in `eth`, 151.1 ps in `otn`; sign-off's port skew misses on one or two context registers (83.7 ps at SS against 47 ps) | trial 20 | c1801ba |
-| Latency | D rounds plus at most 14 cycles, same in both modes | 10D + 14 cycles for every block at D = 1 and D = 10 across swaps, in the bench and the gate-level runs (`make latency`); the same after a switch to OTN and back (290 of 290 rows) | release 1.0 | 9eebbeb |
+| Setup at SS, TT and FF, three modes | met, 30 ps uncertainty | met; worst slack +6.2 ps (`eth`, SS), `otn` +41.3 ps, `shift` +461.9 ps | trial 20b | 8f73676 |
+| Hold at SS, TT and FF, three modes | met, 8 ps uncertainty | met; worst slack +3.2 ps at FF in every mode, +23.2 ps at SS | trial 20b | 8f73676 |
+| West input delay | 424 ps `eth`, 550 ps `otn` | in the constraints, met in the setup and hold above | trial 20b | 8f73676 |
+| East output delay | 376 ps `eth`, 400 ps `otn` | as above | trial 20b | 8f73676 |
+| Ring ports | half the ring period | as above | trial 20b | 8f73676 |
+| Slew and capacitance | Liberty and sign-off limits | met; worst slew 0.312 ns at SS against 0.32 ns, worst load 16.5 fF against 23.04 fF | trial 20b | 8f73676 |
+| Clock slew | 60 ps at TT (sign-off) | met; 55.4 ps on a context register | trial 20b | 8f73676 |
+| Core clock insertion | 350 ps from either pin | **miss**: 420.2 ps from `clk_eth`, 423.6 ps from `clk_otn` (`make final-checks`, without derates) | trial 20b | 8f73676 |
+| Core clock skew | 80 ps | **miss**: 152.3 ps in `eth`, 151.1 ps in `otn`; sign-off's port skew is met (42.0 ps at SS against 47 ps) | trial 20b | 8f73676 |
+| Latency | D rounds plus at most 14 cycles, same in both modes | 10D + 14 cycles for every block at D = 1 and D = 10 across swaps (24 and 114 cycles), in the bench and the gate-level runs (`make latency`); the same after a switch to OTN and back (290 of 290 rows at SS in the mode-switch run) | trial 20b | 8f73676 |
 | Scheduler pick | one cycle | a crossbar with registered selects in LA1 (specification, *Release order and pick*), met in the setup above | release 1.0 | 9eebbeb |
-| Throughput, 40 slots assigned | 100% | 100% (`bench_throughput_pct`), at `CLIENTS` = 20 only | sign-off run of trial 20 | 2c56823 |
-| Instances | about 50,000 plus eight SRAMs | **miss**: 136,437 cells after synthesis at `CLIENTS` = 20, and eight `fakeregfile_128x64`; the sign-off size check counts 119,085 against at most 75,000 | trial 20 | c1801ba |
-| Outline | 1.5:1, long side west to east, 54% starting utilization | 238.750 x 159.895 um (1.49:1), frozen with the RTL (the limits hold the die to 38,175 um2); the present synthesis starts at 55.6%, places at 59.0% and is 61.3% utilized when routed | trial 20 | c1801ba |
-| Pin sides | data west and east, clocks west, ring north, test south | floorplan check passes on the routed block | trial 20 | c1801ba |
-| Routing layers | signals on M1 to M7 | no signal above M7; global routing without overflow, detailed routing clean after nine iterations; **miss**: the GDS has one short of VSS to a signal net and two M4 bend markers at one spot | trial 20 | c1801ba |
-| Static IR drop | 3% per rail, 3 mW per SRAM | 2.61% on VDD, 2.38% on VSS, sources at the chip's 50 um crossings (typical-only SRAM power, so an estimate for the macros); 130 mW | trial 20 | c1801ba |
-| SLVT share | at most 32% of cells | 19.0% (25,981 of 136,654 cells) | trial 20 | c1801ba |
-| Scan | full scan, 16 chains | shift passes through all 16 chains on the routed netlist (`make scan-sim`) | trial 20 | c1801ba |
-| Mode switch | no pulse under 470.588 ps, resume at the programmed latency | **miss**: steady Ethernet runs low for 468.963 ps at SS and high for 470.093 ps at FF on the routed netlist (release 1.0: 468.675 and 470.490 ps, with both switches clean and traffic resuming at 10D + 14); the RTL passes over ten seeds | trial 20 | c1801ba |
+| Throughput, 40 slots assigned | 100% | 100% (`bench_throughput_pct`), at `CLIENTS` = 20 only | sign-off run of trial 20b | 2c56823 |
+| Instances | about 50,000 plus eight SRAMs | **miss**: 136,437 cells after synthesis at `CLIENTS` = 20, and eight `fakeregfile_128x64`; the sign-off size check counts 119,085 against at most 75,000 | trial 20b | 8f73676 |
+| Outline | 1.5:1, long side west to east, 54% starting utilization | 238.750 x 159.895 um (1.49:1), frozen with the RTL (the limits hold the die to 38,175 um2); the present synthesis starts at 55.6%, places at 59.0% and is 61.3% utilized when routed | trial 20b | 8f73676 |
+| Pin sides | data west and east, clocks west, ring north, test south | floorplan check passes on the routed block | trial 20b | 8f73676 |
+| Routing layers | signals on M1 to M7 | no signal above M7; global routing without overflow, detailed routing clean; the GDS passes sign-off's DRC, LVS and routing checks | trial 20b | 8f73676 |
+| Static IR drop | 3% per rail, 3 mW per SRAM | 2.61% on VDD, 2.38% on VSS, sources at the chip's 50 um crossings (typical-only SRAM power, so an estimate for the macros); 130.1 mW | trial 20b | 8f73676 |
+| SLVT share | at most 32% of cells | 19.0% (25,982 of 136,656 cells) | trial 20b | 8f73676 |
+| Scan | full scan, 16 chains | 20,769 scan flops, 1,298 or 1,299 to a chain; shift passes through all 16 on the routed netlist (`make scan-sim`) | trial 20b | 8f73676 |
+| Mode switch | no pulse under 470.588 ps, resume at the programmed latency | **miss**: steady Ethernet runs low for 468.962 ps at SS and high for 470.092 ps at FF on the routed netlist, with both switches clean and traffic resuming at 10D + 14 (290 of 290 rows at SS); the RTL passes over ten seeds | trial 20b | 8f73676 |
 | Resets | each reset alone in mid-traffic, access in the first cycle after | bench run `resets` passes on the RTL and the routed netlist (gate-level runs) | release 1.0 | 9eebbeb |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off run of trial 20 | 2c56823 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 | sign-off run of trial 20 | 2c56823 |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches | sign-off run of trial 20b | 2c56823 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 and 19 of 20 | sign-off run of trial 20b | 2c56823 |
 | Four-state reset | no control output unknown after reset | passes on the synthesized netlist | CI | 9eebbeb |
 
 ## Open items
 
 Each also stands in signoff/pending with its figure.
 
-* Faults of trial 20's route. The sign-off run of the present layout fails
-  on one short of VSS to a select net (net22906) on M4 near x 190.43,
-  y 77.23 um, where the DRC deck also marks two M4 bends, although the
-  detailed router reported no violation; on slew at 26 pins at SS and 40 at
-  FF, up to 0.390 ns against 0.32 ns, loads of the buffered `la2_version`
-  select of PTP lane 3 (97 gate inputs on one SLVT `BUFx10`); and on hold in
-  shift at FF, -0.586 ps from `scan_in[7]` to the first flop of chain 7,
-  which the threshold-swap ECO has no cell to slow. Each needs a routed ECO
-  that adds cells or reroutes a net (below, *Routed ECO with new cells*).
-* Comparison with the RTL. Sign-off's comparison of trial 20's final
-  netlist with the RTL finds 9 registers that differ (`late_patch_count`,
-  the context's `la3_field_select` and `la3_power_select` of lanes 1 to 3,
-  `la3_last`, `la3_same_previous`), 7,111 whose fan-in it could not match,
-  and 16 macro inputs, with 106 RTL and 31 netlist registers left without a
-  partner. The comparison with the synthesized netlist passes, and every
-  bench run passes on the final netlist from three random starts and from
-  all ones. The cause is not yet found.
+* Comparison with the RTL. Sign-off's comparison of the final netlist with
+  the RTL leaves 106 RTL and 31 netlist registers without a partner, finds
+  9 registers that differ (`late_patch_count`, the context's
+  `la3_field_select` and `la3_power_select` of lanes 1 to 3, `la3_last`,
+  `la3_same_previous`), 7,111 whose fan-in it could not match, and 16 macro
+  inputs. Outputs, clocks and resets are proved equal, the comparison with
+  the synthesized netlist passes, and every bench run passes on the final
+  netlist. The cause is one register merge of synthesis. The line's
+  `exit_short` is a copy of the release path's `short_stay` (both reset to 1
+  and load `dwell <= 1`), and the comparison cannot pair what reads the
+  merged pair. With `exit_short` taken out of the RTL and the line reading
+  `short_stay`, the same routed netlist passes the comparison (20,619 of
+  20,979 registers proved, runs/trial-20.rst, section *Comparison with the
+  RTL*). That change is the flow's input, so the block must be synthesized
+  and laid out again from it.
 * Clock tree. Routed insertion 420.2 ps and skew 152.3 ps against 350 and
-  80 ps (trial 20, derated; trial 16b read 380.4 ps and 117.5 ps), and
-  sign-off's port skew misses on one or two context residence registers
-  (83.7 ps at SS against 47 ps). Clock slew at TT now passes. The late end
-  is the gated subtrees of the context registers. Three attempts have
-  missed: trial 14's tree (462.5 ps, 186.6 ps, 324 slew pins up to
-  350.9 ps), the tree of trials 15b, 16b and 20, and trial 17's split of the
-  wide leaves into copies at their registers, which passed clock slew at
-  sign-off but left the gate roots driving copies up to 136 um apart
-  (280 ps slew at their inputs, insertion 468.0 ps, skew 202.5 ps, port
-  skew 71 ps on one register) and crowded ten level-two buffers into a
-  spot that detailed routing did not finish (runs/trial-17.rst). A fourth
-  attempt mends the slow leaves on the routed block instead (`make
-  eco-clock`, trial 18): on trial 16b's route the route of the 275 touched
-  nets with every other wire held still had 1,277 violations after two
-  iterations and was stopped (runs/trial-18.rst).
+  80 ps (trial 20 after the fix ECO, without derates; trial 16b read
+  380.4 ps and 117.5 ps). Clock slew and port skew pass at sign-off. The
+  late end is the gated subtrees of the context registers, one or two
+  buffer levels below their gates. Three attempts have missed: trial 14's
+  tree (462.5 ps, 186.6 ps), the tree of trials 15b, 16b and 20, and
+  trial 17's split of the wide leaves into copies at their registers
+  (insertion 468.0 ps, skew 202.5 ps, runs/trial-17.rst). A routed ECO of
+  the slow leaves (`make eco-clock`, trial 18) did not finish its route. On
+  trial 20, a probe that moved the clock pins of the 24 latest context
+  gates one level up the tree read 400.6 ps for the latest register at SS
+  against 441.2 ps, but left `eth` at -53.7 ps of setup on 6 endpoints and
+  one hold miss at FF (runs/trial-20.rst), so such an ECO needs setup
+  repair on the gated registers' inputs as well.
+* Placed setup. Trial 20 placed at -35.1 ps in `eth` (TNS -1,532.7 ps)
+  against the aim of -20 ps, on paths from the core reset's synchronizer.
+  The routed block meets setup.
 * Global-route tool fault. This build's incremental global router can stop
   with GRT-0183 (heap underflow in its 3D maze stage) inside `repair_design`
   on a net that the repair made, and trial 19 also met GRT-0228 (edge usage
@@ -175,7 +161,11 @@ Each also stands in signoff/pending with its figure.
   repairs again (`flow/setup_grt_reroute.tcl`, up to three rounds). In
   trial 20 it stopped once, and the first round of the hand-off finished
   the stage.
-* Mode switch on the routed netlist. The floor equals the source's own half
+* Mode switch on the routed netlist. Steady Ethernet runs low for
+  468.962 ps at SS and high for 470.092 ps at FF against the floor of
+  470.588 ps (trial 20 after the fix ECO; release 1.0 read 468.675 ps and
+  470.490 ps), with both switches clean and traffic resuming at 10D + 14
+  cycles. The floor equals the source's own half
   period, so any duty-cycle distortion between the `clk_eth` pin and the mux
   output fails one pulse. At SS the repeater and the clock gate fall slower
   than they rise (about +1.9 ps in all), and at FF the balance turns over
@@ -183,17 +173,10 @@ Each also stands in signoff/pending with its figure.
   Since the residues of the two corners have opposite signs, no choice of
   cells on this path meets the floor at both.
 * Size. 136,437 cells, and the sign-off size check fails (119,085 counted
-  against at most 75,000). The look-ahead line (35,400 cells as a circular
-  buffer of 20 rows; not measured apart as a shift register) and the client
-  contexts (32,800 at 20 clients) dominate; the specification's Sizes section gives
-  the breakdown. Coming near 50,000 needs another architecture for these
-  two units.
-* Routed ECO with new cells. Slew buffers and delay cells on a routed block
-  need an incremental detailed route, and the one of `make eco` works over
-  the whole block in batches: 38.1 GB and 37,361 violations after its first
-  iteration (trial 12). The route of `make eco-clock` reads the block from
-  its DEF and holds every other wire (trial 18, under *Clock tree*); it
-  converges slowly. The threshold-swap ECO in `make final` needs none.
+  against at most 75,000). The look-ahead line (31,351 cells) and the client
+  contexts (38,674 at 20 clients) dominate, measured in a mapping with the
+  hierarchy kept; the specification's Sizes section gives the breakdown.
+  Coming near 50,000 needs another architecture for these two units.
 * Late patches. Two blocks of a client arrive 10 cycles apart, plus the
   rows that a swap moves the client later, plus the cycles that `west_valid`
   is low between its rounds. Beyond the look-ahead reach, 16 cycles at D = 1
@@ -235,7 +218,8 @@ of 32 GB that was made by hand and that the repository does not create. The
 route therefore needs a 48 GB machine at 12 threads. Each thread adds about
 2.3 GB to a base of about 16 GB (32 GB on 7 threads in trial 9), so a
 smaller machine needs a lower `ROUTE_THREADS`, at the cost of time. The
-routed ECO's incremental route (`make eco`) peaked at 38 GB on 8 threads.
+route of the fix ECO, which holds every untouched wire, peaked at 14.2 GB
+on 12 threads (4 min 28 s).
 
 ## Test
 
@@ -249,17 +233,16 @@ synthesized netlist, holds the placed design to the floorplan and scan
 targets (flow/check_floorplan.tcl) and runs `signoff --early` on the placed
 database. The checks of the sources and those of the flow run side by side,
 and the gate fails if either half fails (seen with the flow's half made to
-fail alone). On this machine, from a clean clone with an empty HOME,
-`.ci/run` took 23 min 57 s at commit 66e6c13, most of it
-synthesis and placement. CI runs it on a clean checkout.
+fail alone). CI runs it on a clean checkout with an empty HOME. Its run at
+commit 31f6767, whose RTL and flow up to placement are the present ones,
+passed in 21 min 45 s, most of it synthesis and placement.
 
 Beyond CI, `make cts`, `make grt`, `make route` and `make final` take the flow
 on to the clock tree, global and detailed routing and the GDS (`make route`
 first runs the repair sessions on the global routes, and `make final` the
-threshold-swap ECO on the routed block before the finish stage), `make eco`
-runs the routed ECO with new cells (its repair sessions work; its route has
-not yet finished, so `make final` leaves it out), `make eco-clock` runs the
-ECO of the slow clock leaves (not in `make final`, runs/trial-18.rst), `make tree-checks` times the
+threshold-swap ECO and the fix ECO on the routed block before the finish
+stage), `make eco` and `make eco-clock` are release 1.0's ECO scripts (see
+*Release 1.0*), `make tree-checks` times the
 tree step's database and holds it to the clock targets, and `make signoff`
 runs the whole `signoff run --record` (which writes its figures to
 runs/signoff.csv) and, beside it, the project's own checks of the layout, each

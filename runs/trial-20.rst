@@ -391,6 +391,8 @@ The checks, each ``signoff run --only rtl`` in a scratch folder:
        1,168 macro inputs proved, no difference in 64 random runs)
 
 The mend is therefore in the RTL, and it leaves the function as it is: the
-line reads the release path's stay flag instead of its own copy. It changes
-the flow's input, so ``make`` would synthesize and lay the block out again.
-It was not made in this run.
+line reads the release path's stay flag instead of its own copy. On the
+mended RTL, in a scratch clone, lint, the twelve bench runs and coverage
+(99.8% of lines, 99.7% of branches) pass; the mutants and the gate-level
+runs were not run on it. The change is the flow's input, so ``make`` would
+synthesize and lay the block out again. It was not made in this run.

@@ -342,15 +342,26 @@ own, and both corners annotate without an SDF error. ``make signoff`` took
 A probe for the clock tree, not applied: on the fix ECO's extracted route,
 timed one corner to a session, the clock pins of the 24 context clock gates
 whose registers' clock arrives after 395 ps at SS were moved one tree level
-up, most of them onto the net of the delay buffer ``delaybuf_4_clk_core``
-that drives their leaves. The latest register clock arrival at SS fell from
-441.2 to 400.6 ps (99th percentile 416.1 to 389.3 ps), but setup in ``eth``
-at SS went from +6.2 to -53.7 ps on 6 endpoints, since the gated registers
-then capture earlier, and hold at FF from +3.2 ps to -9.1 ps on one
-endpoint. The moved pins had no parasitics of their own in that probe, so
-these figures are estimates. A first probe on parasitics without via
-resistance had read +21.2 to +18.3 ps of setup for ten gates, which the
-second one does not bear out.
+up, 20 of them onto the net of the delay buffer ``delaybuf_4_clk_core``
+that drives their leaves. Timed without wires for the moved pins, the latest
+register clock arrival at SS fell from 441.2 to 400.6 ps (99th percentile
+416.1 to 389.3 ps), setup in ``eth`` at SS went from +6.2 to -53.7 ps on 6
+endpoints, since the gated registers then capture earlier, and hold at FF
+from +3.2 ps to -9.1 ps on one endpoint. The same moves were then routed in
+a scratch copy of the stage (13 nets, 0 violations after six iterations)
+and extracted:
+
+.. code-block:: text
+
+   clk    eth   slow setup    -23.5 ps     2 endpoints, hold    -31.0 ps    11 endpoints, slew    0, capacitance    0
+   clk    eth   fast setup    281.0 ps     0 endpoints, hold    -70.3 ps   609 endpoints, slew    0, capacitance    0
+   eth: core clock insertion 447.1 ps, skew 179.2 ps over 20481 clock pins
+
+Routed, the delay buffer's net carries the 20 gates' branches as well as
+its leaves, and its delay raises every register below it, so insertion and
+skew grew instead of shrinking. Moving the gates does not mend the tree on
+this layout; the gated subtrees need their own place in the tree when it is
+built.
 
 Comparison with the RTL
 -----------------------

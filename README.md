@@ -142,11 +142,12 @@ Each also stands in signoff/pending with its figure.
   trial 17's split of the wide leaves into copies at their registers
   (insertion 468.0 ps, skew 202.5 ps, runs/trial-17.rst). A routed ECO of
   the slow leaves (`make eco-clock`, trial 18) did not finish its route. On
-  trial 20, a probe that moved the clock pins of the 24 latest context
-  gates one level up the tree read 400.6 ps for the latest register at SS
-  against 441.2 ps, but left `eth` at -53.7 ps of setup on 6 endpoints and
-  one hold miss at FF (runs/trial-20.rst), so such an ECO needs setup
-  repair on the gated registers' inputs as well.
+  trial 20, moving the clock pins of the 24 latest context gates one level
+  up the tree, routed in a scratch copy, raised insertion to 447.1 ps and
+  skew to 179.2 ps and broke hold at FF on 609 endpoints, because the
+  upper buffer's net then carries the gates' branches too
+  (runs/trial-20.rst). The gated subtrees need their own place in the tree
+  when it is built.
 * Placed setup. Trial 20 placed at -35.1 ps in `eth` (TNS -1,532.7 ps)
   against the aim of -20 ps, on paths from the core reset's synchronizer.
   The routed block meets setup.

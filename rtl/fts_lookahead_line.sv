@@ -1,7 +1,7 @@
 module fts_lookahead_line (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         next_short_stay,
+  input  logic         short_stay,
   input  logic [3:0]   entry_valid,
   input  logic [263:0] entry_block,
   input  logic [23:0]  entry_client,
@@ -26,7 +26,6 @@ module fts_lookahead_line (
   logic [PLACES-1:0][3:0][17:0] slot_low;
   logic [PLACES-1:0][3:0][5:0]  slot_client;
   logic [PLACES:0][3:0][47:0]   place_mask;
-  logic                         exit_short;
 
   // one source select per slot, shared by its 48 mask bits
   // A slot takes at most one write-back in a cycle, because it is the previous block of only one
@@ -69,21 +68,12 @@ module fts_lookahead_line (
     end
   end
 
-  // exit place
+  // exit place, with the masks of this cycle for the leaving row applied on the way out
   // At D = 1 a row stays 16 cycles and leaves from place 14, otherwise it stays 26 cycles and leaves from place
-  // 24. The choice is registered from the stay flag of the cycle before, as the dwell changes only while drained.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      exit_short <= 1'b1;
-    end else begin
-      exit_short <= next_short_stay;
-    end
-  end
-
-  // masks of this cycle for the leaving row are applied on the way out
+  // 24. The stay flag is the release path's register, as the dwell changes only while drained.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      if (exit_short) begin
+      if (short_stay) begin
         exit_valid[lane] = slot_valid[SHORT_EXIT][lane];
         exit_block[66*lane+18 +: 48] = slot_high[SHORT_EXIT][lane] ^ place_mask[SHORT_EXIT][lane];
         exit_block[66*lane +: 18] = slot_low[SHORT_EXIT][lane];

@@ -607,7 +607,7 @@ module fts_release #(
   fts_lookahead_line line (
     .clk              (clk),
     .rst_n            (rst_n),
-    .next_short_stay  (dwell <= 4'd1),
+    .short_stay       (short_stay),
     .entry_valid      (entry_valid),
     .entry_block      (entry_block),
     .entry_client     (entry_client),

@@ -806,7 +806,7 @@ running, since they clock only the select registers.
 Sizes
 =====
 
-The block synthesizes to 136,437 cells at ``CLIENTS`` = 20 with the flow's
+The block synthesizes to 136,469 cells at ``CLIENTS`` = 20 with the flow's
 settings (the adders mapped apart, the row stamp copied for each consumer
 and the register arrays mapped word by word), so the planned size is about
 136,000 cells. ``CLIENTS`` is set to 20, the least accepted value and the
@@ -823,24 +823,24 @@ the planned size as 50,000 cells, and the sign-off size check, which allows
      - Without buffers and ties
    * - Look-ahead line, 100 slots of 73 bits (25 places) and the entry
        register, four write-back sources
-     - 31,351
-     - 26,592
+     - 31,238
+     - 26,497
    * - Client contexts, four fetch ports, without their CRC matrices
      - 38,674
      - 33,066
    * - Registers and correction tables
      - 17,508
      - 13,368
-   * - Every other unit (PTP lanes 21,668, lane writers 12,900, release and
-       pick 9,378, CRC matrices 2,494, calendars, ring, FIFOs, clocks)
-     - 56,069
-     - 52,709
+   * - Every other unit (PTP lanes 21,560, lane writers 12,900, release and
+       pick 9,368, CRC matrices 2,478, calendars, ring, FIFOs, clocks)
+     - 55,935
+     - 52,632
    * - Total
-     - 143,602
-     - 125,735
+     - 143,355
+     - 125,563
 
 The unit figures come from a mapping of the same RTL with the hierarchy kept
-and the flow's synthesis steps run on each module, which comes out 5.3%
+and the flow's synthesis steps run on each module, which comes out 5.0%
 larger than the flat synthesis (one ``abc`` run for each module, no constant
 propagation or merging across module ports, and 577 buffers at module
 ports). They are each unit's share of that mapping. The line needs, for each

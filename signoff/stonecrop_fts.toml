@@ -34,11 +34,11 @@ from = ["request_fifo.pointer_sync_gen*.d*", "reply_fifo.pointer_sync_gen*.d*"]
 reason = "Gray-coded FIFO pointers, one two-stage synchronizer per bit"
 
 # Placement stitches the chains, and a chain may end on a ring-domain flop, whose output is then the scan_out pin's,
-# timed against the line clock in the line modes. In trial 20 chain 15 ends on a record address bit of the ring node.
+# timed against the line clock in the line modes. In trial 21 chain 15 ends on a word of the request FIFO.
 # Each name of an entry has to take a crossing, so the entry names only the flop that ends a chain in this layout.
 [[crossing]]
 scheme = "other"
-from = ["ring_node.record_address*"]
+from = ["request_fifo.storage*"]
 to = ["scan_out*"]
 reason = "a scan_out pin carries the last flop of its chain; the tester reads it only in shift mode, where every flop runs on clk_scan, and in the line modes its value is unused"
 

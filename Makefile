@@ -284,15 +284,15 @@ $(ECO_VT): $(FLOW_RESULTS)/5_3_fillcell.odb $(ECO_VT_SCRIPTS) $(ECO_CONSTRAINTS)
 	  ECO_SUMMARY=$(FLOW_REPORTS)/5_4_eco.rpt
 	test -s $@
 
-# routed ECO of the faults that trial 20's sign-off run found in its routed block, not part of make final
-# flow/eco_fix.tcl edits trial 20's threshold-swapped database by name: one net routed again for a short to VSS, a
-# second buffer on a select net over the slew limit, a buffer in front of a scan input's first SI pin for shift hold,
-# and the clock pins of two chain ends moved up their gated branch for port skew. flow/eco_fix_route.tcl then routes
-# the touched nets from the edited DEF with every other wire held, and splices their routes into that DEF, which
-# flow/eco_fix_load.tcl reads. The names exist only in the layout of that RTL, and the session stops on a missing one.
+# routed ECO of the faults that the sign-off run found in the routed block, part of make final
+# flow/eco_fix.tcl edits the threshold-swapped database by name, from lists of the cells that the sign-off run
+# named: a net routed again for a short to a supply, a second buffer on a select net over the slew limit, a buffer in
+# front of a scan input's first SI pin for shift hold, and the clock pins of chain ends moved up their gated branch
+# for port skew. Trial 21 needs only the second buffer. flow/eco_fix_route.tcl then routes the touched nets from
+# the edited DEF with every other wire held, and splices their routes into that DEF, which flow/eco_fix_load.tcl
+# reads. The names exist only in one layout, and the session stops on a missing one. The stage's database takes the
+# place of 5_route.odb.
 ECO_FIX := $(FLOW_RESULTS)/5_6_eco_fix_route.odb
-.PHONY: eco-fix
-eco-fix: $(ECO_FIX)
 ECO_FIX_SCRIPTS := flow/eco_session.tcl flow/gate_liberty.tcl flow/eco_fix.tcl flow/eco_fix_route.tcl \
   flow/eco_fix_load.tcl flow/eco_held.tcl \
   flow/eco_report.tcl flow/pre_global_route.tcl
@@ -311,8 +311,8 @@ $(ECO_FIX): $(ECO_VT) $(ECO_FIX_SCRIPTS) $(ECO_CONSTRAINTS)
 	grep -E 'Elapsed|Maximum resident' $(FLOW_LOGS)/5_6_eco_fix_route.time >> $(FLOW_REPORTS)/5_6_eco_fix.rpt
 	test -s $@
 
-final: route $(ECO_VT)
-	cmp -s $(ECO_VT) $(FLOW_RESULTS)/5_route.odb || cp -p $(ECO_VT) $(FLOW_RESULTS)/5_route.odb
+final: route $(ECO_FIX)
+	cmp -s $(ECO_FIX) $(FLOW_RESULTS)/5_route.odb || cp -p $(ECO_FIX) $(FLOW_RESULTS)/5_route.odb
 	TMPDIR=/tmp $(ORFS) finish
 
 # sign-off of the routed block, then the project's own checks of what the command does not measure

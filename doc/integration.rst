@@ -193,10 +193,10 @@ table and not along the extracted net. The 5 ps lie above this and below the
 25 ps that a driving cell adds to every arc when a model is written with one.
 A model with another corner's delays is off by more than 100 ps. The top's
 edges slow the block's first input stage, which a single-valued check cannot
-show, by up to 7.2 ps at SS on trial 20 (8.3 ps on trial 14), so 10 ps are
+show, by up to 7.4 ps at SS on trial 21 (8.3 ps on trial 14), so 10 ps are
 allowed there.
 
-The views of trial 20's routed block after its fix ECO pass in every mode
+The views of trial 21's routed block after its fix ECO pass in every mode
 and corner (``make views readback``, 90 of 90 comparisons). The largest
 differences are given below in ps, with the top's edges and, in
 parentheses, with sharp edges. A positive figure means that the arc is
@@ -213,79 +213,79 @@ larger than the block's own.
      - Ring input hold
      - Ring output
    * - ``eth`` SS
-     - -7.1 (0.0)
-     - 7.1 (0.0)
+     - -7.0 (0.0)
+     - 7.0 (0.0)
      - 3.3 (3.3)
-     - 1.2 (0.0)
-     - -1.1 (0.0)
-     - -4.1 (3.7)
+     - -0.3 (0.0)
+     - 0.3 (0.0)
+     - -2.7 (3.7)
    * - ``eth`` TT
-     - -4.4 (0.0)
-     - 4.5 (0.0)
+     - -4.3 (0.0)
+     - 4.3 (0.0)
      - 2.2 (2.2)
-     - 0.8 (0.0)
-     - -0.8 (0.0)
-     - -2.4 (2.4)
+     - -0.3 (0.0)
+     - 0.3 (0.0)
+     - -1.4 (2.5)
    * - ``eth`` FF
      - -2.9 (0.0)
      - 2.9 (0.0)
      - 1.6 (1.6)
-     - 0.6 (0.0)
-     - -0.5 (0.0)
-     - -1.4 (1.9)
+     - 0.2 (0.0)
+     - -0.2 (0.0)
+     - -0.9 (1.9)
    * - ``otn`` SS
-     - -7.2 (0.0)
-     - 7.2 (0.0)
-     - 3.4 (3.4)
-     - 1.2 (0.0)
-     - -1.1 (0.0)
-     - -4.1 (3.7)
+     - -7.4 (0.0)
+     - 7.4 (0.0)
+     - 4.1 (4.1)
+     - -0.3 (0.0)
+     - 0.3 (0.0)
+     - -2.7 (3.7)
    * - ``otn`` TT
-     - -4.5 (0.0)
+     - -4.6 (0.0)
      - 4.6 (0.0)
-     - 2.2 (2.2)
-     - 0.8 (0.0)
-     - -0.8 (0.0)
-     - -2.4 (2.4)
+     - 2.7 (2.7)
+     - -0.3 (0.0)
+     - 0.3 (0.0)
+     - -1.4 (2.5)
    * - ``otn`` FF
      - -3.0 (0.0)
      - 3.0 (0.0)
-     - 1.7 (1.7)
-     - 0.6 (0.0)
-     - -0.5 (0.0)
-     - -1.4 (1.9)
+     - 2.0 (2.0)
+     - 0.2 (0.0)
+     - -0.2 (0.0)
+     - -0.9 (1.9)
    * - ``shift`` SS
-     - 1.4 (0.0)
-     - -1.4 (0.0)
-     - -5.2 (2.7)
+     - 1.7 (0.0)
+     - -1.6 (0.0)
+     - -4.9 (2.7)
      -
      -
      -
    * - ``shift`` TT
-     - 0.3 (0.0)
-     - -0.2 (0.0)
-     - -2.5 (1.8)
+     - 0.8 (0.0)
+     - -0.7 (0.0)
+     - -2.7 (1.8)
      -
      -
      -
    * - ``shift`` FF
-     - 0.1 (0.0)
-     - 0.1 (0.0)
-     - -1.4 (1.3)
+     - 0.4 (0.0)
+     - -0.4 (0.0)
+     - -1.5 (1.3)
      -
      -
      -
 
 Each model was written in a session of its own and without port drivers, and
-the read-back shows both. The FF models give ``east_block[0]`` 287.3 ps
-against 472.1 ps at SS, each within 3.3 ps of the block's own figure at that
+the read-back shows both. The FF models give ``east_block[0]`` 303.4 ps
+against 485.6 ps at SS, each within 3.3 ps of the block's own figure at that
 corner, and no input arc carries a driver's delay.
 
 The read-back leaves the following to the chip:
 
 * The models hold only the latest clock-to-output delay, which the top also
-  uses for hold. The earliest arrival is up to 21.6 ps earlier at SS
-  (``east_block[0]``, 461.9 against 440.3 ps) and 12.0 ps at FF, so hold at the
+  uses for hold. The earliest arrival is up to 24.4 ps earlier at SS
+  (``east_block[0]``, 457.8 against 482.2 ps) and 13.6 ps at FF, so hold at the
   chip's capturing registers must be checked with that much less, or on the
   netlist and parasitics views.
 * With ``BUFx4`` edges at the west pins the setup arcs at SS are optimistic
@@ -418,9 +418,9 @@ the tree are placed, and the line clocks reach it on their port nets
 through an x12 SLVT repeater for every 80 um of the path.
 
 The core tree below was measured on the routed and extracted layout of
-trial 20 after its fix ECO, at SS and without derates (``make
-final-checks``, run record *Trial 20: the look-ahead line as a shift
-register*). It misses both targets.
+trial 21 after its fix ECO, at SS and without derates (``make
+final-checks``, run record *Trial 21: the line reads the release path's
+stay flag*). It misses both targets.
 
 .. list-table::
    :header-rows: 1
@@ -431,19 +431,19 @@ register*). It misses both targets.
      - From ``clk_otn``
    * - Core clock insertion from the pin
      - 350 ps
-     - 420.2 ps
-     - 423.6 ps
+     - 423.4 ps
+     - 401.9 ps
    * - Core clock skew
      - 80 ps
-     - 152.3 ps
-     - 151.1 ps
+     - 109.5 ps
+     - 107.9 ps
 
-The late end of the tree is the registers below the context clock gates,
-which sit one or two buffer levels below the gate. At sign-off every clock
-pin is within the clock slew limit of 60 ps at TT (the worst at 55.4 ps, on
-a context register), and the clock of every port register is within 5% of
-the period of the mean arrival (the worst 42.0 ps from it at SS, on a
-context register at the start of a scan chain).
+The ``clk_eth`` branch ahead of the mux arrives about 21 ps later than the
+``clk_otn`` branch, because its two nets carry detours in this route. At
+sign-off every clock pin is within the clock slew limit of 60 ps at TT (the
+worst at 59.6 ps, on a context register), and the clock of every port
+register is within 5% of the period of the mean arrival (the worst 29.3 ps
+from it at SS, on a context register).
 
 The chip's clock tree should allow for this latency inside the block. The west
 and east budgets are counted from the mean arrival of the core clock at the
@@ -559,7 +559,7 @@ flops last. Every scan flop is an SDFH cell, which has only an inverted
 output, so a chain inverts at every stage. The polarity at ``scan_out[k]``
 depends on the parity of the chain's length, and the test program must take
 the length, order and polarity of every chain from the final netlist. On the
-routed netlist of trial 20 after its fix ECO the chains hold 20,769 scan
+routed netlist of trial 21 after its fix ECO the chains hold 20,769 scan
 flops, 1,298 or 1,299 to a chain, and shift passes through all 16 of them
 (``make scan-sim``).
 
@@ -573,41 +573,40 @@ crossings above. The chip grid's drop up to the M7 straps adds to it and
 must fit in the chip's share of the supply budget.
 
 Static IR drop and power are measured by the sign-off run, with the supply
-sources at the crossings. On the routed layout of trial 20 after its fix
+sources at the crossings. On the routed layout of trial 21 after its fix
 ECO both rails pass, with a static IR drop of 2.61% on VDD and 2.38% on
-VSS, and the block draws 130.1 mW (run record *Trial 20: the look-ahead
-line as a shift register*). The register file has only a typical view, so
+VSS, and the block draws 130.0 mW (run record *Trial 21: the line reads the
+release path's stay flag*). The register file has only a typical view, so
 the macros' share of both figures is an estimate.
 
 Known limits
 ============
 
-* The block is not signed off. Its layout, trial 20 after the fix ECO, gives
-  SIGNOFF OPEN, with the comparison with the RTL and the size check open
-  (run record *Trial 20: the look-ahead line as a shift register*). The comparison of the final netlist with the RTL stays open:
-  synthesis merges the look-ahead line's copy of the stay flag into the
-  release path's, and the comparison cannot pair the registers that read
-  it, although the outputs, clocks, resets and every bench run on the
-  netlist agree. The layout misses the core clock insertion and skew
+* The block is not signed off. Its layout, trial 21 after the fix ECO,
+  gives SIGNOFF OPEN, with only the size check open (run record *Trial 21:
+  the line reads the release path's stay flag*). The comparison of the
+  final netlist with the RTL passes; 362 of its 20,979 register next states
+  (the context's ``la3_fetched_residue``) rest on random simulation rather
+  than on a proof. The layout misses the core clock insertion and skew
   targets (see `Clocks`_) and the pulse floor of the mode-switch simulation
   (below), and a frame whose two blocks are further apart than the
   look-ahead reach can lose its correction (last item). The block
-  synthesizes to 136,437 cells against the planned 50,000 instances.
+  synthesizes to 136,461 cells against the planned 50,000 instances.
 * The SRAM has only a typical Liberty view, which every corner reads, so
   timing through it is an estimate at SS, TT and FF, in the models too.
 * The kit has no layout for the register file, so the GDS carries none for
   the eight macros.
 * The residence adds the fixed interval to the east pin at the nominal
   period of the mode, which is off by up to 3.0 ps at 100 ppm.
-* The mode-switch simulation on the routed netlist of trial 20 after its
+* The mode-switch simulation on the routed netlist of trial 21 after its
   fix ECO, with SDF, switches cleanly both ways and resumes traffic at
   10D + 14 cycles, but its shortest pulses in steady Ethernet are
-  468.962 ps low at SS and 470.092 ps high at FF, under the floor of
+  464.875 ps low at SS and 466.627 ps low at FF, under the floor of
   470.588 ps, half the ``clk_eth`` period (``make mode-switch``). The
-  repeater and the clock gate on the ``clk_eth`` path fall slower than they
-  rise at SS and the balance turns over at FF. The floor equals the
-  source's own half period, so the chip's clock source must allow for a
-  distortion of up to 2 ps at the mux output.
+  ``clk_eth`` path to the mux output falls 5.7 ps slower than it rises at
+  SS and 4.0 ps at FF. The floor equals the source's own half period, so
+  the chip's clock source must allow for a distortion of up to 6 ps at
+  the mux output.
 * Two blocks of one client arrive 10 cycles apart, plus the rows that a
   calendar swap moves the client later, plus the cycles that ``west_valid``
   is low between its rounds. The look-ahead reaches 16 cycles at D = 1 and

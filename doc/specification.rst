@@ -806,7 +806,7 @@ running, since they clock only the select registers.
 Sizes
 =====
 
-The block synthesizes to 136,469 cells at ``CLIENTS`` = 20 with the flow's
+The block synthesizes to 136,461 cells at ``CLIENTS`` = 20 with the flow's
 settings (the adders mapped apart, the row stamp copied for each consumer
 and the register arrays mapped word by word), so the planned size is about
 136,000 cells. ``CLIENTS`` is set to 20, the least accepted value and the
@@ -840,7 +840,7 @@ the planned size as 50,000 cells, and the sign-off size check, which allows
      - 125,563
 
 The unit figures come from a mapping of the same RTL with the hierarchy kept
-and the flow's synthesis steps run on each module, which comes out 5.0%
+and the flow's synthesis steps run on each module, which comes out 5.1%
 larger than the flat synthesis (one ``abc`` run for each module, no constant
 propagation or merging across module ports, and 577 buffers at module
 ports). They are each unit's share of that mapping. The line needs, for each

@@ -265,3 +265,21 @@ record.
      - 0 after seven iterations of the fix ECO's route (196 after iteration 0); sign-off DRC deck and LVS pass
      - 136,437 (trial 20 netlist)
      - 20,471 cell area at sign-off; 61.3% utilized
+   * - `trial-21 <trial-21.rst>`_
+     - sign-off of the routed block (the line reads the release path's stay flag; SIGNOFF FAIL on slew at FF on one select net, clock slew at TT on two gated leaves, and the RTL comparison's two stale pending rows)
+     - -51.29 / met placed; -70.7 on global routes before the setup session, +14.8 after it; +5.4 / +45.3 at sign-off
+     - -156.4 / 0 placed
+     - +39.1 placed; +5.3 at FF in the line modes and +2.5 in shift at sign-off
+     - 0 after 16 extra iterations (global-route step), 0 after 13 (shift session's route)
+     - 0 after iteration 8 (69,687 after iteration 0; 1 h 30 min, 42.1 GB peak); sign-off DRC deck and LVS pass
+     - 136,461
+     - 20,683 synthesis; 60.9% utilized when routed
+   * - `trial-21 <trial-21.rst>`_ (21b, fix ECO)
+     - GDS after the fix ECO; whole sign-off run: SIGNOFF OPEN, open: size
+     - trial 21's placement; +5.0 / +45.1 signed off
+     - 0 / 0 signed off
+     - +2.2 at FF in shift, +5.3 in the line modes, signed off
+     - 0 (nine touched nets)
+     - 0 after four iterations of the fix ECO's route (122 after iteration 0); sign-off DRC deck and LVS pass
+     - 136,461 (trial 21 netlist)
+     - 20,335 cell area at sign-off; 60.9% utilized

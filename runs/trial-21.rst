@@ -272,3 +272,42 @@ low for 464.875 ps at SS and 466.627 ps at FF, against 470.588 ps. The
 ``clk_eth`` path to the mux output fell 5.7 ps (SS) and 4.0 ps (FF) slower
 than it rose; in trial 20 the low pulse at SS was 468.962 ps. ``make
 signoff`` took 56 min 55 s, with a second layout's flow running beside it.
+
+The ``clk_eth`` branch routed again (trial 21c, a probe)
+---------------------------------------------------------
+
+In a scratch clone, the fix ECO also routed the two nets of the ``clk_eth``
+branch again (``clk_eth`` and
+``clkbuf_clk_eth_core_clock_mux_eth_branch_gate_0_net`` in a list of nets to
+route again, taking the port net's rule of double width and spacing off).
+Eleven nets routed clean after six iterations (160, 16, 5, 1, 1, 0), and
+the detours were gone: 6.1 and 1.7 um of M5 against 48.9 and 25.2 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial 21b
+     - Trial 21c
+   * - Core clock insertion, ``eth`` / ``otn`` (ps)
+     - 423.4 / 401.9
+     - 408.4 / 403.9
+   * - Core clock skew, ``eth`` / ``otn`` (ps)
+     - 109.5 / 107.9
+     - 109.3 / 108.2
+   * - Mode switch, shortest low pulse at SS / FF (ps)
+     - 464.875 / 466.627
+     - 467.671 / 469.513
+   * - Setup ``eth`` at SS, hold at FF (ps)
+     - +5.0, +2.2
+     - +4.5, +2.3
+
+Its ``make signoff`` ran from a tree that still held the two pending rows
+of the RTL comparison, and gave SIGNOFF FAIL with 25 groups passing: the
+rtl group failed only on those rows (nothing under them fails), and size
+stands open. Every other group passed, among them slack, clocks (port skew
+29.5 ps, clock slew 59.6 ps) and electrical. Its views and read-back were
+not run to the end. The probe is not part of ``make final``: it narrows
+both misses that the detours cause but meets neither target nor release
+1.0's figures (380.4 ps insertion in ``eth``, 468.675 ps low pulse at SS),
+and adopting it needs one more full sign-off run from the committed tree.
